@@ -1,0 +1,184 @@
+Mrigal-AFF design review
+========================
+
+Before any design work the plan was reviewed by reviewers who had no part in it and
+were given only the requirements and the plan. Their findings are R1 to R14, and a
+second review of the revised plan added S1 to S5. The table keeps each failing case
+with its fix, as the Mrigal-AFF specification and the Mrigal-AFF interface now state
+it, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The output holds slots 0 and 1 of micro-batch 0 and ``sc_ready`` is low for one
+       cycle. The reads in flight are discarded and reading restarts at the head, so
+       both slots leave twice and two extra credits overrun the window. With
+       ``sc_ready`` low every fifth cycle nothing is ever delivered.
+     - Serious
+     - No replay. A read issues only when the 8-pair output queue has room for every
+       pair in flight, valid and data hold until taken, and a slot is freed at read
+       issue.
+     - ``run test=stalls``, the pipeline model
+   * - R2
+     - With the bank taken from ``slot[1:0]``, a micro-batch striped over four links
+       puts every write and read of port p in bank p. Two flits a cycle becomes a hard
+       ceiling, and a burst of 8 flits per link blocks every read until SRAM cycle 12.
+     - Serious
+     - Bank = ``s[1:0] ^ s[3:2] ^ m[1:0]``, row = ``{m, s[4:2]}``. The release's
+       conflict check uses the same function.
+     - ``run test=streams`` with its bank-use count, ``run test=workload``
+   * - R3
+     - Credits bound the flits in flight, not the span of slot numbers. At W = 32 with
+       24 credits on link 0 (even slots) and 8 on link 1 (odd slots), link 1 is late,
+       link 0 sends slots 0 to 46, and slot 34 lands on slot 2 before it is read.
+     - Serious
+     - The link rule is stated for the upstream with the credit splits that guarantee
+       it (W, W/2 or W/4 per link). An out-of-window or duplicate slot sets an error
+       bit.
+     - ``run test=streams`` with each split, ``run test=errors`` (a slot one window
+       ahead of a held slot), the message model
+   * - R4
+     - At W = 24 with slot numbers taken modulo 32, the head at 16 makes slots 24 to 31
+       and 0 to 7 share scoreboard entries.
+     - Minor
+     - Slot numbers run modulo the run-time window, and each head pointer wraps there.
+     - ``run test=streams`` at W = 16, 24 and 32, ``run test=control``
+   * - R5
+     - Link 2 is disabled while port 2 holds slots 8 to 11 and slot 12 is in its delay
+       stages. The root gate closes, slot 12 is never written, the station samples a
+       frozen read register, a held credit repeats every cycle, and the head of
+       micro-batch 0 waits forever.
+     - Serious
+     - The enable stops acceptance only. The root gate runs while the port is busy, and
+       a flit on a disabled link is dropped and counted.
+     - ``run test=control`` (link disabled with slots and credits in the port), the
+       credit count check in every run
+   * - R6
+     - Link 1 is disabled and ``rst_n`` is pulsed alone. Port 1 sees no clock edge, so
+       its valids, counters and credit register keep stale values. A random start with
+       the enable flop at 0 does the same.
+     - Serious
+     - Core reset is a term of the root gate enable, clock-side enables reset to 0, and
+       the minimum reset length covers the synchronizer, the reset pipeline and the
+       gate.
+     - ``run test=resets`` (core reset with the links disabled), ``run
+       test=random_start`` (any state, as after scan shift), the four-state simulation
+   * - R7
+     - At W = 32 the upstream has sent slots 0 to 16, slots 0 to 9 are taken and it
+       holds 5 unused credits. A core reset alone is followed by 8 new credits per link,
+       37 in all for 32 slots, and sequence 49 overwrites sequence 17.
+     - Serious
+     - No flit is accepted after a core reset until the link is enabled again, and the
+       upstream restarts its credits and slot sequence first. Credit init is applied
+       only to a quiescent link and micro-batch, and is otherwise refused with an error
+       bit.
+     - ``run test=resets``, ``run test=control`` (credit init in mid-traffic), the
+       message model
+   * - R8
+     - Init credits share the one-a-cycle credit port. After 64 init credits sent round
+       robin, a slot freed at cycle 30 leaves at cycle 65.
+     - Minor
+     - Freed credits go ahead of init credits.
+     - The credit timing check in every run, ``run test=control``
+   * - R9
+     - The release's west and east edges of 62 um each take two ports' buses, about
+       1,072 pins, which need 95% of the M4 and M6 slots at two tracks a pin.
+     - Serious
+     - Ports 1 and 2 enter the north edge from directly above, port 0 the west edge and
+       port 3 the east edge. The release is shaped to fit.
+     - The floorplan check of pin edges, global placement and global route of
+       ``aff_release`` without overflow
+   * - R10
+     - SRAM clock pins 60 ps early at SS are only about 36 ps early at FF, so the hold
+       slack at a write-data pin is the wire delay less 4 ps. An offset large enough for
+       margin breaks the 100 ps skew limit.
+     - Serious
+     - SRAM clock pins sit in the flop window, and the SRAM inputs launch from
+       falling-edge registers. Delay cells are the fallback and count as hold buffers.
+     - Sign-off slack at ``aff_port`` (hold at FF on every SRAM input), the sign-off
+       clocks check at ``aff_port``, the hold-buffer share
+   * - R11
+     - The port's internal clock latency was budgeted at 200 ps. The farthest flop is
+       335 um from the clock pin and needs 260 to 290 ps, so with the top at 300 ps far
+       flops land near 600 ps with derate.
+     - Serious
+     - The port clock pin is at about 210 ps from the die pin and the port tree takes
+       about 290 ps. Every sink lies between 480 and 520 ps.
+     - The clock report per partition, the sign-off clocks check at ``aff_port``, flat
+       timing across levels
+   * - R12
+     - The top's IR share rested on a feed pitch that nothing stated. At about 1.35
+       W/mm2, one point feed every 50 um gives about 2.3%, over the 1.95% share.
+     - Serious
+     - Each rail is fed on a 50 um pitch, each feed a 16 um strap segment, for about
+       1.1%.
+     - Sign-off IR at ``mrigal_aff`` with those feeds, and at ``aff_port`` and
+       ``aff_release``
+   * - R13
+     - The ports sit flush with the die's north edge with only vertical M7 over them,
+       leaving no top area for the credit registers and link input buffers.
+     - Minor
+     - A north band of about 10 um above the ports.
+     - The floorplan check of the band, sign-off timing of the link ports at SS and FF
+   * - R14
+     - A bank clock gate drives two 25 fF macro clock pins and about 40 um of wire,
+       over the ``ICGx1`` limit of 46 fF. Even at 46 fF its output slew is 343 to 402 ps
+       at TT against the 60 ps clock-pin limit.
+     - Serious
+     - A ``BUFx12f`` or larger follows each bank gate and is counted in the SRAM clock
+       branch when it is balanced into the flop window.
+     - Sign-off electrical and clocks at ``aff_port``, the clock slew measurement on
+       every SRAM clock pin
+   * - S1
+     - Link 0 of micro-batch 0 gets a credit init of 8 at W = 32. Before the upstream
+       sends anything the port has sent all 8, so it holds no slot and owes no credit,
+       and a repeated init passes the quiescence test. The upstream then holds 16
+       credits for 8 slots of the window, and its slot 32 lands on slot 0.
+     - Serious
+     - Credit init is applied once per link and micro-batch after each core reset. A
+       repeated init is refused with ``ERROR.init_refused`` and ``apb_pslverr``.
+     - ``run test=review`` (case 1)
+   * - S2
+     - At W = 32 micro-batch 0 holds slots 20 to 25 when software writes W = 16. The
+       held slots fall outside the new window and the head lies past the new wrap
+       point, so they are never released, their credits never return and the upstream
+       stalls.
+     - Serious
+     - ``WINDOW`` is applied only before the first credit init after a core reset, and
+       only for 4 to ``WINDOW`` slots. Otherwise the write is refused with ``ERROR[16]``
+       and ``apb_pslverr``.
+     - ``run test=review`` (case 2), ``run test=control`` (window limits)
+   * - S3
+     - A ``LINK_EN`` write is in the control handshake when ``rst_n`` falls. The core
+       clears its side, so the APB transfer waits for an acknowledge that never comes,
+       or the request still in the synchronizer is applied after the reset and enables
+       a link whose upstream has not restarted.
+     - Serious
+     - The APB side sees the core reset through its own synchronizer. It ends the open
+       transfer with ``apb_pslverr``, resets its copies of ``LINK_EN`` and ``WINDOW``,
+       and holds new control writes in wait states until the core has left reset.
+     - ``run test=review`` (case 3), ``run test=resets`` (a core reset in each cycle of
+       a control transfer)
+   * - S4
+     - One micro-batch is striped over four links and the others are idle. With only the
+       heads as candidates there is one candidate a cycle, lane 1 stays empty and the
+       release delivers one flit a cycle, although the next slot waits on another port.
+     - Serious
+     - Each micro-batch offers its head and the slot after it. Lane 1 takes the next
+       slot of lane 0's micro-batch when eligible, else the next eligible head.
+     - ``run test=review`` (case 4), the pipeline model
+   * - S5
+     - Link 2 is disabled and port 2 is idle, so its root gate is closed. A credit init
+       for link 2 reaches a port with no clock and is lost, and a stray flit on the
+       link is never sampled, so ``ERROR.drop`` stays clear.
+     - Serious
+     - A waiting credit init is a term of the root gate enable, and the drop is
+       detected by a register on the ungated clock.
+     - ``run test=review`` (case 5)
