@@ -1,0 +1,52 @@
+# Port partition settings
+
+# Outline
+set utilization 0.52
+set plan_aspect [expr {105.0 / 283.0}]
+
+# Macros stand where rows and M4 tracks meet, every 2.16 um, so that their pins
+# lie on tracks. They keep 2.16 um free on the pin side and one row above and
+# below the stacks.
+set macro_grid_step 2.16
+set macro_halo_x 2.16
+set macro_halo_y 0.27
+
+# Taps every 25 um in a row keep each cell within about 12.5 um of one, under
+# the kit's 30 um
+set tap_distance 25
+
+# Power grid
+set grid_m5_pitch 5.4
+set grid_m6_pitch 10.8
+
+# Pins and routing
+set pin_layer M5
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Placement
+set place_density 0.65
+
+# Scan: two chains on clk, numbered from 0
+set scan_domains {{clk 2 0}}
+set scan_max_length 2000
+set scan_avoid_last {}
+
+# Clock tree: clock wires estimated on M5, which carries the trunks, rather than
+# by the platform's mean of all layers
+set tree_clocks {clk}
+set clock_wire_layer M5
+
+# Repair margins. A hold margin of 20 ps padded 3,500 ends and took 14% of the
+# cell area, against 5% at 10 ps, so 10 ps is kept after the tree and hold is
+# repaired again on the global routes.
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 20
+
+# Routing: the platform's capacity cut on every layer, and the setup miss on
+# the global routes beyond which detailed routing is not started
+set route_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 10
+set route_setup_limit 20

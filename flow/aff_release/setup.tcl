@@ -1,0 +1,46 @@
+# Release partition settings
+
+# Outline: the release spans ports 1 and 2 and the channel between them
+set utilization 0.50
+set channel_width 12.0
+set port_figures $flow_root/$::env(FLOW_BUILD)/aff_port/figures_floorplan.txt
+
+# Taps every 25 um in a row keep each cell within about 12.5 um of one, under
+# the kit's 30 um
+set tap_distance 25
+
+# Power grid
+set grid_m5_pitch 5.4
+set grid_m6_pitch 10.8
+
+# Pins and routing: vertical layer on the north and south edges, horizontal on
+# the east and west edges
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Placement
+set place_density 0.65
+
+# Scan: six chains on clk, numbered from 0
+set scan_domains {{clk 6 0}}
+set scan_max_length 2000
+set scan_avoid_last {}
+
+# Clock tree: clock wires estimated on M5, which carries the trunks, rather than
+# by the platform's mean of all layers
+set tree_clocks {clk}
+set clock_wire_layer M5
+
+# Repair margins, as in the port
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 20
+
+# Routing: the platform's capacity cut on every layer, and the setup miss on
+# the global routes beyond which detailed routing is not started
+set route_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 10
+set route_setup_limit 20

@@ -1,0 +1,124 @@
+# Pin placement
+
+# List the ports that match each pattern, buses in ascending bit order
+proc find_ports {patterns} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    lappend names [$bterm getName]
+  }
+  set found {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach name $names {
+      if {[string match $pattern $name] && [lsearch -exact $found $name] < 0} {
+        lappend matched $name
+      }
+    }
+    lappend found {*}[lsort -command compare_port_names $matched]
+  }
+  return $found
+}
+
+proc compare_port_names {first second} {
+  set first_bus $first
+  set second_bus $second
+  set first_bit 0
+  set second_bit 0
+  regexp {^(.*)\[(\d+)\]$} $first -> first_bus first_bit
+  regexp {^(.*)\[(\d+)\]$} $second -> second_bus second_bit
+  set order [string compare $first_bus $second_bus]
+  if {$order != 0} {
+    return $order
+  }
+  return [expr {$first_bit - $second_bit}]
+}
+
+# Spread ports evenly over a stretch of one edge, on the tracks of a layer.
+# On the north and south edges the stretch runs west to east, on the east and
+# west edges south to north.
+proc place_pin_row {ports edge layer from to} {
+  set count [llength $ports]
+  if {$count == 0} {
+    return
+  }
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set grid [[block] findTrackGrid $tech_layer]
+  set die [[block] getDieArea]
+  if {$edge eq "north" || $edge eq "south"} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+
+  # Keep the tracks inside the stretch and take every n-th one
+  set usable {}
+  foreach track $tracks {
+    set position [microns $track]
+    if {$position >= $from && $position <= $to} {
+      lappend usable $position
+    }
+  }
+  set step [expr {double([llength $usable]) / $count}]
+  if {$step < 1.0} {
+    error "place_pin_row: $count ports do not fit on $layer between $from and $to um"
+  }
+
+  for {set index 0} {$index < $count} {incr index} {
+    set position [lindex $usable [expr {int(($index + 0.5) * $step)}]]
+    switch $edge {
+      north {set location [list $position [microns [$die yMax]]]}
+      south {set location [list $position [microns [$die yMin]]]}
+      east {set location [list [microns [$die xMax]] $position]}
+      west {set location [list [microns [$die xMin]] $position]}
+    }
+    place_pin -pin_name [lindex $ports $index] -layer $layer -location $location \
+      -force_to_die_boundary
+  }
+}
+
+# Place one port on the track nearest to a position along an edge
+proc place_pin_at {port edge layer position} {
+  set die [[block] getDieArea]
+  switch $edge {
+    north {set location [list $position [microns [$die yMax]]]}
+    south {set location [list $position [microns [$die yMin]]]}
+    east {set location [list [microns [$die xMax]] $position]}
+    west {set location [list [microns [$die xMin]] $position]}
+  }
+  place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+}
+
+# Put a pin in line with the pin of an instance that it feeds, on one edge
+proc place_pin_over {top_port inst block_pin edge layer} {
+  set mterm [[$inst getMaster] findMTerm $block_pin]
+  set shape [$mterm getBBox]
+  lassign [$inst getLocation] x_origin y_origin
+  switch $edge {
+    north - south {
+      set position [microns [expr {$x_origin + ([$shape xMin] + [$shape xMax]) / 2}]]
+    }
+    east - west {
+      set position [microns [expr {$y_origin + ([$shape yMin] + [$shape yMax]) / 2}]]
+    }
+  }
+  place_pin_at $top_port $edge $layer $position
+}
+
+# Stop when a port has no pin yet
+proc check_pins_placed {} {
+  set missing {}
+  foreach bterm [[block] getBTerms] {
+    set placed 0
+    foreach bpin [$bterm getBPins] {
+      if {[$bpin getPlacementStatus] ne "NONE"} {
+        set placed 1
+      }
+    }
+    if {!$placed} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "[llength $missing] ports have no pin, such as [lrange $missing 0 4]"
+  }
+}

@@ -1,0 +1,286 @@
+# Scan flops and chains
+
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return [$bterm getNet]
+}
+
+# Swap every flop for its scan twin under the same name, keeping its nets and
+# place, with the scan enable on scan_en. The scan input stays open until the
+# chains are stitched.
+proc scan_swap {} {
+  global scan_twins
+  set db [ord::get_db]
+  set enable [port_net scan_en]
+  set flops {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> base suffix]
+        && [dict exists $scan_twins $base]} {
+      lappend flops [list $inst [dict get $scan_twins $base]_$suffix]
+    }
+  }
+
+  foreach entry $flops {
+    lassign $entry inst twin_name
+    set twin [$db findMaster $twin_name]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create [block] $twin $name]
+    foreach pin {D CLK QN} {
+      if {[dict get $nets $pin] ne "NULL"} {
+        [$scan findITerm $pin] connect [dict get $nets $pin]
+      }
+    }
+    [$scan findITerm SE] connect $enable
+  }
+  puts "scan_swap: [llength $flops] flops swapped for scan flops"
+  return [llength $flops]
+}
+
+proc is_scan_flop {inst} {
+  return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
+}
+
+proc is_falling_flop {inst} {
+  return [regexp {^SDFLx} [[$inst getMaster] getName]]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Follow a clock pin back through buffers, inverters and clock gates to its port
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next "NULL"
+    foreach pin {CLK A} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Order flops along a path that suits a chain: cut the set into vertical strips
+# of equal count, and run each strip in bands across, north (1) or south (-1)
+# by the list of directions, repeated over the strips
+proc strip_order {flops strips directions} {
+  set points {}
+  foreach inst $flops {
+    lassign [inst_center $inst] x y
+    lappend points [list $inst $x $y]
+  }
+  set points [lsort -real -index 1 $points]
+  set count [llength $points]
+  set result {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$strip * $count / $strips}]
+    set last [expr {($strip + 1) * $count / $strips - 1}]
+    set members [lrange $points $first $last]
+    if {[llength $members] == 0} {
+      lappend result {}
+      continue
+    }
+
+    # Size the bands so that steps across and along the strip are alike
+    set x_min [lindex $members 0 1]
+    set x_max [lindex $members end 1]
+    set y_values [lsort -real [lmap point $members {lindex $point 2}]]
+    set height [expr {[lindex $y_values end] - [lindex $y_values 0] + 1.0}]
+    set width [expr {$x_max - $x_min + 1.0}]
+    set density [expr {[llength $members] / ($width * $height)}]
+    set band [expr {max(1.0, sqrt(3.0 / $density))}]
+
+    set bands [dict create]
+    foreach point $members {
+      dict lappend bands [expr {int(floor([lindex $point 2] / $band))}] $point
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {[lindex $directions [expr {$strip % [llength $directions]}]] < 0} {
+      set keys [lreverse $keys]
+    }
+    set ordered {}
+    set across 1
+    foreach key $keys {
+      set row [lsort -real -index 1 [dict get $bands $key]]
+      if {$across < 0} {
+        set row [lreverse $row]
+      }
+      set across [expr {-$across}]
+      foreach point $row {
+        lappend ordered [lindex $point 0]
+      }
+    }
+    lappend result $ordered
+  }
+  return $result
+}
+
+# Give a pin's net, creating one for an output that drives nothing
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Join one chain: scan_in, the first rising flops, a lockup latch, the falling
+# flops, the last rising flops, scan_out. The latch opens while the clock is low,
+# so the first falling flop takes the value that the rising flop before it held
+# a cycle earlier. A falling flop hands over to a rising one without a latch, and
+# a rising flop drives scan_out, so that the port keeps a full-cycle budget.
+proc connect_chain {index first_rising falling last_rising} {
+  global lockup_master
+  set db [ord::get_db]
+  set net [port_net "scan_in\[$index\]"]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "scan_in_$index"]
+    [[block] findBTerm "scan_in\[$index\]"] connect $net
+  }
+
+  foreach inst $first_rising {
+    [$inst findITerm SI] connect $net
+    set net [pin_net $inst QN]
+  }
+  if {[llength $falling] > 0} {
+    set latch [odb::dbInst_create [block] [$db findMaster $lockup_master] "scan_lockup_$index"]
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[[lindex $falling 0] findITerm CLK] getNet]
+    lassign [inst_center [lindex $falling 0]] x y
+    $latch setLocation [dbu $x] [dbu $y]
+    $latch setPlacementStatus PLACED
+    set net [pin_net $latch Q]
+    foreach inst $falling {
+      [$inst findITerm SI] connect $net
+      set net [pin_net $inst QN]
+    }
+  }
+  foreach inst $last_rising {
+    [$inst findITerm SI] connect $net
+    set net [pin_net $inst QN]
+  }
+
+  # Drive scan_out from the chain's last output, by a buffer where that net
+  # already leaves by a port
+  set bterm [[block] findBTerm "scan_out\[$index\]"]
+  set constant [$bterm getNet]
+  $bterm disconnect
+  if {[llength [$net getBTerms]] > 0} {
+    set buffer [odb::dbInst_create [block] [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [block] "scan_out_$index"]
+    [$buffer findITerm Y] connect $net
+  }
+  $bterm connect $net
+  if {$constant ne "NULL"} {
+    remove_constant_net $constant
+  }
+}
+
+# Remove a net that only a tie cell drove, with the tie cell
+proc remove_constant_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+}
+
+# Stitch the chains of one clock domain by location. Each chain runs north in
+# one strip of rising flops, south through its share of the falling flops, and
+# south again in a second strip of rising flops, to end near the south edge. A
+# flop that matches a pattern of avoid_last never ends a chain.
+proc scan_stitch {domain first_index chain_count max_length avoid_last} {
+  set rising {}
+  set falling {}
+  foreach inst [[block] getInsts] {
+    if {![is_scan_flop $inst] || [clock_source $inst] ne $domain} {
+      continue
+    }
+    if {[is_falling_flop $inst]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  set total [expr {[llength $rising] + [llength $falling]}]
+  if {$total > $chain_count * $max_length} {
+    error "scan_stitch: $total flops on $domain do not fit $chain_count chains of $max_length"
+  }
+
+  set rising_strips [strip_order $rising [expr {2 * $chain_count}] {1 -1}]
+  set falling_strips [strip_order $falling $chain_count {-1}]
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first_rising [lindex $rising_strips [expr {2 * $chain}]]
+    set falling_part [lindex $falling_strips $chain]
+    set last_rising [avoid_last_flop [lindex $rising_strips [expr {2 * $chain + 1}]] $avoid_last]
+    set index [expr {$first_index + $chain}]
+    connect_chain $index $first_rising $falling_part $last_rising
+    set length [expr {[llength $first_rising] + [llength $falling_part] + [llength $last_rising]}]
+    lappend lengths $length
+    puts [format "scan_stitch: chain %d on %s, %d rising, %d falling behind a latch, %d rising" \
+      $index $domain [llength $first_rising] [llength $falling_part] [llength $last_rising]]
+  }
+  return $lengths
+}
+
+proc avoid_last_flop {flops patterns} {
+  set count [llength $flops]
+  if {$count == 0} {
+    return $flops
+  }
+  for {set position [expr {$count - 1}]} {$position >= 0} {incr position -1} {
+    set name [[lindex $flops $position] getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      set chosen [lindex $flops $position]
+      return [concat [lreplace $flops $position $position] [list $chosen]]
+    }
+  }
+  error "avoid_last_flop: every flop matches $patterns"
+}

@@ -1,0 +1,59 @@
+# Clock tree stage
+
+source $::env(FLOW_ROOT)/flow/common/platform.tcl
+source $::env(FLOW_ROOT)/flow/common/load.tcl
+foreach part {grid report} {
+  source $flow_root/flow/common/$part.tcl
+}
+source $flow_root/flow/$level/setup.tcl
+file delete $out/figures_cts.txt $out/figures_cts_tree.txt {*}[glob -nocomplain $out/cts_clock_*.rpt]
+
+# Load both corners, so that repair sees setup at SS and hold at FF together
+read_views {SS FF}
+load_stage place
+read_constraints cts
+site_size
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Build the level's trees
+source $flow_root/flow/$level/clock.tcl
+
+# Read the SDC again, so that the port delays count from the registers' mean
+# arrival on the built tree
+set ::clock_tree_built 1
+read_constraints cts_tree
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach clock $tree_clocks {
+  report_clock_figures cts_tree $clock ss
+}
+report_corner_timing cts_tree
+
+# Repair limits and setup, then hold at both corners with a margin
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set before [dict create]
+foreach inst [[block] getInsts] {
+  dict set before [$inst getName] 1
+}
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_delay_cells]
+lassign [new_cells $before] hold_cells hold_area
+detailed_placement
+connect_supplies
+check_placement -verbose
+
+# Record the figures after repair
+estimate_parasitics -placement
+report_stage cts
+report_corner_timing cts
+record_figure cts hold_cells $hold_cells
+record_figure cts hold_cell_area_um2 [format %.1f $hold_area]
+record_figure cts hold_cell_area_pct [format %.1f [expr {100.0 * $hold_area / [std_cell_area]}]]
+foreach clock $tree_clocks {
+  report_clock_figures cts $clock ss
+  report_clock_figures cts $clock ff
+}
+save_stage cts

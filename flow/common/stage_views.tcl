@@ -1,0 +1,40 @@
+# Partition views at one corner
+
+source $::env(FLOW_ROOT)/flow/common/platform.tcl
+source $::env(FLOW_ROOT)/flow/common/load.tcl
+source $flow_root/flow/$level/setup.tcl
+set corner $::env(FLOW_CORNER)
+set name [string tolower $corner]
+
+# Load this corner alone, since a view written with several loaded takes the
+# slow corner's clock-to-output
+read_views [list $corner]
+load_stage final
+set ::clock_tree_built 1
+
+# Time the partition as the top will see it. Drop the clock port's driver,
+# which would count into every arc, the source latency and uncertainty, which
+# the top adds itself, the case analysis on scan_en, so that both modes see its
+# arcs, and the global derates, which the top applies to the whole view.
+set file [open $::env(FLOW_SDC)]
+set lines {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*(set_driving_cell|set_clock_latency|set_clock_uncertainty|set_case_analysis)\M} $line]
+      || [regexp {^\s*set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay\s*$} $line]} {
+    continue
+  }
+  lappend lines $line
+}
+close $file
+write_text $out/views_$name.sdc [join $lines "\n"]
+set ::env(FLOW_SDC) $out/views_$name.sdc
+read_constraints views_$name
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+write_timing_model -library_name ${level}_$name $out/${level}_$name.lib
+
+# Write the abstract once, blocking every layer that the partition uses and
+# keeping its pins
+if {$name eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}

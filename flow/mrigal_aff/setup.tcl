@@ -1,0 +1,38 @@
+# Top level settings
+
+# Hardened partitions, read from their abstracts
+set block_levels {aff_port aff_release}
+
+# Outline: a north band for the link buffers and credit registers, the ports in
+# a row under it, the release centred below ports 1 and 2
+set aspect 1.25
+set north_band 10.0
+set channel_width 12.0
+set south_band_least 5.0
+set side_band_least 5.0
+set partition_halo 1.08
+
+# Taps and power grid: the top's rows on M5 and M6 like the partitions, M7
+# straps over everything to join the partitions' M6 pins, and the supply on
+# M8 and M9
+set tap_distance 25
+set grid_m5_pitch 5.4
+set grid_m6_pitch 10.8
+set grid_m7_pitch 10.8
+set grid_m8_pitch 25.0
+set grid_m9_pitch 25.0
+
+# Pins and routing
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.65
+
+# Scan: the top's own flops on chains 14 and 15 (clk) and 16 (pclk). No chain
+# ends on the first stage of a synchronizer.
+set scan_domains {{clk 2 14} {pclk 1 16}}
+set scan_max_length 2000
+set scan_avoid_last {*_sync.sample_q*}
