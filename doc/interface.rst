@@ -258,10 +258,13 @@ The tag fields are used as follows.
 
 Slot numbers run modulo the run-time window W. A flit with s >= W sets
 ``ERROR.window[N]`` and is never released. A flit for a slot of micro-batch m that is
-already held (on any link) sets ``ERROR.duplicate[N]``; the held flit stays the one
-that is released, and the duplicate is never released. When several links deliver
-the same slot in one cycle, the lowest link number holds it and the others are
-duplicates. After either error the link keeps the duplicate or out-of-window flit
+already held (on any link) sets ``ERROR.duplicate[N]``. The scoreboard keeps the link
+that holds the slot, and the slot is released once, with the side-band of the held
+flit. A duplicate that arrives on another link is never released. A duplicate that
+arrives on the link that holds the slot is written into the same SRAM row, so the data
+released for that slot is that of either flit, depending on whether the read came
+first. When several links deliver the same slot in one cycle, the lowest link number
+holds it and the others are duplicates. After either error the link keeps the duplicate or out-of-window flit
 counted as held until a core reset, so credit init on that link and micro-batch is
 refused from then on.
 
