@@ -583,7 +583,10 @@ slot held, any credit owed), the core is in reset or a credit init waits for it.
 flit on a disabled link is seen by a register on the ungated clock, so the drop is
 always counted.
 
-Software stops the upstream before it disables a link. A flit that arrives within two
+Software stops the upstream before it disables a link, and starts an upstream only
+after the ``LINK_EN`` write that enables its link has completed, never while a write
+that disables it is still open. A flit that the upstream sends while the core still
+shows the old enable is otherwise dropped, and its credit is lost. A flit that arrives within two
 cycles of an enable change applied in the core is either accepted or dropped and
 counted.
 
