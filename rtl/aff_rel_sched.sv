@@ -30,7 +30,8 @@ module aff_rel_sched (
 
   // Head pointers hold the head and the three slots after it, modulo the window.
   logic [7:0][3:0][4:0]  head;
-  logic [7:0][1:0]       candidate_ready;
+  logic [7:0][3:0]       ready_ahead;
+  logic [7:0][2:0]       advanced;
   logic [7:0][1:0][3:0]  candidate_port;
   logic [7:0][1:0]       candidate_last;
   logic [7:0]            candidate_split;
@@ -47,12 +48,11 @@ module aff_rel_sched (
   logic [7:0][3:0]       fresh_last;
   logic [7:0][2:0]       fresh_split;
   logic [7:0][3:0][4:0]  moved_head;
-  logic [7:0][1:0]       moved_ready;
   logic [7:0][1:0][3:0]  moved_port;
   logic [7:0][1:0]       moved_last;
   logic [7:0]            moved_split;
+  logic [7:0][1:0]       candidate_ready;
   logic [7:0][3:0][4:0]  stay_head;
-  logic [7:0][1:0]       stay_ready;
   logic [7:0][1:0][3:0]  stay_port;
   logic [7:0][1:0]       stay_last;
   logic [7:0]            stay_split;
@@ -112,8 +112,8 @@ module aff_rel_sched (
 
   // Merge this cycle's notices and check next cycle's written banks
   // A notice for a slot that is already present is a duplicate and leaves the entry as it is.
-  // The ready bit is registered against the banks that the ports write in the SRAM cycle of a
-  // read picked next cycle, so the pick itself starts from flops.
+  // A slot is ready when it is present and its port does not write its bank in the SRAM cycle
+  // of a read picked next cycle, so the pick itself starts from flops.
   always_comb begin
     for (int mb = 0; mb < 8; mb++) begin
       for (int index = 0; index < 4; index++) begin
@@ -147,6 +147,17 @@ module aff_rel_sched (
       for (int index = 0; index < 3; index++) begin
         fresh_split[mb][index] = ~|(fresh_port[mb][index] & fresh_port[mb][index + 1]);
       end
+    end
+  end
+
+  // Select the ready bits of the current candidates
+  // The ready bits of the four slots from the previous head are registered as they are,
+  // and the advance of the previous cycle picks two of them here. This keeps the write
+  // notices, which arrive late, off the advance multiplexers.
+  always_comb begin
+    for (int mb = 0; mb < 8; mb++) begin
+      candidate_ready[mb][0] = |(advanced[mb] & ready_ahead[mb][2:0]);
+      candidate_ready[mb][1] = |(advanced[mb] & ready_ahead[mb][3:1]);
     end
   end
 
@@ -231,13 +242,11 @@ module aff_rel_sched (
     for (int mb = 0; mb < 8; mb++) begin
       if (advance_two[mb]) begin
         moved_head[mb] = {beyond[mb], head[mb][3:2]};
-        moved_ready[mb] = fresh_ready[mb][3:2];
         moved_port[mb] = fresh_port[mb][3:2];
         moved_last[mb] = fresh_last[mb][3:2];
         moved_split[mb] = fresh_split[mb][2];
       end else begin
         moved_head[mb] = {beyond[mb][0], head[mb][3:1]};
-        moved_ready[mb] = fresh_ready[mb][2:1];
         moved_port[mb] = fresh_port[mb][2:1];
         moved_last[mb] = fresh_last[mb][2:1];
         moved_split[mb] = fresh_split[mb][1];
@@ -252,13 +261,11 @@ module aff_rel_sched (
     for (int mb = 0; mb < 8; mb++) begin
       if (!rst_n) begin
         stay_head[mb] = {5'd3, 5'd2, 5'd1, 5'd0};
-        stay_ready[mb] = '0;
         stay_port[mb] = '0;
         stay_last[mb] = '0;
         stay_split[mb] = 1'b0;
       end else begin
         stay_head[mb] = head[mb];
-        stay_ready[mb] = fresh_ready[mb][1:0];
         stay_port[mb] = fresh_port[mb][1:0];
         stay_last[mb] = fresh_last[mb][1:0];
         stay_split[mb] = fresh_split[mb][0];
@@ -271,17 +278,31 @@ module aff_rel_sched (
     for (int mb = 0; mb < 8; mb++) begin
       if (advance_one[mb]) begin
         head[mb] <= moved_head[mb];
-        candidate_ready[mb] <= moved_ready[mb];
         candidate_port[mb] <= moved_port[mb];
         candidate_last[mb] <= moved_last[mb];
         candidate_split[mb] <= moved_split[mb];
       end else begin
         head[mb] <= stay_head[mb];
-        candidate_ready[mb] <= stay_ready[mb];
         candidate_port[mb] <= stay_port[mb];
         candidate_last[mb] <= stay_last[mb];
         candidate_split[mb] <= stay_split[mb];
       end
+    end
+  end
+
+  // Register the ready bits and the advance
+  // The advance needs no reset, because nothing advances while the room flag is low in reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_ahead <= '0;
+    end else begin
+      ready_ahead <= fresh_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int mb = 0; mb < 8; mb++) begin
+      advanced[mb] <= {advance_two[mb], advance_one[mb] & ~advance_two[mb], ~advance_one[mb]};
     end
   end
 

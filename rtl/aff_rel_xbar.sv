@@ -9,7 +9,7 @@ module aff_rel_xbar (
   input  logic [1:0]        issue_last,
   input  logic [3:0]        rdd_valid,
   input  logic [3:0][511:0] rdd_data,
-  output logic              pair_valid,
+  output logic              next_valid,
   output logic              pair_push,
   output logic              pair_drop,
   output logic              pair_second,
@@ -28,6 +28,7 @@ module aff_rel_xbar (
   logic [STAGES-1:0][1:0]      record_last;
   logic [1:0][3:0]             lane_select;
   logic [1:0]                  lane_valid;
+  logic                        pair_valid;
 
   // Shift the record valids from issue to the crossbar
   always_ff @(posedge clk) begin
@@ -78,6 +79,7 @@ module aff_rel_xbar (
   // Push the pair when its lane 0 data is valid
   // A lane 0 record without read data is dropped and counted out of the occupancy, so the
   // queue never offers a pair with an empty lane 0.
+  assign next_valid = record_valid[STAGES-2][0];
   assign pair_valid = |lane_select[0];
   assign pair_push = lane_valid[0];
   assign pair_second = lane_valid[0] & lane_valid[1];

@@ -90,7 +90,7 @@ module aff_release #(
   logic [1:0][4:0]      issue_slot;
   logic [1:0]           issue_last;
 
-  logic                 pair_valid;
+  logic                 next_valid;
   logic                 pair_push;
   logic                 pair_drop;
   logic                 pair_second;
@@ -206,7 +206,7 @@ module aff_release #(
     .issue_last  (issue_last),
     .rdd_valid   ({rdd3_valid, rdd2_valid, rdd1_valid, rdd0_valid}),
     .rdd_data    ({rdd3_data, rdd2_data, rdd1_data, rdd0_data}),
-    .pair_valid  (pair_valid),
+    .next_valid  (next_valid),
     .pair_push   (pair_push),
     .pair_drop   (pair_drop),
     .pair_second (pair_second),
@@ -220,7 +220,7 @@ module aff_release #(
   aff_rel_queue u_queue (
     .clk           (clk),
     .rst_n         (rst_n),
-    .pair_valid    (pair_valid),
+    .next_valid    (next_valid),
     .pair_push     (pair_push),
     .pair_second   (pair_second),
     .pair_data     (pair_data),
