@@ -1,0 +1,52 @@
+# Mrigal-AFF build
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+LEVELS := aff_port aff_release mrigal_aff
+SIGNOFF := signoff
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/tb.mk
+include tools/sim.mk
+-include model/murphi/model.mk
+
+.PHONY: help lint bench-rtl early ci
+
+CI_STEPS := bench-rtl ci-flow early
+
+help:
+	@echo "make ci            what continuous integration runs"
+	@echo "make sim           every testbench run on the RTL"
+	@echo "make model         the protocol models"
+	@echo "make ci-flow       the port partition through placement, its checks and its proof"
+	@echo "make place-LEVEL   one level through placement (LEVEL: $(LEVELS))"
+
+# Lint the whole RTL
+lint:
+	verilator --lint-only -Wall --top-module mrigal_aff $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv)) sim/macros/fakeram7_64x256.sv
+
+# Sign-off groups that need only the sources, at every level
+bench-rtl:
+	@for level in $(LEVELS); do \
+	  echo "== signoff lock, design, bench: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	done
+
+# Constraints and taps of each placed level, before routing
+early: place-aff_port place-aff_release place-mrigal_aff
+	@for level in $(LEVELS); do \
+	  echo "== signoff early: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --early build/flow/$$level/place.def --out build/signoff/$$level.early || exit 1; \
+	done
+
+# Every step of continuous integration, with a count at the end
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== ci step $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
