@@ -571,7 +571,8 @@ written in its SRAM cycle, and the output queue has room. Lane 0 goes to the fir
 eligible head in round-robin order of micro-batch, starting after the micro-batch
 that took lane 0 last; lane 1 goes to that micro-batch's next slot if it is eligible,
 else to the next eligible head in the same order. Each head pointer advances by the
-number of its slots issued and wraps at W.
+number of its slots issued and wraps at W. After a core reset the round robin starts at
+micro-batch 0.
 
 Enables and clock gating
 ------------------------
@@ -621,6 +622,12 @@ in their own domain.
    * - both
      - 40 ns
      - Both of the above.
+
+In the first three ``clk`` cycles after ``rst_n`` falls, ``lnkN_crd_valid``,
+``lnkN_crd_mb`` and the ``sc_*`` outputs can still show the state from before the
+reset, or any state at power-up, because the reset reaches their registers through the
+synchronizer and the reset pipeline. The upstream discards every credit that it sees
+before it restarts its credits.
 
 The core leaves reset 4 or 5 ``clk`` cycles after ``rst_n`` rises (two synchronizer
 stages and two pipeline stages). The APB side sees a core reset within two ``pclk``

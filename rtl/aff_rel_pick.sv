@@ -14,12 +14,18 @@ module aff_rel_pick (
   logic [7:0][7:0] follower;
 
   // Order the micro-batches after the last lane 0 winner
+  // The distances are held in unsigned 3-bit variables, because a size cast of a signed
+  // integer stays signed and would put the far half of the ring first.
   always_comb begin
     for (int first = 0; first < 8; first++) begin
       for (int second = 0; second < 8; second++) begin
         precedes[first][second] = 1'b0;
         for (int winner = 0; winner < 8; winner++) begin
-          if (3'(first - winner - 1) < 3'(second - winner - 1)) begin
+          logic [2:0] first_distance;
+          logic [2:0] second_distance;
+          first_distance = 3'(first - winner - 1);
+          second_distance = 3'(second - winner - 1);
+          if (first_distance < second_distance) begin
             precedes[first][second] = precedes[first][second] | last_winner[winner];
           end
         end
