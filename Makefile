@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 include tools/sim.mk
+include scripts/checks/checks.mk
 -include model/murphi/model.mk
 
 .PHONY: help lint bench-rtl early ci

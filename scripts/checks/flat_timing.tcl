@@ -9,7 +9,7 @@ file mkdir $report_dir
 set tag $mode/[string tolower $corner]
 set failures 0
 
-# The FLOW_* names only satisfy the platform file
+# Give the platform file the names that it reads
 set ::env(FLOW_LEVEL) mrigal_aff
 set ::env(FLOW_OUT) $data
 source $root/flow/common/platform.tcl
@@ -66,6 +66,11 @@ foreach level {aff_port aff_release mrigal_aff} {
   lappend stages [string trim [read $file]]
   close $file
   read_verilog $data/$level.v
+  if {[file exists $data/$level.faults]} {
+    set file [open $data/$level.faults]
+    puts "note: $level was extracted in spite of layout faults ([string trim [read $file]])"
+    close $file
+  }
 }
 link_design mrigal_aff
 set stage [lindex $stages 0]
@@ -94,6 +99,20 @@ if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
 
+# Move the shift mode's scan_en = 1 from the port to the scan flops. OpenSTA
+# passes no rising edge through a clock gate whose test enable is held at 1,
+# which would leave every gated register untimed, so the gates' test enables
+# are left free and timed as gating checks instead.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set enables {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    lappend enables [get_pins [get_full_name $cell]/SE]
+  }
+  set_case_analysis 1 $enables
+  puts "note: scan_en is held at 1 on [llength $enables] scan flops rather than at its port"
+}
+
 # Widen the SRAM's typical view as the port's SDC does, because the top's SDC
 # never names the macro.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
@@ -105,26 +124,38 @@ if {[regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
   puts "flat_timing $tag: $unannotated drivers without parasitics (ports and tie cells)"
 }
 
-# Report the worst setup and hold of each path group
+# Append a timer report to the path report
+proc append_report {command} {
+  global path_report
+  with_output_to_variable text $command
+  set file [open $path_report a]
+  puts $file $text
+  close $file
+}
+
+# Report the worst setup and hold at each capturing clock, from the worst path
+# of every path group
 set path_report $report_dir/[string map {/ _} $tag]_paths.rpt
-set file [open $path_report w]
-close $file
-puts "flat_timing $tag: worst slack per path group"
-foreach group [sta::path_group_names] {
-  if {$group eq "unconstrained"} {
-    continue
-  }
-  set name [string map {" " _} $group]
-  foreach {side label} {max setup min hold} {
-    set ends [find_timing_paths -path_group $group -path_delay $side -group_path_count 1]
-    if {[llength $ends] == 0} {
-      continue
+close [open $path_report w]
+puts "flat_timing $tag: worst slack per capturing clock"
+foreach {side label} {max setup min hold} {
+  set worst [dict create]
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1] {
+    set clock [$end target_clk]
+    set name [expr {$clock eq "NULL" ? "unclocked" : [sta::get_name $clock]}]
+    set slack [expr {[$end slack] * 1e12}]
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+      dict set worst $name $slack
     }
-    set slack [expr {[[lindex $ends 0] slack] * 1e12}]
+  }
+  if {[dict size $worst] == 0} {
+    verdict flat_$label/$tag 0 "no timed path"
+  }
+  dict for {name slack} $worst {
     figure flat_${label}_slack_ps/$tag/$name $slack
     verdict flat_$label/$tag/$name [expr {$slack >= 0}] [format "worst %.1f ps" $slack]
     if {$slack < 0} {
-      report_checks -group_path_count 1 -path_delay $side -path_group $group >> $path_report
+      append_report [list report_checks -path_delay $side -group_path_count 5 -slack_max 0]
     }
   }
 }
@@ -150,7 +181,7 @@ foreach instance $partitions {
       figure boundary_${label}_slack_ps/$tag/${direction}_$instance $worst
       verdict boundary_$label/$tag/${direction}_$instance [expr {$worst >= 0}] [format "worst %.1f ps" $worst]
       if {$worst < 0} {
-        report_checks -through $pins -path_delay $side >> $path_report
+        append_report [list report_checks -through $pins -path_delay $side]
       }
     }
   }
@@ -173,6 +204,14 @@ proc budget_ports {args} {
     }
   }
   return [list ports $patterns]
+}
+
+proc budget_case {value objects} {
+  global budget_constants
+  if {[lindex $objects 0] eq "ports"} {
+    lappend budget_constants {*}[lindex $objects 1]
+  }
+  return ""
 }
 
 proc budget_all {direction args} {
@@ -205,17 +244,19 @@ proc budget_record {direction args} {
 }
 
 proc read_budgets {sdc} {
-  global budget_entries
+  global budget_entries budget_constants
   set budget_entries {}
+  set budget_constants {}
   set reader [interp create -safe]
   foreach command {create_clock create_generated_clock set_clock_uncertainty set_clock_latency
-                   set_timing_derate set_case_analysis set_driving_cell set_load source
+                   set_timing_derate set_driving_cell set_load source
                    set_max_transition set_false_path set_max_delay set_min_delay
                    set_multicycle_path set_disable_timing get_clocks get_lib_cells get_pins
                    all_clocks set_clock_groups set_input_transition} {
     $reader alias $command budget_ignore
   }
   $reader alias get_ports budget_ports
+  $reader alias set_case_analysis budget_case
   $reader alias all_inputs budget_all input
   $reader alias all_outputs budget_all output
   $reader alias at_mean_arrival budget_reference
@@ -256,18 +297,23 @@ proc port_budget {entries port direction side} {
   return $found
 }
 
+# Read a timing property, or nothing where it is unset, infinite or NaN
 proc property_number {pin property} {
   set value [get_property $pin $property]
-  if {[string is double -strict $value]} {
+  if {[string is double -strict $value] && ![catch {expr {abs($value) < 1e9}} finite] && $finite} {
     return $value
   }
   return ""
 }
 
-# Mean clock arrival at the rising-edge registers of one instance, midway
-# between early and late, as the SDC helper counts it
+# Average the clock arrival at the rising-edge registers of one instance,
+# midway between early and late. Ideal clocks count as 0, because the timer
+# still keeps propagated times at their pins.
 proc mean_arrival {prefix} {
-  global register_pins partitions
+  global register_pins partitions stage
+  if {$stage eq "place"} {
+    return 0.0
+  }
   set sum 0.0
   set count 0
   foreach pin $register_pins {
@@ -314,6 +360,7 @@ foreach instance $partitions {
     set sdc [string map [list MODE $mode] $::env(CHECK_SDC_$level)]
   }
   set entries [read_budgets $sdc]
+  set constants $budget_constants
   set mean [mean_arrival $instance]
   if {$mean eq ""} {
     verdict budget/$tag/$instance/clock 0 "no register of $instance is clocked"
@@ -323,17 +370,30 @@ foreach instance $partitions {
 
   # Collect the worst effective delay of each budget entry
   set worst [dict create]
-  set untimed 0
-  set unmapped 0
+  set untimed {}
+  set unmapped {}
+  set unloaded {}
   foreach pin [get_pins $instance/*] {
     set port [lindex [split [get_full_name $pin] /] end]
     if {$port eq "clk"} {
       continue
     }
     set direction [get_property $pin direction]
+
+    # Skip a port that the partition's SDC holds constant
+    regsub {\[\d+\]$} $port "" base
+    set constant 0
+    foreach pattern $constants {
+      if {[string match $pattern $base]} {
+        set constant 1
+      }
+    }
+    if {$constant} {
+      continue
+    }
     set inner [get_nets -quiet $instance/$port]
     if {[llength $inner] == 0} {
-      incr unmapped
+      lappend unmapped $port
       continue
     }
     set leaves {}
@@ -346,7 +406,11 @@ foreach instance $partitions {
       }
     }
     if {[llength $leaves] == 0} {
-      incr unmapped
+      if {$direction eq "input"} {
+        lappend unloaded $port
+      } else {
+        lappend unmapped $port
+      }
       continue
     }
     foreach side {max min} {
@@ -360,13 +424,13 @@ foreach instance $partitions {
         foreach edge {rise fall} {
           set arrival [property_number $leaf arrival_${side}_$edge]
           set slack [property_number $leaf slack_${side}_$edge]
-          if {$arrival eq "" || abs($arrival) > 1e9} {
+          if {$arrival eq ""} {
             continue
           }
           if {$direction eq "input"} {
             set delay [expr {$arrival - $mean}]
           } else {
-            if {$slack eq "" || abs($slack) > 1e9} {
+            if {$slack eq ""} {
               continue
             }
             if {$side eq "max"} {
@@ -382,7 +446,7 @@ foreach instance $partitions {
         }
       }
       if {$effective eq ""} {
-        incr untimed
+        lappend untimed $port/$side
         continue
       }
       set key [list $direction $side $objects $value]
@@ -396,11 +460,14 @@ foreach instance $partitions {
       }
     }
   }
-  if {$unmapped > 0} {
-    verdict budget/$tag/$instance/pins 0 "$unmapped ports have no net or cell inside"
+  if {[llength $unmapped] > 0} {
+    verdict budget/$tag/$instance/pins 0 "no net or driver inside for [lrange $unmapped 0 9]"
   }
-  if {$untimed > 0} {
-    puts "flat_timing $tag: $instance has $untimed port budgets on untimed pins"
+  if {[llength $unloaded] > 0} {
+    puts "flat_timing $tag: $instance leaves inputs unread: [lrange $unloaded 0 9]"
+  }
+  if {[llength $untimed] > 0} {
+    puts "flat_timing $tag: $instance has budgets on untimed pins: [lrange $untimed 0 9]"
   }
 
   # Compare each with its budget

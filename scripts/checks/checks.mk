@@ -1,0 +1,182 @@
+# Project checks beside sign-off
+
+CHECK_BUILD := build/checks
+CHECK_SCRIPTS := scripts/checks
+CHECK_CASES := tests/cases/checks
+CHECK_LEVELS := aff_port aff_release mrigal_aff
+CHECK_CORNERS := SS FF
+CHECK_MODES := func shift
+CHECK_TIMER := sta -no_init -exit
+# Keep every layout session to four threads
+CHECK_LAYOUT = $(subst -threads $(FLOW_THREADS),-threads 4,$(PNR_RUN))
+CHECK_PYTHON := python3
+
+# Routed data once every level has it, else placed data
+CHECK_ROUTED := $(and $(wildcard $(FLOW_BUILD)/aff_port/final.odb),$(wildcard $(FLOW_BUILD)/aff_release/final.odb),$(wildcard $(FLOW_BUILD)/mrigal_aff/final.odb))
+CHECK_STAGE ?= $(if $(CHECK_ROUTED),final,place)
+CHECK_DATA = $(CHECK_BUILD)/data/$(CHECK_STAGE)
+
+check_env = env FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1)
+
+.PHONY: check-data check-flat-timing check-clocks check-cells check-scan check-reset-x test-checks \
+  $(addprefix check-clocks-,aff_port aff_release)
+
+# Netlist and parasitics of a level, written from one database
+$(CHECK_BUILD)/data/final/%.spef: $(FLOW_BUILD)/%/final.odb $(CHECK_SCRIPTS)/parasitics.tcl
+	@mkdir -p $(@D)
+	@echo "== parasitics of $*, extracted from the routed database"
+	@$(call check_env,$*) CHECK_OUT=$(@D) CHECK_STAGE=final $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/parasitics.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(CHECK_BUILD)/data/place/%.spef: $(FLOW_BUILD)/%/place.odb $(CHECK_SCRIPTS)/parasitics.tcl
+	@mkdir -p $(@D)
+	@echo "== parasitics of $*, estimated from the placed database"
+	@$(call check_env,$*) CHECK_OUT=$(@D) CHECK_STAGE=place $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/parasitics.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+check-data: $(foreach level,$(CHECK_LEVELS),$(CHECK_DATA)/$(level).spef)
+
+# Run one timer script in every mode and corner at once, and fail if one fails
+# (arguments: script, output folder, extra environment)
+define check_sessions
+	@mkdir -p $(2)
+	@status=0; jobs=; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    env FLOW_ROOT=$(CURDIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DATA=$(CHECK_DATA) \
+	      CHECK_OUT=$(2) $(3) $(CHECK_TIMER) $(1) > $(2)/$${mode}_$${corner}.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    echo "== $$mode $$corner"; \
+	    grep -h '^PASS\|^FAIL\|^FIGURE\|^note\|^[a-z_0-9]*[: ]' $(2)/$${mode}_$${corner}.log | grep -v '^Warning'; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+# Flat timing of the top with every partition's netlist and parasitics
+check-flat-timing: check-data
+	@echo "== flat timing on $(CHECK_STAGE) data, $(CHECK_MODES) at $(CHECK_CORNERS)"
+	$(call check_sessions,$(CHECK_SCRIPTS)/flat_timing.tcl,$(CHECK_BUILD)/flat,)
+
+# Clock insertion, skew and slew over every level
+check-clocks: check-data
+	@echo "== clock figures on $(CHECK_STAGE) data, $(CHECK_MODES) at $(CHECK_CORNERS)"
+	$(call check_sessions,$(CHECK_SCRIPTS)/clock_figures.tcl,$(CHECK_BUILD)/clocks,CHECK_LEVEL=mrigal_aff)
+
+# A partition's own clock report, from its own routed data
+$(addprefix check-clocks-,aff_port aff_release): check-clocks-%: $(CHECK_BUILD)/data/final/%.spef
+	@echo "== clock figures of $* alone"
+	$(call check_sessions,$(CHECK_SCRIPTS)/clock_figures.tcl,$(CHECK_BUILD)/clocks_$*,CHECK_LEVEL=$* CHECK_DATA=$(CHECK_BUILD)/data/final)
+
+# Utilization, channels, hold buffers and SLVT share; the top adds up the levels
+check-cells:
+	@mkdir -p $(CHECK_BUILD)/cells
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  echo "== cell figures of $$level"; \
+	  $(call check_env,$$level) CHECK_OUT=$(CHECK_BUILD)/cells CHECK_STAGE=$(CHECK_STAGE) \
+	    $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/cell_figures.tcl > $(CHECK_BUILD)/cells/$$level.log 2>&1 || status=1; \
+	  grep -h '^PASS\|^FAIL\|^FIGURE\|^cell_figures' $(CHECK_BUILD)/cells/$$level.log; \
+	done; \
+	exit $$status
+
+# Shift a pattern through every chain of every level
+CHECK_SCAN_CHAINS_aff_port := 2
+CHECK_SCAN_CHAINS_aff_release := 6
+CHECK_SCAN_CHAINS_mrigal_aff := 17
+CHECK_SCAN_NETLISTS_aff_port := aff_port
+CHECK_SCAN_NETLISTS_aff_release := aff_release
+CHECK_SCAN_NETLISTS_mrigal_aff := aff_port aff_release mrigal_aff
+CHECK_SRAM_MODEL := sim/macros/fakeram7_64x256.sv
+
+check_scan_command = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_flush.py --level $(1) --chains $(CHECK_SCAN_CHAINS_$(1)) \
+  --model $(CHECK_SRAM_MODEL) --out $(2) $(foreach netlist,$(CHECK_SCAN_NETLISTS_$(1)),--netlist $(3)/$(netlist).v)
+
+check-scan: check-data
+	@mkdir -p $(CHECK_BUILD)/scan
+	@echo "== scan shift on $(CHECK_STAGE) netlists"
+	@status=0; jobs=; \
+	for level in $(CHECK_LEVELS); do \
+	  case $$level in \
+	    aff_port) command="$(call check_scan_command,aff_port,$(CHECK_BUILD)/scan/aff_port,$(CHECK_DATA))";; \
+	    aff_release) command="$(call check_scan_command,aff_release,$(CHECK_BUILD)/scan/aff_release,$(CHECK_DATA))";; \
+	    mrigal_aff) command="$(call check_scan_command,mrigal_aff,$(CHECK_BUILD)/scan/mrigal_aff,$(CHECK_DATA))";; \
+	  esac; \
+	  $$command > $(CHECK_BUILD)/scan/$$level.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for level in $(CHECK_LEVELS); do \
+	  echo "== $$level"; grep -h '^PASS\|^FAIL\|^FIGURE\|^scan_flush' $(CHECK_BUILD)/scan/$$level.log; \
+	done; \
+	exit $$status
+
+# Four-state simulation of the flat netlist through each reset
+check_reset_command = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/reset_x.py --bench $(CHECK_SCRIPTS)/reset_x_tb.sv \
+  --model $(CHECK_SRAM_MODEL) --out $(1) $(foreach netlist,$(2),--netlist $(netlist))
+
+check-reset-x: check-data
+	@echo "== four-state reset simulation on $(CHECK_STAGE) netlists"
+	@$(call check_reset_command,$(CHECK_BUILD)/reset_x,$(CHECK_DATA)/aff_port.v $(CHECK_DATA)/aff_release.v $(CHECK_DATA)/mrigal_aff.v)
+
+# Bad inputs, each of which must fail on its own item
+CHECK_TEST := $(CHECK_BUILD)/test
+
+# Run a command that must fail and print the line that it must fail on
+# (arguments: name, log, expected pattern, command)
+define check_expect_failure
+	@echo "== $(1): expected to fail"
+	@if $(4) > $(2) 2>&1; then \
+	  echo "== $(1) passed a bad input: FAILED"; exit 1; \
+	fi
+	@grep -h '$(3)' $(2) | head -5
+	@if grep -q '$(3)' $(2); then \
+	  echo "== $(1) failed as expected"; \
+	else \
+	  echo "== $(1) failed, but not on $(3): FAILED"; exit 1; \
+	fi
+endef
+
+test-checks: test-check-flat-timing test-check-clocks test-check-cells test-check-scan test-check-reset-x
+
+.PHONY: test-check-flat-timing test-check-clocks test-check-cells test-check-scan test-check-reset-x
+
+# A port budget for the read data that no port context can meet
+test-check-flat-timing: check-data
+	@mkdir -p $(CHECK_TEST)/flat
+	$(call check_expect_failure,flat timing with $(CHECK_CASES)/port_read_data_budget.sdc,$(CHECK_TEST)/flat/func_SS.log,^FAIL budget/func/ss/u_port1/output_max/rdd_\*,\
+	  env FLOW_ROOT=$(CURDIR) CHECK_MODE=func CHECK_CORNER=SS CHECK_DATA=$(CHECK_DATA) CHECK_OUT=$(CHECK_TEST)/flat \
+	  CHECK_SDC_aff_port=$(CHECK_CASES)/port_read_data_budget.sdc $(CHECK_TIMER) $(CHECK_SCRIPTS)/flat_timing.tcl)
+
+# A clock-path slew limit that the port's tree can't meet
+test-check-clocks: $(CHECK_BUILD)/data/final/aff_port.spef
+	@mkdir -p $(CHECK_TEST)/clocks
+	$(call check_expect_failure,clock figures with $(CHECK_CASES)/port_clock_slew.sdc,$(CHECK_TEST)/clocks/func_SS.log,^FAIL clock_tree_slew/aff_port,\
+	  env FLOW_ROOT=$(CURDIR) CHECK_LEVEL=aff_port CHECK_MODE=func CHECK_CORNER=SS CHECK_DATA=$(CHECK_BUILD)/data/final \
+	  CHECK_OUT=$(CHECK_TEST)/clocks CHECK_SDC=$(CHECK_CASES)/port_clock_slew.sdc $(CHECK_TIMER) $(CHECK_SCRIPTS)/clock_figures.tcl)
+
+# Port 0 moved west, which widens its channel to port 1
+test-check-cells:
+	@mkdir -p $(CHECK_TEST)/cells
+	$(call check_expect_failure,cell figures with $(CHECK_CASES)/port_moved_west.tcl,$(CHECK_TEST)/cells/mrigal_aff.log,^FAIL channel/u_port0/u_port1,\
+	  $(call check_env,mrigal_aff) CHECK_OUT=$(CHECK_TEST)/cells CHECK_STAGE=$(CHECK_STAGE) \
+	  CHECK_EDIT=$(CHECK_CASES)/port_moved_west.tcl $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/cell_figures.tcl)
+
+# A port netlist with the scan input of one flop cut from its chain
+test-check-scan: check-data
+	@mkdir -p $(CHECK_TEST)/scan
+	@$(CHECK_PYTHON) $(CHECK_CASES)/scan_cut.py $(CHECK_DATA)/aff_port.v $(CHECK_TEST)/scan/aff_port.v
+	$(call check_expect_failure,scan shift on a cut chain,$(CHECK_TEST)/scan/aff_port.log,^FAIL scan/aff_port/chain_,\
+	  $(call check_scan_command,aff_port,$(CHECK_TEST)/scan/run,$(CHECK_TEST)/scan))
+
+# A top netlist whose first credit register has lost its reset
+test-check-reset-x: check-data
+	@mkdir -p $(CHECK_TEST)/reset_x
+	@$(CHECK_PYTHON) $(CHECK_CASES)/credit_reset_removed.py $(CHECK_DATA)/mrigal_aff.v $(CHECK_TEST)/reset_x/mrigal_aff.v
+	$(call check_expect_failure,reset simulation without the credit register's reset,$(CHECK_TEST)/reset_x/check.log,^FAIL reset_x/core_alone_from_power_up/core,\
+	  $(call check_reset_command,$(CHECK_TEST)/reset_x/run,$(CHECK_DATA)/aff_port.v $(CHECK_DATA)/aff_release.v $(CHECK_TEST)/reset_x/mrigal_aff.v) --run 1)
