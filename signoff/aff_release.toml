@@ -71,3 +71,8 @@ input_ns = [0.0, 5.485]
 output_ns = [0.0, 5.485]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["window[5]"]
+reason = "the release keeps W - 1, which fits in five bits for every window up to 32"
