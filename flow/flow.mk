@@ -28,9 +28,11 @@ FLOW_SDC_mrigal_aff ?= constraints/mrigal_aff.func.sdc
 FLOW_COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
 FLOW_FLOORPLAN_TCL := $(FLOW_COMMON_TCL) flow/common/stage_floorplan.tcl flow/common/macros.tcl \
   flow/common/pins.tcl flow/common/grid.tcl flow/common/scan.tcl
-FLOW_PLACE_TCL := $(FLOW_COMMON_TCL) flow/common/stage_place.tcl flow/common/scan.tcl flow/common/report.tcl
+FLOW_PLACE_TCL := $(FLOW_COMMON_TCL) flow/common/stage_place.tcl flow/common/pins.tcl flow/common/scan.tcl \
+  flow/common/report.tcl
 FLOW_CTS_TCL := $(FLOW_COMMON_TCL) flow/common/stage_cts.tcl flow/common/grid.tcl flow/common/report.tcl
 FLOW_ROUTE_TCL := $(FLOW_COMMON_TCL) flow/common/stage_route.tcl flow/common/grid.tcl flow/common/report.tcl
+FLOW_ECO_TCL := $(FLOW_COMMON_TCL) flow/common/stage_eco.tcl flow/common/grid.tcl flow/common/report.tcl
 FLOW_FINAL_TCL := $(FLOW_COMMON_TCL) flow/common/stage_final.tcl flow/common/grid.tcl flow/common/report.tcl
 FLOW_VIEWS_TCL := $(FLOW_COMMON_TCL) flow/common/stage_views.tcl
 
@@ -91,10 +93,18 @@ route-$(1): cts-$(1)
 	  $$(call flow_env,$(1)) $$(PNR_RUN) flow/common/stage_route.tcl
 	@cat $(FLOW_BUILD)/$(1)/figures_grt.txt $(FLOW_BUILD)/$(1)/figures_route.txt
 
+# Repair hold on extracted wires where it falls short, and route those nets again
+eco-$(1): route-$(1)
+	@$(FLOW_STAGE) $(1)/eco $(FLOW_BUILD)/$(1)/eco.stamp $(FLOW_BUILD)/$(1)/logs/eco.log \
+	  "$(FLOW_BUILD)/$(1)/route.odb $$(FLOW_SDC_$(1)) $$(FLOW_ECO_TCL) flow/$(1)/setup.tcl $$(FLOW_ROUTE_INPUTS_$(1))" \
+	  "$(FLOW_BUILD)/$(1)/eco.odb $(FLOW_BUILD)/$(1)/eco.def $(FLOW_BUILD)/$(1)/eco.v" \
+	  $$(call flow_env,$(1)) $$(PNR_RUN) flow/common/stage_eco.tcl
+	@cat $(FLOW_BUILD)/$(1)/figures_eco.txt
+
 # Write the layout and time it on extracted wires
-final-$(1): route-$(1)
+final-$(1): eco-$(1)
 	@$(FLOW_STAGE) $(1)/final $(FLOW_BUILD)/$(1)/final.stamp $(FLOW_BUILD)/$(1)/logs/final.log \
-	  "$(FLOW_BUILD)/$(1)/route.odb $$(FLOW_SDC_$(1)) $$(FLOW_FINAL_TCL) flow/$(1)/setup.tcl $$(FLOW_ROUTE_INPUTS_$(1))" \
+	  "$(FLOW_BUILD)/$(1)/eco.odb $$(FLOW_SDC_$(1)) $$(FLOW_FINAL_TCL) flow/$(1)/setup.tcl $$(FLOW_ROUTE_INPUTS_$(1))" \
 	  "$(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v" \
 	  $$(call flow_env,$(1)) $$(PNR_RUN) flow/common/stage_final.tcl
 	@cat $(FLOW_BUILD)/$(1)/figures_final.txt
@@ -152,7 +162,7 @@ check-place-$(1): place-$(1)
 check-floorplan-$(1): place-$(1)
 	$$(call flow_env,$(1)) FLOW_DB=$(FLOW_BUILD)/$(1)/place.odb $$(PNR_RUN) scripts/check_floorplan.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) abstract-$(1) \
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1) abstract-$(1) \
   picture-$(1) picture-route-$(1) equiv-$(1) check-place-$(1) check-floorplan-$(1)
 endef
 

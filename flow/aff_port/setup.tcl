@@ -50,3 +50,7 @@ set route_adjustment 0.25
 set route_setup_margin 5
 set route_hold_margin 10
 set route_setup_limit 20
+
+# Hold on extracted wires: the global routes read hold up to 14 ps better, so
+# the ends under this margin are repaired once more after detailed routing
+set eco_hold_margin 5

@@ -34,11 +34,11 @@ foreach port {1 2} {
   set left [expr {($port - 1) * ($port_width + $channel_width)}]
   set middle [expr {$left + $port_width / 2}]
   set read_data [find_ports "rdd${port}_data*"]
-  place_pin_row [lrange $read_data 0 255] north $pin_layer_vertical \
+  place_pin_rows [lrange $read_data 0 255] north $pin_layers_vertical \
     [expr {$left + 1.0}] [expr {$middle - 9.0}]
-  place_pin_row [find_ports "rdd${port}_valid wn${port}_* rd${port}_*"] north $pin_layer_vertical \
+  place_pin_rows [find_ports "rdd${port}_valid wn${port}_* rd${port}_*"] north $pin_layers_vertical \
     [expr {$middle - 8.0}] [expr {$middle - 1.0}]
-  place_pin_row [lrange $read_data 256 511] north $pin_layer_vertical \
+  place_pin_rows [lrange $read_data 256 511] north $pin_layers_vertical \
     [expr {$middle + 9.0}] [expr {$left + $port_width - 1.0}]
 }
 
@@ -51,19 +51,19 @@ place_pin_row [find_ports {rst_n scan_en}] north $pin_layer_vertical \
 # Port 0 enters the west edge and port 3 the east edge, read data low bits to
 # the south; control, status and scan take the south end of the west edge
 set control_top [expr {$height * 0.25}]
-place_pin_row [find_ports {window* err_clear* st_err_* scan_in* scan_out*}] west \
-  $pin_layer_horizontal 1.0 [expr {$control_top - 1.0}]
-place_pin_row [find_ports {rdd0_data* rdd0_valid wn0_* rd0_*}] west $pin_layer_horizontal \
+place_pin_rows [find_ports {window* err_clear* st_err_* scan_in* scan_out*}] west \
+  $pin_layers_horizontal 1.0 [expr {$control_top - 1.0}]
+place_pin_rows [find_ports {rdd0_data* rdd0_valid wn0_* rd0_*}] west $pin_layers_horizontal \
   $control_top [expr {$height - 1.0}]
-place_pin_row [find_ports {rdd3_data* rdd3_valid wn3_* rd3_*}] east $pin_layer_horizontal \
+place_pin_rows [find_ports {rdd3_data* rdd3_valid wn3_* rd3_*}] east $pin_layers_horizontal \
   1.0 [expr {$height - 1.0}]
 
 # The stage-core port leaves the south edge, lane 0 west, lane 1 east and the
 # side-band between them
 set sc_data [find_ports {sc_data*}]
-place_pin_row [lrange $sc_data 0 511] south $pin_layer_vertical 1.0 [expr {$centre - 4.0}]
-place_pin_row [find_ports {sc_valid sc_ready sc_lane_*}] south $pin_layer_vertical \
+place_pin_rows [lrange $sc_data 0 511] south $pin_layers_vertical 1.0 [expr {$centre - 4.0}]
+place_pin_rows [find_ports {sc_valid sc_ready sc_lane_*}] south $pin_layers_vertical \
   [expr {$centre - 3.0}] [expr {$centre + 3.0}]
-place_pin_row [lrange $sc_data 512 1023] south $pin_layer_vertical [expr {$centre + 4.0}] [expr {$width - 1.0}]
+place_pin_rows [lrange $sc_data 512 1023] south $pin_layers_vertical [expr {$centre + 4.0}] [expr {$width - 1.0}]
 
 check_pins_placed

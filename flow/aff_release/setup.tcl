@@ -13,10 +13,12 @@ set tap_distance 25
 set grid_m5_pitch 5.4
 set grid_m6_pitch 10.8
 
-# Pins and routing: vertical layer on the north and south edges, horizontal on
-# the east and west edges
+# Pins and routing: vertical layers on the north and south edges, horizontal on
+# the east and west edges, in turn. On one layer the side edges' pins stood
+# two tracks apart, and the top's router left markers at them.
 set pin_layer_vertical M5
-set pin_layer_horizontal M4
+set pin_layers_vertical {M3 M5}
+set pin_layers_horizontal {M4 M6}
 set signal_layers M2-M6
 set clock_layers M4-M6
 
@@ -44,3 +46,7 @@ set route_adjustment 0.25
 set route_setup_margin 5
 set route_hold_margin 10
 set route_setup_limit 20
+
+# Hold on extracted wires: the global routes read hold up to 14 ps better, so
+# the ends under this margin are repaired once more after detailed routing
+set eco_hold_margin 5

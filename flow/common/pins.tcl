@@ -35,8 +35,10 @@ proc compare_port_names {first second} {
 
 # Spread ports evenly over a stretch of one edge, on the tracks of a layer.
 # On the north and south edges the stretch runs west to east, on the east and
-# west edges south to north.
-proc place_pin_row {ports edge layer from to} {
+# west edges south to north. With clear set, tracks that a supply strap of the
+# layer crosses at the edge are left out, since a pin there would be pushed
+# onto a neighbour's track.
+proc place_pin_row {ports edge layer from to {clear 0}} {
   set count [llength $ports]
   if {$count == 0} {
     return
@@ -51,10 +53,23 @@ proc place_pin_row {ports edge layer from to} {
   }
 
   # Keep the tracks inside the stretch and take every n-th one
+  set blocked {}
+  if {$clear} {
+    set blocked [supply_spans $tech_layer $edge]
+  }
   set usable {}
   foreach track $tracks {
     set position [microns $track]
-    if {$position >= $from && $position <= $to} {
+    if {$position < $from || $position > $to} {
+      continue
+    }
+    set free 1
+    foreach span $blocked {
+      if {$position >= [lindex $span 0] && $position <= [lindex $span 1]} {
+        set free 0
+      }
+    }
+    if {$free} {
       lappend usable $position
     }
   }
@@ -121,4 +136,76 @@ proc check_pins_placed {} {
   if {[llength $missing] > 0} {
     error "[llength $missing] ports have no pin, such as [lrange $missing 0 4]"
   }
+}
+
+# Keep each port's own buffer through repair, which would otherwise remove
+# some and leave the port on logic. Only nets that join a port to exactly one
+# cell are held, so the clocks and the scan enable's tree stay free.
+proc keep_port_buffers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set held 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "keep_port_buffers: $held port nets held"
+}
+
+# Spread ports over a stretch of one edge on several layers in turn, so that
+# neighbours on one layer stand twice as far apart
+proc place_pin_rows {ports edge layers from to} {
+  set count [llength $layers]
+  for {set index 0} {$index < $count} {incr index} {
+    set share {}
+    for {set port $index} {$port < [llength $ports]} {incr port $count} {
+      lappend share [lindex $ports $port]
+    }
+    place_pin_row $share $edge [lindex $layers $index] $from $to 1
+  }
+}
+
+# List the spans along an edge that the supply straps of a layer cover where
+# they reach that edge, widened by the layer's spacing and a pin's half width
+proc supply_spans {tech_layer edge} {
+  set die [[block] getDieArea]
+  set margin [expr {[$tech_layer getSpacing] + [$tech_layer getWidth] / 2}]
+  set spans {}
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $tech_layer} {
+          continue
+        }
+        switch $edge {
+          north {set touches [expr {[$box yMax] >= [$die yMax]}]}
+          south {set touches [expr {[$box yMin] <= [$die yMin]}]}
+          east {set touches [expr {[$box xMax] >= [$die xMax]}]}
+          west {set touches [expr {[$box xMin] <= [$die xMin]}]}
+        }
+        if {!$touches} {
+          continue
+        }
+        if {$edge eq "north" || $edge eq "south"} {
+          lappend spans [list [microns [expr {[$box xMin] - $margin}]] [microns [expr {[$box xMax] + $margin}]]]
+        } else {
+          lappend spans [list [microns [expr {[$box yMin] - $margin}]] [microns [expr {[$box yMax] + $margin}]]]
+        }
+      }
+    }
+  }
+  return $spans
 }

@@ -81,11 +81,17 @@ proc report_corner_timing {stage} {
 
 # Record the network latency of one clock at one corner: the earliest and the
 # latest register or SRAM clock pin, derates included, and their spread
-proc report_clock_figures {stage clock corner} {
+proc report_clock_figures {stage clock corner {scope level}} {
   global out
-  tee -quiet -variable text [list report_clock_latency -clock $clock -corner $corner -digits 1]
+  set options {}
+  set prefix clock_${clock}_$corner
+  if {$scope eq "chip"} {
+    set options -include_internal_latency
+    set prefix chip_${clock}_$corner
+  }
+  tee -quiet -variable text [list report_clock_latency -clock $clock -corner $corner -digits 1 {*}$options]
   set file [open $out/${stage}_clock_$clock.rpt a]
-  puts $file "Corner $corner\n$text"
+  puts $file "Corner $corner $scope\n$text"
   close $file
   # Read the rising edge's block, where a late figure stands in the second column
   set early ""
@@ -106,12 +112,12 @@ proc report_clock_figures {stage clock corner} {
     }
   }
   if {$early eq "" || $late eq ""} {
-    record_figure $stage clock_${clock}_${corner}_insertion_ps unknown
+    record_figure $stage ${prefix}_insertion_ps unknown
     return
   }
-  record_figure $stage clock_${clock}_${corner}_insertion_min_ps $early
-  record_figure $stage clock_${clock}_${corner}_insertion_max_ps $late
-  record_figure $stage clock_${clock}_${corner}_spread_ps [format %.1f [expr {$late - $early}]]
+  record_figure $stage ${prefix}_insertion_min_ps $early
+  record_figure $stage ${prefix}_insertion_max_ps $late
+  record_figure $stage ${prefix}_spread_ps [format %.1f [expr {$late - $early}]]
 }
 
 # Count the cells that are not in a dictionary of earlier names, and their area
@@ -124,6 +130,22 @@ proc new_cells {before} {
       incr count
       set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
+  }
+  return [list $count $area]
+}
+
+# Count the design's cells and their area, without macros, taps and fill
+proc design_cells {} {
+  global tap_master filler_cells
+  set count 0
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[is_macro $inst] || [$master getName] eq $tap_master || [$master getName] in $filler_cells} {
+      continue
+    }
+    incr count
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   return [list $count $area]
 }

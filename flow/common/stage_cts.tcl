@@ -56,4 +56,10 @@ foreach clock $tree_clocks {
   report_clock_figures cts $clock ss
   report_clock_figures cts $clock ff
 }
+
+# Count the partitions' own insertion too, for every register of the chip
+if {[info exists block_levels]} {
+  report_clock_figures cts clk ss chip
+  report_clock_figures cts clk ff chip
+}
 save_stage cts

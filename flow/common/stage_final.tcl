@@ -9,7 +9,7 @@ source $flow_root/flow/$level/setup.tcl
 file delete $out/figures_final.txt {*}[glob -nocomplain $out/final_clock_*.rpt]
 
 read_views {SS FF}
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 read_constraints final
 set_propagated_clock [all_clocks]
@@ -45,17 +45,14 @@ foreach clock $tree_clocks {
   report_clock_figures final $clock ff
 }
 
-# Count cells without taps and fill
-set counted 0
-set area 0.0
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {[is_macro $inst] || [$master getName] eq $tap_master || [$master getName] in $filler_cells} {
-    continue
-  }
-  incr counted
-  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+# Count the partitions' own insertion too, for every register of the chip
+if {[info exists block_levels]} {
+  report_clock_figures final clk ss chip
+  report_clock_figures final clk ff chip
 }
+
+# Count cells without taps and fill
+lassign [design_cells] counted area
 record_figure final cells $counted
 record_figure final cell_area_um2 [format %.1f $area]
 record_figure final utilization_pct [format %.2f [expr {100.0 * ([macro_area] + $area) / [core_area]}]]

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/common/platform.tcl
 source $::env(FLOW_ROOT)/flow/common/load.tcl
-foreach part {grid scan report} {
+foreach part {grid pins scan report} {
   source $flow_root/flow/common/$part.tcl
 }
 source $flow_root/flow/$level/setup.tcl
@@ -31,6 +31,7 @@ connect_supplies
 
 # Buffer the ports and place again for timing, with the chains in
 buffer_ports -buffer_cell $port_buffer
+keep_port_buffers
 global_placement -timing_driven -incremental -density $place_density
 
 # Repair slew, load and fan-out, then setup at the slow corner

@@ -45,7 +45,7 @@ report_corner_timing grt
 record_figure grt hold_cells_added $hold_cells
 record_figure grt hold_cell_area_added_um2 [format %.1f $hold_area]
 record_figure grt overflow_gcell_edges 0
-record_figure grt cells [llength [[block] getInsts]]
+record_figure grt cells [lindex [design_cells] 0]
 foreach clock $tree_clocks {
   report_clock_figures grt $clock ss
 }

@@ -33,8 +33,13 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_timing_model -library_name ${level}_$name $out/${level}_$name.lib
 
-# Write the abstract once, blocking every layer that the partition uses and
-# keeping its pins
+# Write the abstract once, with the shapes of the outer micron and the rest
+# of every layer closed. A LEF closed to the edge overhangs it by the M5
+# straps' 23 nm and shorts every wire that the top brings to a pin. The
+# release's shapes stay as drawn: grown by the default factor, the south pins
+# of its stage-core port merge into one band of obstruction, and the top's
+# router left spacing markers beside a dozen of them.
+set bloat [dict get {aff_port 10 aff_release 1} $level]
 if {$name eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  write_abstract_lef -bloat_factor $bloat -edge_detail 1.0 $out/$level.lef
 }

@@ -4,11 +4,13 @@
 set block_levels {aff_port aff_release}
 
 # Outline: a north band for the link buffers and credit registers, the ports in
-# a row under it, the release centred below ports 1 and 2
+# a row under it, the release centred below ports 1 and 2. The south band
+# holds a buffer for each of the 1,046 stage-core pins, between the release's
+# pins and the die's. At 5 um the router left markers at three release pins.
 set aspect 1.25
 set north_band 10.0
 set channel_width 12.0
-set south_band_least 5.0
+set south_band_least 10.0
 set side_band_least 5.0
 set partition_halo 1.08
 
@@ -36,3 +38,26 @@ set place_density 0.65
 set scan_domains {{clk 2 14} {pclk 1 16}}
 set scan_max_length 2000
 set scan_avoid_last {*_sync.sample_q*}
+
+# Clock trees: clock wires estimated on M5, which carries the branches, and the
+# trunk built of BUFx16f repeaters on M6 and M7
+set tree_clocks {clk pclk}
+set clock_wire_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_layers M6-M7
+
+# Repair margins, as in the partitions
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 20
+
+# Routing: the platform's capacity cut on every layer, and the setup miss on
+# the global routes beyond which detailed routing is not started
+set route_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 10
+set route_setup_limit 20
+
+# Hold on extracted wires: the global routes read hold up to 14 ps better, so
+# the ends under this margin are repaired once more after detailed routing
+set eco_hold_margin 5

@@ -1,0 +1,91 @@
+# Hold repair on extracted wires
+
+source $::env(FLOW_ROOT)/flow/common/platform.tcl
+source $::env(FLOW_ROOT)/flow/common/load.tcl
+foreach part {grid report} {
+  source $flow_root/flow/common/$part.tcl
+}
+source $flow_root/flow/$level/setup.tcl
+file delete $out/figures_eco.txt
+
+read_views {SS FF}
+load_stage route
+set ::clock_tree_built 1
+read_constraints eco
+set_propagated_clock [all_clocks]
+site_size
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_corner_timing eco_before
+
+# Repair only where hold at either corner falls short of the margin
+if {[worst_slack -min] >= $eco_hold_margin} {
+  record_figure eco hold_cells_added 0
+} else {
+  # Note each cell's master and place, to find what the repair touches
+  set before [dict create]
+  foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use [get_lib_cells $hold_delay_cells]
+
+  # Let only new and resized cells move
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set touched {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+      if {[lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+        continue
+      }
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched $net
+      }
+    }
+  }
+
+  # Route the touched nets again
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  connect_supplies
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+  filler_placement $filler_cells
+  connect_supplies
+  check_placement -verbose
+  set hold_cells 0
+  set hold_area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $before [$inst getName]] && [$master getName] ni $filler_cells} {
+      incr hold_cells
+      set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  record_figure eco hold_cells_added $hold_cells
+  record_figure eco hold_cell_area_added_um2 [format %.1f $hold_area]
+  record_figure eco nets_routed_again [llength $touched]
+}
+save_stage eco
