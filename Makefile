@@ -34,11 +34,14 @@ bench-rtl:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
-# Constraints and taps of each placed level, before routing
-early: place-aff_port place-aff_release place-mrigal_aff
-	@for level in $(LEVELS); do \
+# Constraints and taps before routing: the port on its placed layout, the other levels
+# on their synthesized netlists, since CI places only the port
+early: place-aff_port synth-aff_release synth-mrigal_aff
+	@echo "== signoff early: aff_port"
+	$(SIGNOFF) run signoff/aff_port.toml --early build/flow/aff_port/place.def --out build/signoff/aff_port.early
+	@for level in aff_release mrigal_aff; do \
 	  echo "== signoff early: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --early build/flow/$$level/place.def --out build/signoff/$$level.early || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --early build/flow/$$level/synth.v --out build/signoff/$$level.early || exit 1; \
 	done
 
 # Every step of continuous integration, with a count at the end

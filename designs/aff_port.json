@@ -73,8 +73,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/aff_port.func.sdc",
-      "constraints/aff_port.shift.sdc"
+      "constraints/aff_port.func.sdc"
     ]
   },
   "goal": {
