@@ -11,7 +11,7 @@ TB_JOBS ?= 4
 TB_BIN := $(TB_BUILD)/obj/V$(TB_TOP)
 
 # Runs and their plusargs, in the order of the run list of the design
-TB_RUNS := workload single streams16 streams24 streams32 stalls resets random_start control review errors
+TB_RUNS := workload single streams16 streams24 streams32 stalls resets random_start control review errors shuffle
 TB_ARGS_workload := +test=workload +seed=1
 TB_ARGS_single := +test=single +seed=2
 TB_ARGS_streams16 := +test=streams +window=16 +seed=3
@@ -23,6 +23,7 @@ TB_ARGS_random_start := +test=random_start +seed=8
 TB_ARGS_control := +test=control +seed=9
 TB_ARGS_review := +test=review +seed=10
 TB_ARGS_errors := +test=errors +seed=11
+TB_ARGS_shuffle := +test=shuffle +seed=12
 
 # The random start also randomizes every register of the design
 TB_EXTRA_random_start := +verilator+rand+reset+2 +verilator+seed+8
