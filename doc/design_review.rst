@@ -3,9 +3,16 @@ Mrigal-AFF design review
 
 Before any design work the plan was reviewed by reviewers who had no part in it and
 were given only the requirements and the plan. Their findings are R1 to R14, and a
-second review of the revised plan added S1 to S5. The table keeps each failing case
-with its fix, as the Mrigal-AFF specification and the Mrigal-AFF interface now state
-it, and the test or run that covers it.
+second review of the revised plan added S1 to S5. F1 to F5 were found later, by the
+protocol models, the testbench and the project's figure scripts. The table keeps each
+failing case with its fix, as the Mrigal-AFF specification and the Mrigal-AFF
+interface now state it, and the runs that cover it with their result.
+
+The testbench runs named in the last column passed on the RTL at 19:47, from reset and
+from random start states. The models passed in the ``make model`` run of 17:33, which
+also caught every known-wrong variant. Run A and run B are the routed runs of the
+figure scripts (flat timing, clock figures, cell figures, scan shift and the four-state
+reset check), and run B is the latest. Sign-off runs are named by level and start time.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +32,8 @@ it, and the test or run that covers it.
      - No replay. A read issues only when the 8-pair output queue has room for every
        pair in flight, valid and data hold until taken, and a slot is freed at read
        issue.
-     - ``run test=stalls``, the pipeline model
+     - ``stalls``, ``shuffle`` and the pipeline model (``release_pipe``, and the
+       ``release_room_queue_only`` variant caught). Passed
    * - R2
      - With the bank taken from ``slot[1:0]``, a micro-batch striped over four links
        puts every write and read of port p in bank p. Two flits a cycle becomes a hard
@@ -33,7 +41,8 @@ it, and the test or run that covers it.
      - Serious
      - Bank = ``s[1:0] ^ s[3:2] ^ m[1:0]``, row = ``{m, s[4:2]}``. The release's
        conflict check uses the same function.
-     - ``run test=streams`` with its bank-use count, ``run test=workload``
+     - ``streams`` at W = 16, 24 and 32 (2.000 flits a cycle in each) and
+       ``workload`` with its bank-use count. Passed
    * - R3
      - Credits bound the flits in flight, not the span of slot numbers. At W = 32 with
        24 credits on link 0 (even slots) and 8 on link 1 (odd slots), link 1 is late,
@@ -42,14 +51,15 @@ it, and the test or run that covers it.
      - The link rule is stated for the upstream with the credit splits that guarantee
        it (W, W/2 or W/4 per link). An out-of-window or duplicate slot sets an error
        bit.
-     - ``run test=streams`` with each split, ``run test=errors`` (a slot one window
-       ahead of a held slot), the message model
+     - ``streams`` with each split, ``errors`` (the 17 and 15 split sets
+       ``ERROR.duplicate``), the message model (``messages_uneven_split`` caught).
+       Passed
    * - R4
      - At W = 24 with slot numbers taken modulo 32, the head at 16 makes slots 24 to 31
        and 0 to 7 share scoreboard entries.
      - Minor
      - Slot numbers run modulo the run-time window, and each head pointer wraps there.
-     - ``run test=streams`` at W = 16, 24 and 32, ``run test=control``
+     - ``streams`` at W = 16, 24 and 32, ``control``, ``shuffle``. Passed
    * - R5
      - Link 2 is disabled while port 2 holds slots 8 to 11 and slot 12 is in its delay
        stages. The root gate closes, slot 12 is never written, the station samples a
@@ -58,8 +68,8 @@ it, and the test or run that covers it.
      - Serious
      - The enable stops acceptance only. The root gate runs while the port is busy, and
        a flit on a disabled link is dropped and counted.
-     - ``run test=control`` (link disabled with slots and credits in the port), the
-       credit count check in every run
+     - ``control`` (link disabled with slots and credits in the port) and the
+       credit check in every run. Passed
    * - R6
      - Link 1 is disabled and ``rst_n`` is pulsed alone. Port 1 sees no clock edge, so
        its valids, counters and credit register keep stale values. A random start with
@@ -68,8 +78,9 @@ it, and the test or run that covers it.
      - Core reset is a term of the root gate enable, clock-side enables reset to 0, and
        the minimum reset length covers the synchronizer, the reset pipeline and the
        gate.
-     - ``run test=resets`` (core reset with the links disabled), ``run
-       test=random_start`` (any state, as after scan shift), the four-state simulation
+     - ``resets``, ``random_start`` and every run from random start states passed on
+       the RTL. The four-state reset check passed (run A). The release's gate-level
+       runs from random start states failed (sign-off run of 18:47) and are open
    * - R7
      - At W = 32 the upstream has sent slots 0 to 16, slots 0 to 9 are taken and it
        holds 5 unused credits. A core reset alone is followed by 8 new credits per link,
@@ -79,22 +90,23 @@ it, and the test or run that covers it.
        upstream restarts its credits and slot sequence first. Credit init is applied
        only to a quiescent link and micro-batch, and is otherwise refused with an error
        bit.
-     - ``run test=resets``, ``run test=control`` (credit init in mid-traffic), the
-       message model
+     - ``resets``, ``control``, the message model (``messages_early_enable``
+       caught). Passed
    * - R8
      - Init credits share the one-a-cycle credit port. After 64 init credits sent round
        robin, a slot freed at cycle 30 leaves at cycle 65.
      - Minor
      - Freed credits go ahead of init credits.
-     - The credit timing check in every run, ``run test=control``
+     - The credit timing check in every run, ``control``. Passed
    * - R9
      - The release's west and east edges of 62 um each take two ports' buses, about
        1,072 pins, which need 95% of the M4 and M6 slots at two tracks a pin.
      - Serious
      - Ports 1 and 2 enter the north edge from directly above, port 0 the west edge and
        port 3 the east edge. The release is shaped to fit.
-     - The floorplan check of pin edges, global placement and global route of
-       ``aff_release`` without overflow
+     - The floorplan check passed at every level. The release routed without
+       overflow (routed flow run of 18:47). The top's router left 2 markers at one
+       release pin on M6, which are open
    * - R10
      - SRAM clock pins 60 ps early at SS are only about 36 ps early at FF, so the hold
        slack at a write-data pin is the wire delay less 4 ps. An offset large enough for
@@ -102,8 +114,9 @@ it, and the test or run that covers it.
      - Serious
      - SRAM clock pins sit in the flop window, and the SRAM inputs launch from
        falling-edge registers. Delay cells are the fallback and count as hold buffers.
-     - Sign-off slack at ``aff_port`` (hold at FF on every SRAM input), the sign-off
-       clocks check at ``aff_port``, the hold-buffer share
+     - Sign-off slack of ``aff_port`` (hold +9.7 ps at FF, 18:12) and its clocks
+       group passed. In run B the SRAM clock pins lie in their port's flop window.
+       Passed at the partition
    * - R11
      - The port's internal clock latency was budgeted at 200 ps. The farthest flop is
        335 um from the clock pin and needs 260 to 290 ps, so with the top at 300 ps far
@@ -111,22 +124,24 @@ it, and the test or run that covers it.
      - Serious
      - The port clock pin is at about 210 ps from the die pin and the port tree takes
        about 290 ps. Every sink lies between 480 and 520 ps.
-     - The clock report per partition, the sign-off clocks check at ``aff_port``, flat
-       timing across levels
+     - The port's own tree measured 236 to 311 ps (routed flow run of 18:47), as
+       planned. The top reaches the port clock pins at 362.1 to 369.3 ps instead of
+       210 ps, so the chip misses 600 ps (F5). Open
    * - R12
      - The top's IR share rested on a feed pitch that nothing stated. At about 1.35
        W/mm2, one point feed every 50 um gives about 2.3%, over the 1.95% share.
      - Serious
      - Each rail is fed on a 50 um pitch, each feed a 16 um strap segment, for about
        1.1%.
-     - Sign-off IR at ``mrigal_aff`` with those feeds, and at ``aff_port`` and
-       ``aff_release``
+     - Sign-off IR of ``aff_release`` passed (0.77%, 18:47). The port's and the
+       top's IR checks have not run. Open
    * - R13
      - The ports sit flush with the die's north edge with only vertical M7 over them,
        leaving no top area for the credit registers and link input buffers.
      - Minor
      - A north band of about 10 um above the ports.
-     - The floorplan check of the band, sign-off timing of the link ports at SS and FF
+     - The floorplan check of the band passed. Link inputs miss hold in flat
+       timing (run B, F5). Open
    * - R14
      - A bank clock gate drives two 25 fF macro clock pins and about 40 um of wire,
        over the ``ICGx1`` limit of 46 fF. Even at 46 fF its output slew is 343 to 402 ps
@@ -134,8 +149,8 @@ it, and the test or run that covers it.
      - Serious
      - A ``BUFx12f`` or larger follows each bank gate and is counted in the SRAM clock
        branch when it is balanced into the flop window.
-     - Sign-off electrical and clocks at ``aff_port``, the clock slew measurement on
-       every SRAM clock pin
+     - Sign-off electrical and clocks of ``aff_port`` passed (18:12), and the
+       clock-pin slew is 42.3 ps at SS against 60 ps (run B). Passed
    * - S1
      - Link 0 of micro-batch 0 gets a credit init of 8 at W = 32. Before the upstream
        sends anything the port has sent all 8, so it holds no slot and owes no credit,
@@ -144,7 +159,8 @@ it, and the test or run that covers it.
      - Serious
      - Credit init is applied once per link and micro-batch after each core reset. A
        repeated init is refused with ``ERROR.init_refused`` and ``apb_pslverr``.
-     - ``run test=review`` (case 1)
+     - ``review`` case 1, the message model (``messages_repeated_init`` caught).
+       Passed
    * - S2
      - At W = 32 micro-batch 0 holds slots 20 to 25 when software writes W = 16. The
        held slots fall outside the new window and the head lies past the new wrap
@@ -154,7 +170,8 @@ it, and the test or run that covers it.
      - ``WINDOW`` is applied only before the first credit init after a core reset, and
        only for 4 to ``WINDOW`` slots. Otherwise the write is refused with ``ERROR[16]``
        and ``apb_pslverr``.
-     - ``run test=review`` (case 2), ``run test=control`` (window limits)
+     - ``review`` case 2, ``control`` (window limits), the message model
+       (``messages_window_unlocked`` caught). Passed
    * - S3
      - A ``LINK_EN`` write is in the control handshake when ``rst_n`` falls. The core
        clears its side, so the APB transfer waits for an acknowledge that never comes,
@@ -164,8 +181,8 @@ it, and the test or run that covers it.
      - The APB side sees the core reset through its own synchronizer. It ends the open
        transfer with ``apb_pslverr``, resets its copies of ``LINK_EN`` and ``WINDOW``,
        and holds new control writes in wait states until the core has left reset.
-     - ``run test=review`` (case 3), ``run test=resets`` (a core reset in each cycle of
-       a control transfer)
+     - ``review`` case 3, ``resets`` (a core reset in each cycle of a control
+       transfer), the message model (``messages_short_reset`` caught). Passed
    * - S4
      - One micro-batch is striped over four links and the others are idle. With only the
        heads as candidates there is one candidate a cycle, lane 1 stays empty and the
@@ -173,7 +190,8 @@ it, and the test or run that covers it.
      - Serious
      - Each micro-batch offers its head and the slot after it. Lane 1 takes the next
        slot of lane 0's micro-batch when eligible, else the next eligible head.
-     - ``run test=review`` (case 4), the pipeline model
+     - ``review`` case 4 (2.000 flits a cycle at W = 16 and 32), the pipeline
+       model (``release_heads_only`` caught). Passed
    * - S5
      - Link 2 is disabled and port 2 is idle, so its root gate is closed. A credit init
        for link 2 reaches a port with no clock and is lost, and a stray flit on the
@@ -181,4 +199,57 @@ it, and the test or run that covers it.
      - Serious
      - A waiting credit init is a term of the root gate enable, and the drop is
        detected by a register on the ungated clock.
-     - ``run test=review`` (case 5)
+     - ``review`` case 5, the message model (``messages_gated_init`` caught).
+       Passed
+   * - F1
+     - A duplicate arrives on the link that holds its slot. It reaches the bank of the
+       held slot 4 cycles later, and nothing at the partition ports lets the release
+       cancel the write, so the held flit cannot be kept as the one that is
+       released.
+     - Minor
+     - The interface states the outcome. The slot is released once with the side-band
+       of the held flit, its data is that of either flit depending on whether the read
+       came first, and ``ERROR.duplicate`` is set.
+     - ``errors`` (the 17 and 15 split puts slot 32 on held slot 0 of the same link).
+       Passed. The models do not check the data
+   * - F2
+     - Software disables link 0 and starts its upstream again while the ``LINK_EN``
+       write is still in the handshake. The core still shows the link enabled, the
+       flit reaches the port after the disable, and it is dropped with its credit.
+     - Serious
+     - An upstream is started only after the write that enables its link has
+       completed, never while a write that disables it is open, and after a core reset
+       only when the link holds no flit sent before the restart.
+     - The message model (``messages`` with the rule, ``messages_early_enable``
+       caught), ``control`` (a flit during an open disable expects ``ERROR.drop``),
+       ``resets`` (an old flit after a core reset). Passed
+   * - F3
+     - Micro-batches 0 and 1 are both eligible at cycle 1295 of ``workload`` after
+       micro-batch 0 won lane 0. The RTL gives lane 0 to micro-batch 0 again, because
+       the round-robin distance was a signed 3-bit compare and the order after winner
+       w ran w+5, w+6, w+7, w, w+1.
+     - Serious
+     - The two distances are held in unsigned 3-bit variables before the compare.
+     - A unit test of the pick (14,400 errors in 16,640 vectors before, none after),
+       and every testbench run (run record Release order against the testbench).
+       Passed on the RTL. The port's sign-off has not been repeated since
+   * - F4
+     - From a random start state the credit pins show credits in the first cycles of
+       the first core reset, because the top's credit register clears two stages after
+       the synchronizer. An upstream that counts them holds credits it does not own.
+     - Serious
+     - The interface states that the credit and stage-core outputs can show any state
+       for the first three ``clk`` cycles after ``rst_n`` falls, and the upstream
+       discards every credit seen before it restarts its credits.
+     - ``random_start``, ``resets`` and every run from random start states on the RTL,
+       passed. The four-state reset check (run A) passed. The release's gate-level runs
+       from random start states failed (sign-off run of 18:47) and are open
+   * - F5
+     - The top's tree reaches the port clock pins at 362.1 to 369.3 ps at SS, not at
+       210 ps, because the trunk alone takes about 230 to 265 ps. Port 0's registers
+       land at 647.1 ps, over the 600 ps limit, and every link input misses hold (down
+       to -53.2 ps) because the port's input registers clock after the top's.
+     - Serious
+     - None yet. The trunk and the branches to the ports must lose about 50 ps, and
+       the hold cost of the link inputs must then be checked again.
+     - Clock figures and flat timing (run B, insertion 647.1 ps, skew 55.1 ps). Open

@@ -11,40 +11,49 @@ Mrigal-AFF specification.
 Views
 -----
 
-The Makefile builds every view from the checkout, and the README lists its targets.
+The Makefile builds every view from the checkout. ``make gds-LEVEL`` takes a level
+through routing to its GDS, ``make views-LEVEL`` writes its abstract and timing views
+from the routed database, and ``make check-data`` extracts its parasitics. LEVEL is
+``aff_port``, ``aff_release`` or ``mrigal_aff``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
+     - File
      - Content
    * - GDS
-     - ``mrigal_aff``, ``aff_port``, ``aff_release``
-     - Full layout. The top's GDS has both partitions and the SRAM macros merged in
-   * - LEF
-     - All three
-     - Abstract with pins, blockages on every layer used, and the M8 and M9 straps of
-       the top
-   * - Liberty
-     - All three, SS and FF
-     - Timing model of the functional mode at each corner
+     - ``build/flow/LEVEL/final.gds``
+     - Full layout. The top's GDS holds both partitions' GDS. ``fakeram7_64x256`` is
+       left empty as a black box, so you merge the macro's own layout
+   * - DEF
+     - ``build/flow/LEVEL/final.def``
+     - Routed layout
    * - Netlist
-     - All three
-     - Verilog with scan chains stitched
+     - ``build/flow/LEVEL/final.v``
+     - Verilog with scan chains stitched, without taps and fill
+   * - LEF
+     - ``build/flow/LEVEL/LEVEL.lef``
+     - Abstract with pins and blockages. The outer micron is kept as drawn, so that pins
+       standing two tracks apart stay reachable
+   * - Liberty
+     - ``build/flow/LEVEL/LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing model of the functional mode at each corner, written on extracted wires
    * - SPEF
-     - All three, SS and FF
-     - Parasitics extracted from the final layout
+     - ``build/checks/data/final/LEVEL.spef``
+     - Parasitics extracted from the routed database
    * - SDC
-     - All three, ``func`` and ``shift``
-     - Clocks, port budgets and exceptions with their reasons. The partitions' SDC
-       carries the budgets of Mrigal-AFF partition budgets
+     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
+     - Clocks, port budgets and exceptions with their reasons. The partitions' SDCs
+       carry the budgets of Mrigal-AFF partition budgets
    * - Clock report
-     - ``aff_port``, ``aff_release``, ``mrigal_aff``
-     - Insertion delay and skew at every sink
+     - ``build/flow/LEVEL/final_clock_clk.rpt``
+     - Insertion delay and skew of the level's own tree. ``make check-clocks`` gives
+       the figures across all levels
 
-The SRAM figures in the Liberty and timing views rest on a typical-only macro model and
-are estimates.
+The Liberty views leave out the source latency, driving cells, uncertainty, case
+analysis and derates of the SDC, so the top's tree is counted once. The SRAM figures in
+the Liberty and timing views rest on a typical-only macro model and are estimates.
 
 Pins
 ----
@@ -54,43 +63,48 @@ Pins
 
    * - Pins
      - Edge
-     - Layers
+     - Layer
      - Count
    * - ``lnk0_*`` to ``lnk3_*``
      - North, each link over its own port, link 0 at the west
-     - M5, M7
+     - M5
      - 549 per link
    * - ``sc_*``
      - South, under the release
-     - M5, M7
+     - M5
      - 1,046
    * - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``
      - West
-     - M4, M6
+     - M4
      - 84
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - West
-     - M4, M6
+     - M4
      - 35
    * - ``clk``
-     - Southwest corner
-     - 
+     - West, 2 um from the southwest corner
+     - M4
      - 1
 
-The input and output budgets that your logic must meet at these pins are in Targets of
-the Mrigal-AFF specification, and the SDC carries them.
+The die is 466.128 x 373.140 um. The input and output budgets that your logic must meet
+at these pins are in Targets of the Mrigal-AFF specification, and the SDC carries them.
 
 Clock
 -----
 
 ``clk`` enters at the southwest corner, next to the stage core's own tree. Inside, an
-unloaded trunk runs to a tap above the release and balanced branches reach every sink.
-Balance your tap of the chip spine against the insertion delay from the ``clk`` pin to
-the sinks. It is planned at 480 to 520 ps at SS and may not exceed 600 ps, and the
-measured figure is in the top's clock report and the README.
+unloaded trunk of four ``BUFx16f`` on M6 and M7 runs to a tap above the release, and
+balanced branches reach every sink. Balance your tap of the chip spine against the
+insertion delay from the ``clk`` pin to the sinks. The latest measured figures, from
+the flat clock figures of routed run B, are 591.9 to 647.1 ps at SS with 5% late
+derate, and up to 393.1 ps at FF. The skew across all levels is 55.1 ps at SS.
 
-``pclk`` enters on the west edge and is asynchronous to ``clk``. In scan shift mode both
-clocks run at 100 MHz.
+The specification limits insertion to 600 ps, and the SS figure is over it (see
+`Status`_). Expect the figure to change when that is closed, and take the latest one
+from Targets of the Mrigal-AFF specification.
+
+``pclk`` enters on the west edge and is asynchronous to ``clk``. Its tree took 174.3 to
+210.3 ps at SS. In scan shift mode both clocks run at 100 MHz.
 
 Power
 -----
@@ -100,7 +114,8 @@ chip grid onto the top's M9 straps at points on a 50 um pitch or finer, and land
 feed along at least 16 um of strap. The top's share of the static drop (1.95%) assumes
 these feeds. The partitions take 1.0% each below their M6, so the 3% rail budget is
 counted from your feed points. Each of the 32 SRAM macros is counted at 4 mW (an
-estimate). The measured power and drop at the workload's activity are in the README.
+estimate). The release measured 32.8 mW and a drop of 0.77% at the workload's activity.
+The ports' and the top's power and drop are not measured yet.
 
 Scan
 ----
@@ -120,11 +135,13 @@ both clocks running while either reset is low, because the logic resets synchron
 Hold each reset low for at least 40 ns. The derivation is in Resets of the Mrigal-AFF
 specification.
 
-The core leaves reset 4 or 5 ``clk`` cycles after ``rst_n`` rises, and ``CORE_STATE[12]``
-shows when it is in reset. A control write made while the core is in reset waits until
-it has left. A core reset alone clears the link enables and every credit, so the
-upstream must restart too (see `Bring-up`_). An APB reset alone leaves the core running
-with its last settings.
+For the first three ``clk`` cycles after ``rst_n`` falls, the credit outputs and the
+stage-core outputs can still show the state from before the reset, or any state at
+power-up. The core leaves reset 4 or 5 ``clk`` cycles after ``rst_n`` rises, and
+``CORE_STATE[12]`` shows when it is in reset. A control write made while the core is in
+reset waits until it has left. A core reset alone clears the link enables and every
+credit, so the upstream must restart too (see `Bring-up`_). An APB reset alone leaves
+the core running with its last settings.
 
 Bring-up
 --------
@@ -133,19 +150,25 @@ Follow these steps after power-up and after every core reset.
 
 #. Start ``clk`` and ``pclk``, hold ``rst_n`` and ``presetn`` low for at least 40 ns,
    and release them.
-#. Restart the upstream. It discards every credit it holds and starts each
-   micro-batch again at slot 0.
+#. Restart the upstream of every link. It discards every credit it holds, and every
+   credit it saw on ``lnkN_crd_*`` since ``rst_n`` fell, and starts each micro-batch
+   again at slot 0. It does not send yet.
 #. Write ``WINDOW`` if you need a window other than the ``WINDOW`` parameter (32). The
    window is locked by the first credit init, so this write must come first.
 #. Write ``CREDIT_INIT`` once for each link and micro-batch in use, with its split (see
    `Window and credit splits`_). Each write that ends with ``apb_pslverr`` was refused.
-#. Write ``LINK_EN`` for the links in use. A control write ends only when the core has
-   applied it, so the upstream may send from then on.
+#. Wait until no flit sent before the upstream's restart is left on a link, then write
+   ``LINK_EN`` for the links in use.
+#. Start each upstream only after the ``LINK_EN`` write has completed. A control write
+   ends only when the core has applied it.
 
-To disable a link, stop the upstream on that link first, then clear its ``LINK_EN``
-bit. The port still drains, and its credits still come back. To enable it again, set
-the bit, and the upstream resumes with the credits it holds. A second credit init for
-the same link and micro-batch is refused until the next core reset.
+To disable a link, stop the upstream on that link first, let the link empty, then
+clear its ``LINK_EN`` bit. Do not start the upstream again while that write is open,
+because a flit that arrives after the disable is dropped and its credit is lost. The
+port still drains, and its credits still come back. To enable it again, set the bit,
+wait for the write to complete, and let the upstream resume with the credits it holds.
+A second credit init for the same link and micro-batch is refused until the next core
+reset.
 
 Window and credit splits
 ------------------------
@@ -203,5 +226,42 @@ its cause.
 Status
 ------
 
-Mrigal-AFF is not yet signed off. The figures in this page are planned values. The
-README carries the measured figures and the items that are still open.
+Mrigal-AFF is not signed off. The partitions have been routed and meet setup and hold
+alone, and every testbench run passes on the RTL, but the following items are open.
+Each figure names the run that gave it, as listed in Targets of the Mrigal-AFF
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Latest figure
+   * - Clock insertion from the die pin
+     - 647.1 ps at SS against 600 ps (run B)
+   * - Flat hold on every link input
+     - Down to -53.2 ps at SS and -44.4 ps at FF (run B)
+   * - Partition budgets in the placed port contexts
+     - 23 items missed at func SS (run B), among them the ports' ``lnk_*`` inputs and
+       the release's ``sc_ready``
+   * - Hold cells in the top
+     - 15.49% of its cell area against 10% (run B)
+   * - Channel between ports 1 and 2
+     - 12.048 um against 12 um (run B)
+   * - Router markers in the top
+     - 2, at one M6 pin on the release's west edge (routed flow run of 18:47)
+   * - Release sign-off (18:47)
+     - Fails gate-level simulation (12 of 22, from random start states), mutants (80%
+       against 85%) and structure (``window[5]`` unread)
+   * - Port sign-off (18:12)
+     - Ran on the RTL from before the round-robin fix and failed its testbench, so
+       power, IR drop, coverage, mutants and gate-level simulation did not run. Not
+       repeated
+   * - Top sign-off
+     - Not run
+   * - Four-state reset check
+     - Passed in another simulator (run A). Not run in the four-state simulator
+
+The clock and hold items share one cause. The top's tree reaches the partition clock
+pins about 155 ps (ports) and 120 ps (release) later than their SDCs assume, so the
+ports' registers land last and their input registers clock after the top's registers
+that feed them.

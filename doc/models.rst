@@ -490,9 +490,9 @@ These choices had to be made to write the models and belong in the specification
   order between micro-batches is free, so either choice meets the interface.
 * A duplicate or out-of-window flit on the link that holds the slot reaches the port's
   bank 4 cycles after it arrives, and nothing in the partition ports lets the release
-  cancel that write. The interface says the held flit stays the one that is released,
-  so the port must keep its own held bit per slot and skip the write. The models treat
-  every duplicate as an error and do not check this.
+  cancel that write. The interface therefore says that the data released for such a
+  slot is that of either flit. The models treat every duplicate as an error and do not
+  check the data.
 
 What the models leave out
 -------------------------

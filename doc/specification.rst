@@ -7,8 +7,12 @@ micro-batch and slot, and releases them in order to the stage core, two flits a 
 two hardened partitions. ``aff_port`` is placed four times (``u_port0`` to ``u_port3``,
 one per link) and ``aff_release`` once (``u_release``). What you can see at the pins and
 registers is given in the Mrigal-AFF interface, and the partitions' port budgets are
-in Mrigal-AFF partition budgets. This document explains how the design meets them, and
-derives its sizes, clock budgets and margins.
+in Mrigal-AFF partition budgets. This document explains how the design meets them,
+derives its sizes, clock budgets and margins, and sets the planned figures beside the
+measured ones. Each measured figure names its run. Run A and run B are the routed runs
+of the project's figure scripts (flat timing, clock figures, cell figures, scan shift
+and the four-state reset check) on the databases of 18:26 and 18:57, and run B is the
+latest.
 
 Design
 ------
@@ -19,24 +23,21 @@ Design
    * - Level
      - Instances
      - Contents
-     - Planned cells
    * - ``aff_port``
      - ``u_port0`` to ``u_port3``
-     - Input register, three delay stages, four banks of two ``fakeram7_64x256``, bank
-       mux and read-data register, per-micro-batch credit counters, credit register,
-       root clock gate and four bank clock gates
-     - 20,000
+     - Input register, three delay stages and a falling-edge launch register, four
+       banks of two ``fakeram7_64x256``, bank mux and read-data register, held-slot
+       and init-credit counters, freed-credit register, credit register, root clock
+       gate, four bank clock gates and a few ungated control registers
    * - ``aff_release``
      - ``u_release``
      - Write-notice registers, scoreboard, eight head pointers, read selection, read
-       request registers, 4:2 crossbar, output queue of 8 pairs
-     - 21,000
+       request registers, 4:2 crossbar, output register and a 7-pair store
    * - ``mrigal_aff``
      - top
      - APB register block on ``pclk``, control and status handshakes, reset
        synchronizers and reset pipeline, north-band link buffers and credit registers,
        one register station on each port's read-data bus
-     - 12,000
 
 A flit on link N is captured by the input register of ``u_portN``. The port sends a
 write notice to the release at once and carries the flit through three delay stages
@@ -51,6 +52,56 @@ Every path between two partitions starts and ends at a register. The 512-bit rea
 buses are registered once more in the top, so that their long runs to the release get a
 cycle of their own. Mrigal-AFF partition budgets divides each of these paths between
 the partitions and the top.
+
+Size
+----
+
+The plan estimated 53,000 unique cells and about 113,000 as placed. The first
+synthesis of the complete RTL (run record First synthesis of every level) and the
+routed flow run of 18:47 measured the following. Routed registers are the scan flops
+on the chains, plus the six reset synchronizer flops in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - First synthesis (cells, registers, cell area)
+     - Routed (cells, registers, cell area)
+   * - ``aff_port``
+     - 20,000
+     - 8,549, 3,375, 1,056 um2
+     - 12,291, 3,380, 1,940.9 um2
+   * - ``aff_release``
+     - 21,000
+     - 49,559, 10,067, 6,555 um2
+     - 54,083, 10,105, 7,863.9 um2
+   * - ``mrigal_aff``, own logic
+     - 12,000
+     - 6,252, 2,680, 1,002 um2
+     - 21,874, 2,680, about 2,580 um2
+   * - Whole chip, as placed
+     - 113,000
+     - 90,007
+     - 125,121
+
+The routed cell areas of the partitions come from their sign-off runs (``aff_port`` at
+18:12, ``aff_release`` at 18:47). The top's area is derived from the flow's figure for
+its hold cells (255.5 um2, 9.9% of its cell area). The routed counts include the port
+buffers, repair buffers and hold cells. The hold cells alone are 1,795 in each port,
+913 in the release and 3,998 in the top.
+
+The port is a pipeline of 512-bit registers in front of its SRAMs and holds little
+logic, so it is well under its estimate. About one inverter stands beside each of its
+flops, because the library's scan flops have only an inverted output and the registers
+keep their polarity. The release is over its estimate because its output queue alone
+holds 8 pairs of 1,044 bits with a write multiplexer on every bit. Splitting the queue
+into an output register and a 7-pair store with registered write enables brought the
+release from 49,559 to 44,663 cells at synthesis.
+
+``WINDOW`` stays 32. It sizes only the release's scoreboard, so no value in the
+accepted range of 16 to 32 brings either partition near its estimate. The design was
+neither padded nor cut to reach the planned figures.
 
 Data flow
 ---------
@@ -77,14 +128,17 @@ Cycle t is the cycle in which the port's input register holds the flit.
      - Delay stage 2
      - Scoreboard marks the slot present, with its port
    * - t+3
-     - Delay stage 3 captures write data, row and write enable on the falling edge
+     - Delay stage 3. The launch register captures write data, row and write enable
+       on the falling edge inside this cycle
      - May register a read of the slot
    * - t+4
      - SRAM write edge, bank gate open
      - 
 
-The release reads the slot from cycle t+3 on, so its SRAM read edge falls at t+5 at the
-earliest, one cycle after the write.
+The three delay stages are rising-edge registers. The launch register is the only
+falling-edge stage, and gives the SRAM inputs half a cycle of hold margin (see `SRAM
+clocks and hold`_). The release reads the slot from cycle t+3 on, so its SRAM read edge
+falls at t+5 at the earliest, one cycle after the write.
 
 Read loop and credit path
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,13 +157,13 @@ Cycle 0 is the cycle in which the release's read request register holds the requ
      - 
      - release
    * - 1
-     - Request register, then address and chip enable into the falling-edge SRAM input
+     - Request register, then address and chip enable into the falling-edge launch
        register
      - Request register
      - port
    * - 2
      - SRAM read edge, bank gate open
-     - Freed-credit counter
+     - Freed-credit register
      - port
    * - 3
      - Read-data register after the bank mux
@@ -124,10 +178,13 @@ Cycle 0 is the cycle in which the release's read request register holds the requ
      - 
      - release
 
-The read loop takes 5 cycles against the specification's limit of 7, and the credit
-path 4 cycles against 5. A flit sampled at cycle t can reach ``sc_valid`` at t+8. No
-request ever waits for another, so these figures are fixed. The cycle-exact rules are
-in Fixed latencies of the Mrigal-AFF interface.
+A single register holds the freed credit that a port owes. At most one read reaches a
+port in a cycle, and its credit always leaves in the next cycle ahead of any init
+credit, so a counter is not needed. The read loop takes 5 cycles against the
+specification's limit of 7, and the credit path 4 cycles against 5. A flit sampled at
+cycle t can reach ``sc_valid`` at t+8. No request ever waits for another, so these
+figures are fixed. The cycle-exact rules are in Fixed latencies of the Mrigal-AFF
+interface.
 
 Storage map
 ~~~~~~~~~~~
@@ -221,19 +278,41 @@ is as follows.
   twice running (see `Storage map`_).
 * With several micro-batches in flight the heads lie on different ports, and the next
   slot of each head adds a second candidate.
-* Each micro-batch has at most W flits in flight per upstream credit round trip of 20
-  cycles, so it carries at most W/20 flits a cycle. Two flits a cycle need at least
-  40/W micro-batches in flight, which is 2 at W = 32 and 3 at W = 16.
+* Each micro-batch has at most W flits in flight per credit loop, so it carries at
+  most W/20 flits a cycle. Two flits a cycle need at least 40/W micro-batches in
+  flight, which is 2 at W = 32 and 3 at W = 16.
 * The output queue covers the read loop (see `Output queue`_), so a stage core that
   holds ``sc_ready`` high sees no gap from the queue.
 
-This argument is not a proof. The workload run measures the figure with all four links
-and all eight micro-batches active, and must report at least 2.0 flits a cycle.
+The credit loop is the time from a flit sampled in the port's input register to the
+next flit that uses the same credit, 20 cycles in all. The design takes 7 of them, from
+the flit at t through the read registered at t+3 to its credit on the link pin at t+7.
+The upstream takes the other 13, from the credit at its pin to the next flit sampled in
+the input register. The testbench's upstream model spends a credit 13 cycles after it
+appears at the pin, at the earliest.
 
-A single micro-batch on one link peaks at min(1, W/20) flits a cycle, which is 0.8 at
-W = 16 and 1.0 from W = 20 on. The 20-cycle round trip includes the design's own 7
-cycles from a flit sampled at t to its credit on the pin at t+7, with the read
-registered at t+3.
+A single micro-batch on one link therefore peaks at min(1, W/20) flits a cycle, which
+is 0.8 at W = 16 and 1.0 from W = 20 on. The argument above is not a proof, so the
+testbench measures both figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - Measured
+   * - ``release_flits_per_cycle``, four links, eight micro-batches, W = 32
+     - 2.0
+     - 2.000
+   * - Striped, sequential and interleaved streams at W = 16, 24 and 32
+     - 2.0
+     - 2.000 in each
+   * - Single micro-batch on one link, W = 16 and W = 32
+     - 0.8 and 1.0 at most
+     - 0.760 and 1.000
+
+These come from the release's sign-off run of 18:47 and the testbench runs of 19:47,
+which agree.
 
 Output queue
 ~~~~~~~~~~~~
@@ -261,9 +340,19 @@ The depth follows from the loop at one pair a cycle with ``sc_ready`` high.
    * - 8
      - Depth
 
-Seven pairs would do with a room count computed in the same cycle. That count feeds the
-choice of both lanes, and is registered to keep the selection path short, so the queue
-holds 8 pairs.
+Seven pairs would do with a room count computed in the same cycle. The pipeline model
+confirms this, with 7 pairs keeping both lanes busy and 6 leaving lane 1 empty in some
+cycles. The count feeds the choice of both lanes and is registered to keep the
+selection path short, so the queue holds 8 pairs.
+
+The 8 pairs are built as one output register, which drives the stage-core port, and a
+circular store of 7 pairs. Every arriving pair is written into the store. The oldest
+stored pair, or else the arriving pair, is prepared for the output register before
+``sc_ready`` is known, and ``sc_ready`` only selects between holding and loading the
+output register. The store's write enables are registered a cycle ahead from the issue
+record, so each store bit is a single AND-OR gate whose selects start at flops. The
+first version shifted all 8 pairs, so ``sc_ready`` selected between hold and load on
+every bit of the queue.
 
 Link rule and credit splits
 ---------------------------
@@ -276,7 +365,7 @@ Credits alone do not guarantee it. The design review's case R3 shows how. With W
 link 0 holds 24 credits and carries the even slots, and link 1 holds 8 and carries the
 odd ones. Link 1 is late, so slot 1 never arrives and the head waits. Link 0 spends its
 24 credits on slots 0, 2, up to 46, and slot 34 arrives as slot 2 while slot 2 is still
-held. The flit is refused as a duplicate and lost.
+held.
 
 The stated splits give W/n credits per link when slot k goes on link k mod n (n = 1, 2
 or 4), and W must be a multiple of n. They work for the following reasons.
@@ -290,6 +379,14 @@ or 4), and W must be a multiple of n. They work for the following reasons.
 
 Credit init is applied only once per link and micro-batch after each core reset, so the
 upstream never holds more than its split (second review, case S1).
+
+A flit that breaks the rule arrives as a duplicate of a held slot. On another link it
+is written into its own port but never released. On the link that
+holds the slot it reaches the same SRAM row 4 cycles after it arrives, and nothing at
+the partition ports lets the release cancel that write. The release still delivers the
+slot once, with the side-band of the held flit, but its data is that of either flit,
+depending on whether the read came first. The interface states this outcome, and
+``ERROR.duplicate`` is set in both cases.
 
 Enables and clock gates
 -----------------------
@@ -311,24 +408,55 @@ Each port has one root clock gate. It is enabled when any of these terms is true
 
 The reset term lets a synchronous reset reach a port whose link is disabled (design
 review R6). The init term lets a credit init reach an idle, disabled port (second
-review, case S5). A few registers stay on the ungated clock: the drop detector with
-its sticky ``st_err_drop`` bit, and the registers that form the enable terms. A flit on
-a disabled link is therefore always counted.
+review, case S5).
+
+The registers that form these terms, and the drop detector, run on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ungated register
+     - Purpose
+   * - Port reset stage
+     - Second stage of the core reset pipeline, and the reset term of the gate
+   * - Link enable copy
+     - Enable term of the gate, and the acceptance decision at the input register
+   * - Drop detector and sticky ``st_err_drop``
+     - Sees a flit on a disabled link while the gate is closed, so every drop is
+       counted. A drop in the cycle of an error clear keeps the bit set
+   * - Pending credit init (valid, micro-batch, count)
+     - Holds a credit init for one cycle as the init term opens the gate
 
 Bank clock gates
 ~~~~~~~~~~~~~~~~
 
 Each bank has its own clock gate, enabled in any SRAM cycle in which the bank is read
-or written. The enable comes from the falling-edge SRAM input register, so it has half
-a cycle to reach the gate. An ``ICGx1`` cannot drive the two macro clock pins (25 fF
+or written. The enable comes from the falling-edge launch register, so it has half a
+cycle to reach the gate. An ``ICGx1`` cannot drive the two macro clock pins (25 fF
 each) and about 40 um of wire within its 46 fF output limit, and its slew there would
 be 343 to 402 ps at TT (design review R14). Each bank gate therefore drives a
-``BUFx12f`` or larger, which drives the two clock pins. The gate and buffer form the
-last levels of the SRAM clock branch and are balanced into the flop window (see
-`SRAM clocks and hold`_).
+``BUFx12f``, which drives the two clock pins. The tree builder takes the gate and the
+buffer as the last levels of the SRAM clock branch, so the SRAM clock pins fall into
+the flop window without a tree of their own (see `SRAM clocks and hold`_).
 
 All clock gates are ``ICGx1`` behind a wrapper. ``scan_en`` drives the test enable of
 every gate, so in shift mode every gate is open.
+
+Software order
+~~~~~~~~~~~~~~
+
+The message model found that an enable change and an upstream start can cross in the
+control handshake. While a ``LINK_EN`` write that disables a link is still open, the
+core still shows the link enabled. An upstream started in that window sends a flit
+that reaches the port after the disable, so the flit is dropped and its credit is lost.
+Software therefore follows two rules, which the interface states for the upstream.
+
+* An upstream is started only after the ``LINK_EN`` write that enables its link has
+  completed, and never while a write that disables it is open. Before a link is
+  disabled, its upstream is stopped and the link is left to empty.
+* After a core reset a link is enabled only when no flit sent before the upstream's
+  restart is left on it. Otherwise the old flit is accepted as slot 0 of the new
+  sequence.
 
 Resets
 ------
@@ -337,9 +465,10 @@ Both resets are asserted asynchronously at the pins and released through a two-f
 synchronizer in their own domain. A third synchronizer of the same kind gives the APB
 block its copy of ``rst_n`` (see below). The six synchronizer flops keep an asynchronous
 reset and are the only flops outside the scan chains. The rest of the logic resets
-synchronously, because ASAP7 scan flops have no asynchronous reset. The core reset
-passes two pipeline stages from the synchronizer in the west to the release and the four
-ports. Both clocks must run while a reset is low.
+synchronously, because ASAP7 scan flops have no asynchronous reset. From the
+synchronizer in the west the core reset passes a register beside each partition. The
+ports and the top's own logic add a second stage, the release none. Both clocks must run
+while a reset is low.
 
 Effect of each reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -359,6 +488,18 @@ never comes, or a request still in the synchronizer would be applied after the r
 With the copy, the APB side ends the open transfer with ``apb_pslverr``, returns its
 copies of ``LINK_EN`` and ``WINDOW`` to their reset values, and holds new control writes
 in wait states until the core has left reset.
+
+Outputs at the start of a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronizer asserts the core reset at once, but the registers behind it clear
+only when the reset pipeline has reached them. For the first three ``clk`` cycles after
+``rst_n`` falls, ``lnkN_crd_valid``, ``lnkN_crd_mb`` and the ``sc_*`` outputs can still
+show the state from before the reset, or any state at power-up. The top's credit
+register is the last to clear, two stages after the synchronizer. The testbench found
+this from random start states, where the credit pins showed credits in the first
+cycles of the first reset. The upstream must therefore discard every credit that it
+sees before it restarts its credits, as the interface states.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -405,70 +546,82 @@ Clocking
 shift mode both run at 10 ns (100 MHz) with ``scan_en`` high. The partitions have only
 ``clk``. ``pclk`` has a small tree of its own from its west pin to the APB block.
 
-Clock tree plan
-~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
-The die's ``clk`` pin is at the southwest corner, where the chip spine taps in beside
-the stage core's own tree. The top tree is an unloaded trunk from the pin to a central
-tap point in the channel just above the release, at about (245, 93) um. Balanced
-branches leave the tap for the five partition clock pins and the top's own sinks.
+The die's ``clk`` pin is on the west edge at the southwest corner, where the chip spine
+taps in beside the stage core's own tree. An unloaded trunk runs from the pin to a tap
+point in the channel above the centre of the release. It is built of four ``BUFx16f``
+repeaters on M6 and M7, at (10, 30), (60, 86.4), (145, 86.4) and (233.1, 86.4) um, the
+last being the tap. The trunk carries no sink, so it is common to every path.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Sinks
-     - Clock pin or location
-     - Route from the tap
-   * - ``u_port1``, ``u_port2``
-     - South-edge centre of the port, (186.5, 99) and (303.5, 99) um
-     - 65 um, padded to match ports 0 and 3
-   * - ``u_port0``, ``u_port3``
-     - South-edge centre of the port, (69.5, 99) and (420.5, 99) um
-     - 182 um
-   * - ``u_release``
-     - North-edge centre, (245, 87) um
-     - 6 um, padded to its budget
-   * - Register stations
-     - Channel above the release and the bands beside it
-     - Up to about 200 um
-   * - North-band credit registers
-     - Under the link pins
-     - Up to about 470 um, through the channels between the ports
-
-The trunk is about 338 um long and carries no sink, so every branch starts from one
-point and the trunk is common to every path.
+From the tap the tree builder balances branches to the five partition clock pins (the
+south-edge centre of each port, the north-edge centre of the release) and to the top's
+own sinks, the north-band credit registers and the register stations included. It
+counts each partition's own insertion from the partition's timing view. In the routed
+flow run of 18:47 these were 236 to 311 ps for the port and 163 to 225 ps for the
+release (shortest and longest clock path at SS). The ``pclk`` tree took 174.3 to
+210.3 ps at SS.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-Figures are from the die pin at the slow corner.
+The plan put every sink between 480 and 520 ps from the die pin at SS. The spread is
+40 ps, and 5% OCV on the part of a path below the trunk (about 380 ps) adds about
+38 ps, so skew would stay near 78 ps against the specification's 100 ps. The latest
+sink at 520 ps with 5% late derate would be about 546 ps against the limit of 600 ps.
+
+The port clock pin was budgeted at 210 ps. R11 of the design review puts a repeated M5
+line at about 0.48 ps/um. M7 has about 65% of the resistance and 85% of the
+capacitance per um of M5, which gives about 0.36 ps/um. The trunk (338 um) and the
+longest branch (182 um) would then take about 190 ps, and the buffers at the tap bring
+the total to 210 ps. The release pin was budgeted at 300 ps. These pin figures are the
+source latencies in the partitions' SDCs.
+
+The flat clock figures of routed run B give the arrivals below, at SS with the 5% late
+derate.
 
 .. list-table::
    :header-rows: 1
 
    * - Sinks
-     - Insertion (ps)
+     - Planned (ps)
+     - Measured, run B (ps)
    * - Port partition clock pin
      - 210
+     - 362.1 to 369.3
    * - Port flops and SRAM clock pins
      - 480 to 520 (about 290 inside the port)
+     - 614.5 to 647.1 (SRAM clock pins 624.7 to 642.9)
    * - Release partition clock pin
      - 300
+     - 422.1
    * - Release flops
      - 480 to 520 (about 200 inside the release)
+     - 604.0 to 612.5
    * - Top flops, north band and stations included
      - 480 to 520
+     - 591.9 to 615.2
+   * - Skew across all levels
+     - about 78
+     - 55.1 (50.5 at FF)
+   * - Latest sink
+     - about 546
+     - 647.1 (393.1 at FF)
 
-Every sink lies between 480 and 520 ps. The spread is 40 ps, and 5% OCV on the part of
-a path below the trunk (about 380 ps) adds about 38 ps, so skew stays near 78 ps
-against the specification's 100 ps. The latest sink at 520 ps, with 5% late derate, is
-about 546 ps against the limit of 600 ps.
+The skew meets its limit, and so does the clock-pin slew (42.3 ps at SS against
+60 ps). The insertion delay does not. At 647.1 ps the latest sink, a register of
+``u_port0``, is 47 ps over the specification's 600 ps at SS. This is open work.
 
-The 210 ps at a port pin fits a repeated M7 line. R11 of the design review puts a
-repeated M5 line at about 0.48 ps/um. M7 has about 65% of the resistance and 85% of the
-capacitance per um of M5, which gives about 0.36 ps/um. The trunk (338 um) and the
-longest branch (182 um) then take about 190 ps, and the buffers at the tap bring the
-total to 210 ps. These are estimates, and the clock report of each build replaces them.
+The partitions' own trees came out as planned. The miss lies in the top, which reaches
+the port clock pins about 155 ps and the release's about 120 ps later than the
+partitions' SDCs assume. The trunk alone takes about 230 to 265 ps at SS, where the
+plan counted about 120 ps for its 338 um. An earlier trunk of six ``BUFx12`` measured
+266 ps to the tap at placement, at 31 to 39 ps a repeater and 10 to 15 ps of wire
+between repeaters. The same lateness puts each port's input registers after the top
+registers that launch into them. That gives the hold misses on every link input in
+flat timing (down to -53.2 ps at func SS in run B). Most of the top's hold cells pad
+these inputs, and they take 15.49% of its cell area against the 10% limit.
 
 Inside the port
 ~~~~~~~~~~~~~~~
@@ -477,22 +630,21 @@ The first cut of the plan budgeted 200 ps inside the port, and R11 of the design
 showed that the tree needs about 290 ps. The farthest port flop lies 335 um from the
 clock pin at the south-edge centre (52.5 um across and 283 um up). A repeated M5 line
 over that distance takes about 160 ps, and the root gate and the leaf levels add 100 to
-130 ps, for 260 to 290 ps. With the port pin at 300 ps, far flops would land near 590
-ps, and past 600 ps with derate. The port pin was therefore moved to 210 ps, and every
-port sink lands between 480 and 520 ps.
+130 ps, for 260 to 290 ps. The routed port measured 236 to 311 ps from its clock pin
+(routed flow run of 18:47), with a skew of 24.9 ps among its 3,390 clock pins in run B.
 
 SRAM clocks and hold
 ~~~~~~~~~~~~~~~~~~~~
 
 An SRAM clock pin is reached through the root gate, the bank gate and the bank's clock
-buffer. That branch is balanced into the same 480 to 520 ps window as the flops, and
-the gate and buffer count as two of its levels.
+buffer, and the branch is balanced into the same window as the flops. In run B the SRAM
+clock pins of each port lie inside the window of that port's flops.
 
 The macro needs 50 ps of hold on every input at every corner. An SRAM clock that
 arrives early enough to cover that at FF breaks the skew limit. Design review R10 shows
-pins 60 ps early at SS are only about 36 ps early at FF, which leaves the write-data
-hold slack at wire delay minus 4 ps. The address, enables and write data are therefore
-launched from falling-edge registers.
+that pins 60 ps early at SS are only about 36 ps early at FF, which leaves the
+write-data hold slack at wire delay minus 4 ps. The address, enables and write data are
+therefore launched from the falling-edge launch register.
 
 * Hold: the inputs change about 444 ps after the SRAM edge that they must not disturb,
   so hold slack is about 444 ps less the 50 ps hold, the 40 ps spread and the 10 ps
@@ -501,9 +653,42 @@ launched from falling-edge registers.
   uncertainty, 40 ps spread and the register's clock-to-output. About 260 ps remain for
   about 200 ps of wire and fanout to the 544 SRAM input nets of a port.
 
-Delay cells on those 544 nets are the fallback if the falling-edge launch is not
-enough, and they count in the hold-buffer share. The macro timing comes from a
-typical-only model, so every SRAM figure here is an estimate.
+The placed port's worst setup paths are these nets, from the write-data launch register
+to the southmost bank, with each bit fanning out over about 190 um to the four macros
+of its column. The routed port still meets setup with +77.5 ps and hold with +9.7 ps in
+its sign-off run of 18:12. The macro timing comes from a typical-only model, so every
+SRAM figure here is an estimate.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold is repaired to a margin of 10 ps at FF, after the clock tree and again after the
+global route, at every level. An ECO stage then extracts the routed layout and repairs
+every endpoint under 5 ps, because the global route reads hold up to 14 ps better than
+the extracted wires. A margin of 20 ps was tried on the port first, and its cost is
+recorded in the run record Hold margin of the port partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port hold margin
+     - Hold cells
+     - Share of cell area
+     - Setup after repair
+   * - 20 ps
+     - 3,847
+     - 14%
+     - +6 ps
+   * - 10 ps
+     - 1,191
+     - 4.7%
+     - +34.9 ps
+
+On the port's first tree, 512 of the 568 endpoints that missed hold were link inputs.
+The port's input delays count
+from the mean clock arrival at its registers, while the input registers sit at the
+north end, 32 ps later at FF than the mean. With 10 ps the routed port ends with 1,795
+hold cells (6.7% of its cell area), the release with 913 (0.7%).
 
 Scan shift mode
 ~~~~~~~~~~~~~~~
@@ -516,79 +701,47 @@ Floorplan
 
 The floorplan follows the data flow. Links arrive on the north edge, each over its own
 port. The stage-core port leaves the south edge under the release. The APB, resets and
-scan pins sit on the west edge, and ``clk`` at the southwest corner.
-
-Die
-~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Dimension
-     - Derivation
-     - um
-   * - Width
-     - 17 + 4 ports x 105 + 3 channels x 12 + 17
-     - 490
-   * - Height
-     - 490 / 1.25
-     - 392
-   * - North band
-     - Link input buffers and credit registers under the link pins
-     - 10
-   * - Port row
-     - Port height
-     - 283
-   * - Channel
-     - Between the port row and the release
-     - 12
-   * - Release
-     - Release height
-     - 70
-   * - South band
-     - 392 - 10 - 283 - 12 - 70, for the stage-core bus to the south edge
-     - 17
-
-The die is about 490 x 392 um. It is derived again at RTL freeze from the measured
-areas, and keeps its 1.25:1 ratio. The 17 um at the west and east edges holds the APB
-block, the reset synchronizers and the start of the clock trunk on the west side, and
-read-data repeaters on both sides.
+scan pins sit on the west edge, and ``clk`` at the southwest corner. Every outline is
+derived by the flow from the measured cell area of its level, so the figures below are
+those of the routed flow run of 18:47.
 
 Ports
 ~~~~~
 
-Each port holds eight macros of 33.25 x 46.8 um, 12,450 um2 in all. The 20,000 cells
-take about 3,000 um2 (an estimate at about 0.15 um2 a cell). At the specification's
-52% utilization the port takes (12,450 + 3,000) / 0.52 = 29,700 um2. Four ports and
-three 12 um channels must fit the die width, so the port is about 105 um wide and 283
-um tall.
+Each port holds eight macros of 33.25 x 46.8 um, 12,448.8 um2 in all. The plan counted
+about 3,000 um2 of standard cells. Synthesis measured about 1,060 um2, and with the
+port buffers the floorplan counts about 14,150 um2 of macros and cells. At the
+specification's 52% utilization and the plan's aspect of 105:283 this gives an outline
+of 100.656 x 270.540 um, against the planned 105 x 283 um.
 
-The eight macros stand in two columns of four (187 um tall) with their pin edges facing
-a central logic spine about 38 um wide, and the west column is mirrored. The low halves
-of the four banks fill the west column and the high halves the east column, so each
-half of the 512-bit data keeps to its own side of the port. The input
-register and credit logic sit at the north end under the link pins, and the request and
-read-data registers at the south end. Link and credit pins are on the port's north
-edge. The read data, write notices, requests and control are on its south edge, with
-the clock pin at its centre.
+The eight macros stand in two columns of four with their pin edges facing a central
+logic spine, and the west column is mirrored. The low halves of the four banks fill the
+west column and the high halves the east column, so each half of the 512-bit data keeps
+to its own side of the port. The input register and credit logic sit at the north end
+under the link pins, and the request and read-data registers at the south end. Link
+and credit pins are on the port's north edge. The read data, write notices, requests
+and control are on its south edge, with the clock pin at its centre.
 
 Release
 ~~~~~~~
 
-The first cut gave the release about 5,600 um2. The output queue alone holds 8 pairs of
-1,044 bits (1,024 data and 20 side-band), 8,352 scan flops of 0.36 um2, or about 3,000
-um2. With the scoreboard and registers the release has about 10,000 flops (3,600 um2),
-and the crossbar and the queue's shift and load muxes add about 2,000 um2. At 50% the
-release needs about 11,200 um2. It is planned at 160 x 70 um in the south centre, 12 um
-below the port row. This is an estimate, to be replaced by the measured area at RTL
-freeze.
+The release is as wide as ports 1 and 2 and the channel between them (2 x 100.656 +
+12 um, 213.408 um on the site grid), so both ports stand fully over its north edge. Its
+height follows from the measured cell area with the port buffers, which fill about
+50% of the 70.200 um outline at floorplan. The plan had estimated 160 x 70 um from about 11,200 um2. The placed
+and routed release fills 52.5% to 52.8% of its outline, within the specification's
+50% (-1, +3).
 
-Ports 1 and 2 enter its north edge from directly above (each port's south edge overlaps
-it by about 74 um), port 0 its west edge and port 3 its east edge. The stage-core port
-leaves its south edge. A port's bus to the release has 532 pins (513 read data, 10
-write notice, 9 read request). Design review R9 showed the first cut's 62 um side edge
-could not take two such buses. At two tracks a pin on M4 and M6 it offers 1,130 slots
-for about 1,072 pins (95%).
+Ports 1 and 2 enter its north edge from directly above, port 0 its west edge and port 3
+its east edge. The stage-core port leaves its south edge. A port's bus to the release
+has 532 pins (513 read data, 10 write notice, 9 read request). Design review R9 showed
+that the first cut's 62 um side edge could not take two such buses.
+
+The pins alternate between two layers on every edge, M3 and M5 on the north and south
+edges, M4 and M6 on the west and east. Tracks under a supply strap at the edge are left
+out, so no two pins on one layer stand closer than two tracks. With pins on one layer
+only, the top's router had left spacing markers beside pins that stood one or two
+tracks apart.
 
 .. list-table::
    :header-rows: 1
@@ -599,32 +752,81 @@ for about 1,072 pins (95%).
      - Layers
      - Slots
      - Use
-   * - North, 160 um
+   * - North, 213.4 um
      - Ports 1 and 2, ``clk``, ``rst_n``, ``scan_en``
      - 1,067
      - M3, M5
-     - 3,888
-     - 27%
-   * - West, 70 um
+     - 5,187
+     - 21%
+   * - West, 70.2 um
      - Port 0, window, error clears and errors, scan chains
      - 566
      - M4, M6
-     - 1,276
+     - 1,280
      - 44%
-   * - East, 70 um
+   * - East, 70.2 um
      - Port 3
      - 532
      - M4, M6
-     - 1,276
+     - 1,280
      - 42%
-   * - South, 160 um
+   * - South, 213.4 um
      - Stage-core port
      - 1,046
      - M3, M5
-     - 3,888
-     - 27%
+     - 5,187
+     - 20%
 
-Slots count two tracks a pin. M3 has a 36 nm pitch, M4 and M5 48 nm, and M6 64 nm.
+Slots count two tracks a pin before the tracks under straps are taken out. M3 has a
+36 nm pitch, M4 and M5 48 nm, and M6 64 nm.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Planned (um)
+     - Built (um)
+   * - Height
+     - North band + port + channel + release + south band, on the row grid
+     - 392
+     - 373.140
+   * - Width
+     - 1.25 x height, on the site grid
+     - 490
+     - 466.128
+   * - North band
+     - Link input buffers and credit registers under the link pins
+     - 10
+     - 10
+   * - Port row
+     - 4 ports and 3 channels of 12 um
+     - 456
+     - 438.624
+   * - Channel
+     - Between ports, and between the port row and the release
+     - 12
+     - 12
+   * - South band
+     - A buffer for each stage-core pin
+     - 17
+     - 10
+   * - Side bands
+     - (Width - port row) / 2
+     - 17
+     - 13.75
+
+The height sets the die, because the port row and its side bands are narrower than
+1.25 times the height. The south band was first 5 um, and the top's router left
+markers at three release pins, so it is 10 um. The die keeps its 1.25:1 ratio
+(466.128 x 373.140 um). At placement of the earlier RTL of 17:03 the release was
+66.420 um tall with a 5 um south band, and the die 455.112 x 363.960 um.
+
+The cell figures of run B measured the channels at 11.772 to 12.048 um. The channel
+between ports 1 and 2 (12.048 um) is over the specification's 12 um, and is open.
 
 Top
 ~~~
@@ -644,15 +846,15 @@ Layers
      - Signal
      - Supply
    * - Partitions
-     - M1 to M6
+     - M1 to M6 (clock M4 to M6)
      - M1 to M6
    * - Top
-     - M1 to M7 (only M7 over a partition)
-     - M8 and M9, joined to the partitions' M6
+     - M1 to M7 (clock M4 to M7, trunk M6 and M7)
+     - M8 and M9, joined to the partitions' M6 through M7
 
-The top's pins are on M5 and M7 on the north and south edges, and on M4 and M6 on the
-west edge. A link's 549 pins over its port's 105 um use 29% of the slots on M5 and M7
-at two tracks a pin.
+The top's pins are on M5 on the north and south edges and on M4 on the west edge. A
+link's 549 pins over its port's 100.656 um sit on M5, each over the port pin that it
+feeds.
 
 Power
 -----
@@ -677,7 +879,10 @@ feed is modelled as a 16 um strap segment.
   ln(25 / 0.5) / ln(25 / 4) is about 2.1, so the drop falls to about 1.1%.
 
 All of these figures are estimates. The sign-off IR check at each level measures the
-drop with the workload's power.
+drop with the workload's power. The release's sign-off run of 18:47 measured 32.8 mW
+and a static drop of 0.77% (5.4 mV), inside its 1.0% share. The ports' and the top's
+power and drop are not measured yet, because the port's sign-off run of 18:12 stopped
+at its testbench and the top's sign-off has not run.
 
 DFT
 ---
@@ -691,44 +896,52 @@ interface. A chain never mixes clock domains, and no chain exceeds 2,000 flops.
    :header-rows: 1
 
    * - Level
-     - Flops (estimate)
      - Chains
      - Flops per chain
    * - ``aff_port``, each
-     - 2,900
      - 2
-     - 1,450
+     - 1,690
    * - ``aff_release``
-     - 10,000
      - 6
-     - 1,670
+     - 1,684 or 1,685
    * - Top, ``clk``
-     - 2,200
      - 2
-     - 1,100
+     - 1,184
    * - Top, ``pclk``
-     - 400
      - 1
-     - 400
+     - 306
 
 Four ports, the release and the top give 17 chains at the top's pins. ``scan_en``
-drives the test enable of every clock gate.
+drives the test enable of every clock gate and reaches every scan-enable pin through a
+buffer tree.
 
-Each port has 544 falling-edge flops (the SRAM input registers). They sit at the
-scan-out end of their chain, behind a lockup latch that is open while the clock is low.
-Without the latch the first falling-edge flop would take the bit that the last
-rising-edge flop took in the same cycle, and one bit would be lost in every shift.
+Each port has 544 falling-edge flops, the launch registers. In each of its two chains
+the 272 falling-edge flops sit in the middle, between two runs of 709 rising-edge flops,
+and a ``DLLx1`` lockup latch stands in front of them. Without the latch the first
+falling-edge flop would take the bit that the last rising-edge flop took in the same
+cycle, and one bit would be lost in every shift. Both chains end on a rising-edge
+flop, so ``scan_out`` keeps the full-cycle budget of the functional SDC.
+
+The scan shift simulation of routed run A shifted a random pattern through all 17
+chains of the flat netlist, and through the chains of each partition alone, and
+every bit came out as predicted.
 
 Verification
 ------------
 
-The specification, the interface and the reference model come before the RTL. The
+The specification, the interface and the reference model came before the RTL. The
 self-checking top-level testbench is written from these documents, apart from the
 RTL. It compares the design with the reference model at the stage-core port, at the
 credit outputs and in the registers.
 
 Testbench runs
 ~~~~~~~~~~~~~~
+
+You choose the run with ``test=`` and the window with ``window=``. ``make sim`` runs
+every run below on the RTL, and ``make sim-starts`` runs each again from three random
+register states and from all ones. Every run compares each pair, each credit and each
+register read with the reference model, so the fixed latencies, the order, the
+exactly-once delivery and the credit counts are checked in all of them.
 
 .. list-table::
    :header-rows: 1
@@ -737,58 +950,127 @@ Testbench runs
      - Content
    * - ``workload``
      - Four links, eight micro-batches, ``sc_ready`` high. Reports
-       ``FIGURE release_flits_per_cycle`` and gives the activity for power
+       ``FIGURE release_flits_per_cycle`` and the bank use of every port, and gives the
+       activity for power
    * - ``single``
-     - One micro-batch on one link at several windows. An isolated flit first (credit at
+     - One micro-batch on one link at W = 16 and 32. An isolated flit first (credit at
        t+7, pair at t+8), then a sustained stream against the single micro-batch peak
    * - ``streams``
-     - Striped, sequential and interleaved streams with their credit splits at one
-       window, each at two flits a cycle, with a count of bank use
+     - Striped, sequential and interleaved streams with their credit splits, each at two
+       flits a cycle, with a count of bank use. It is run at W = 16, 24 and 32
    * - ``stalls``
      - ``sc_ready`` low for one cycle, for long stretches, toggling every cycle, low
        every fifth cycle, and raised only after ``sc_valid``
    * - ``resets``
      - Each reset alone and both together at 40 ns in mid-traffic, a reset in each cycle
-       of a control transfer, and an access in the first cycle after each reset ends
+       of a control transfer, an old flit after a core reset before its link is enabled
+       again, and an access in the first cycle after each reset ends
    * - ``random_start``
-     - Random inputs before the first reset, then normal traffic
+     - Random registers and random flits on disabled links before the first reset, then
+       normal traffic
    * - ``control``
      - Register map after reset, window limits, core state during a long core reset,
-       and credit init and link disable in mid-traffic
+       credit init and link disable in mid-traffic, and a flit on a link while the write
+       that disables it is still open
    * - ``review``
      - The five cases of the second review (S1 to S5 in Mrigal-AFF design review)
    * - ``errors``
-     - Slots outside the window, duplicates on two links and in one cycle, a slot one
-       window ahead of a held slot, and a flit on a disabled link
+     - Slots outside the window, duplicates on two links and in one cycle, the uneven
+       split of 17 and 15 credits at W = 32, and a flit on a disabled link
+   * - ``shuffle``
+     - Ten random plans of window, links per micro-batch, link rates, last flags and
+       ``sc_ready`` pattern, with a core reset between them
 
-You choose the run with ``test=`` and the window with ``window=``. Every run compares
-each pair, each credit and each register read with the reference model, so the fixed
-latencies, the order, the exactly-once delivery and the credit counts are checked in
-all of them.
+Every run passed on the RTL at 19:47, from reset and from each of the four start
+states, and the release's sign-off run of 18:47 passed its testbench (14 of 14). The
+port's sign-off run of 18:12 used the RTL from before the round-robin fix (run record
+Release order against the testbench) and failed its testbench. It has not been
+repeated.
 
 Other simulations
 ~~~~~~~~~~~~~~~~~
 
-A scan shift simulation pushes a pattern through every chain of the netlist. A short
-four-state simulation of the netlist checks that no control output is unknown after
-reset. Both are the project's own scripts, run by ``make signoff``.
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation
+     - Result
+   * - Scan shift through every chain, flat netlist and each partition (routed run A)
+     - Passed
+   * - Four-state reset check on the flat netlist, with both resets from power-up, each
+       alone, both again and a shift, watching every control output after each reset
+       (routed run A)
+     - Passed (990 samples, and 84 and 8 in the single-reset runs). It ran in Icarus,
+       because Icarus cannot compile the RTL. The four-state simulator has not run it
+       yet
+   * - Gate-level testbench of the release, synthesized and final netlist (sign-off run
+       of 18:47)
+     - Failed 12 of 22. Five tests fail from random start states, for example
+       ``workload`` with 8 flits held and 8 credits owed after 4,000 cycles, while the
+       RTL passes them
+
+Scan shift, the four-state check and the bad-input runs of the figure scripts were not
+repeated on run B.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The ordering, credit and window rules are model-checked before the release RTL, as
-described in Mrigal-AFF protocol models. The message model covers flits, write notices,
-reads, credits, credit init, enables and resets. The pipeline model follows the
-release cycle by cycle with its scoreboard, bank-conflict rule and output-queue room.
-No model result is recorded yet. Their findings, and the choices their writer had to
-make, are added to this section when ``make model`` has run them, and each
-counterexample becomes a testbench case.
+The ordering, credit and window rules are model-checked as described in Mrigal-AFF
+protocol models. The ``make model`` run of 17:33 took 5 min 43 s, and every model
+passed at its size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model run
+     - States
+     - Result
+   * - ``messages`` (2 links, window 1 or 2, one core reset)
+     - 425,678
+     - Pass
+   * - ``messages_wide`` (2 links, window 2 to 4, no reset)
+     - 2,565,553
+     - Pass
+   * - ``release_pipe`` (2 ports, 2 banks, 2 micro-batches, W = 4, queue of 2)
+     - 6,694,464
+     - Pass
+   * - ``release_sustained`` (4 ports, 4 banks, 2 micro-batches, W = 8, queue of 7)
+     - 5,717
+     - Pass
+   * - ``release_sustained_one_mb`` (as above, 1 micro-batch)
+     - 32
+     - Pass
+
+Each of the 13 known-wrong variants, which each remove one rule, was caught. The
+design as specified gave no counterexample. The first message model gave one in the
+software sequence (see `Software order`_), and the models settled these points:
+
+* A credit init is refused when its link and micro-batch have had one since the core
+  left reset. A test of held slots and owed credits alone lets a repeated init through
+  after a drain.
+* Software starts an upstream only after the write that enables its link has
+  completed, never while a write that disables it is open, and after a core reset only
+  when the link has emptied of flits sent before the restart.
+* ``rst_n`` stays low until the APB side has seen the reset and dropped its request.
+  The 40 ns minimum covers this.
+* Lane 1's next eligible head continues the round robin after lane 0's micro-batch,
+  and lane 0's winner alone moves the round-robin pointer.
+* A duplicate on the link that holds its slot reaches the bank, and its outcome is
+  stated in the interface (see `Link rule and credit splits`_). The models treat every
+  duplicate as an error and do not check the data.
+
+The models leave out error reporting, the APB reset, the data width and timing in the
+message model. The pipeline model is exhaustive only at its small size, so it claims
+no bound on how long a head waits with 8 micro-batches. Each counterexample and
+variant is a testbench case.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Mutant testing runs from the first landing whose testbench passes, and line, branch
-and toggle coverage from RTL freeze. A mutant that survives leads to a better test.
+The release's sign-off run of 18:47 measured 100% line and 100% branch coverage, and
+caught 24 of 30 mutants (80%, against at least 85%). The survivors are in the
+scoreboard, the scheduler and the notice logic, and each needs a better test. The
+port's coverage and mutants have not run since its testbench passed.
 
 Requirements and runs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -807,15 +1089,16 @@ Requirements and runs
    * - Storage map and bank conflicts
      - ``streams``, ``workload``
    * - Window of 16 to 32 slots
-     - ``single``, ``streams`` at W = 16, 24 and 32, ``control``, ``errors``
+     - ``single``, ``streams`` at W = 16, 24 and 32, ``control``, ``errors``,
+       ``shuffle``
    * - Credits and link rule
      - ``streams``, ``control``, ``errors``, ``review``, the message model
    * - Stage-core back-pressure
-     - ``stalls``, the pipeline model
+     - ``stalls``, ``shuffle``, the pipeline model
    * - Enables and clock gates
      - ``control``, ``review``, ``resets``
    * - Each reset alone, minimum length, access after reset
-     - ``resets``, ``random_start``, the four-state simulation
+     - ``resets``, ``random_start``, the four-state reset check
    * - Fixed latencies
      - Every run
    * - Full scan
@@ -824,8 +1107,10 @@ Requirements and runs
 Targets
 -------
 
-The table gives each target of the specification with its planned figure and the run
-or check that measures it. The measured figures are kept in the README.
+The table gives each target of the specification with its planned figure and the
+latest measured one. Flat timing is the project's script that times the top with all
+five partitions placed, across both levels, at both corners, and checks every
+partition budget in each of the four placed port contexts.
 
 .. list-table::
    :header-rows: 1
@@ -833,72 +1118,88 @@ or check that measures it. The measured figures are kept in the README.
    * - Target
      - Specification
      - Planned
-     - Measured by
+     - Measured
+     - Result
    * - Port utilization
      - 52%
      - 52%
-     - The floorplan check, sign-off placement at ``aff_port``
+     - 53.16% (run B)
+     - Met
    * - Release utilization
      - 50%
      - 50%
-     - The floorplan check, sign-off placement at ``aff_release``
+     - 52.80% (run B)
+     - Met
    * - Channels between partitions
      - At most 12 um
      - 12 um
-     - The floorplan check
+     - 11.772 to 12.048 um (run B)
+     - Missed between ports 1 and 2
    * - Link input delay
      - 400 ps
      - Input register in the port
-     - Sign-off timing at ``mrigal_aff``, flat timing
+     - Setup met. Hold down to -53.2 ps at SS into every port (run B)
+     - Missed
    * - Credit output delay
      - 360 ps
      - Credit register in the north band
-     - Sign-off timing at ``mrigal_aff``, flat timing
+     - Met in flat timing (run B)
+     - Met
    * - Stage-core port delay
      - 320 ps each way
-     - Queue registers in the release
-     - Sign-off timing at ``mrigal_aff``, flat timing
+     - Output register in the release
+     - Met in flat timing. The release's own ``sc_ready`` budget reads 395.2 ps
+       against 360 ps (run A)
+     - Met at the top
    * - APB delay
      - 4 ns
      - APB block in the west
-     - Sign-off timing at ``mrigal_aff``
+     - ``pclk`` setup +622.8 ps, hold +11.2 ps (run B)
+     - Met
    * - Insertion delay
      - At most 600 ps
      - 480 to 520 ps
-     - Clock report per partition, flat timing
+     - 591.9 to 647.1 ps at SS, up to 393.1 ps at FF (run B)
+     - Missed at SS
    * - Skew
      - At most 100 ps
      - About 78 ps
-     - Sign-off clocks at each level, flat timing across levels
+     - 55.1 ps at SS, 50.5 ps at FF (run B)
+     - Met
    * - Setup and hold
      - Met at SS and FF
      - Falling-edge SRAM inputs
-     - Sign-off slack at each level, flat timing with extracted parasitics
+     - Partitions alone met (port +77.5 and +9.7 ps, release +56.7 and +8.2 ps in
+       their sign-off runs). Flat setup +53.8 ps, flat hold -53.2 ps at SS and
+       -44.4 ps at FF (run B)
+     - Missed in flat hold
    * - Hold buffers
      - Under 10% of cell area
      - No delay cells on SRAM inputs
-     - Cell count script on the final netlists
+     - 6.12% over all levels, 15.49% in the top alone (run B)
+     - Missed in the top
    * - SLVT cells
      - At most 35%
      - LVT first
-     - Cell count script on the final netlists
+     - 3.28% of 125,121 cells (run B)
+     - Met
    * - Static IR drop
      - Under 3% per rail
      - 1.0% per partition, 1.95% at the top
-     - Sign-off IR at each level
+     - Release 0.77% (sign-off run of 18:47). Port and top not measured
+     - Open
    * - Read loop
      - At most 7 cycles
      - 5 cycles
-     - Every testbench run
+     - 5 cycles in every testbench run
+     - Met
    * - Freed slot to credit
      - At most 5 cycles
      - 4 cycles
-     - Every testbench run
+     - 4 cycles in every testbench run
+     - Met
    * - Release rate
      - 2 flits a cycle
      - 2.0
-     - ``workload``, sign-off goals at ``mrigal_aff``
-
-Flat timing means the project's script that times the top with all five partitions
-placed, across both levels, at both corners. It also checks every partition budget in
-each of the four placed port contexts.
+     - 2.000 (``workload``)
+     - Met
