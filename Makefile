@@ -4,15 +4,16 @@ SHELL := /bin/bash
 
 LEVELS := aff_port aff_release mrigal_aff
 SIGNOFF := signoff
+CI_JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 include tools/sim.mk
 include scripts/checks/checks.mk
--include model/murphi/model.mk
+include model/murphi/model.mk
 
-.PHONY: help lint bench-rtl early ci
+.PHONY: help lint bench-rtl early ci signoff
 
 CI_STEPS := bench-rtl ci-flow early
 
@@ -22,6 +23,8 @@ help:
 	@echo "make model         the protocol models"
 	@echo "make ci-flow       the port partition through placement, its checks and its proof"
 	@echo "make place-LEVEL   one level through placement (LEVEL: $(LEVELS))"
+	@echo "make gds-LEVEL     one level through routing to its GDS"
+	@echo "make signoff       every level to GDS, the sign-off command and the own figure scripts"
 
 # Lint the whole RTL
 lint:
@@ -30,8 +33,8 @@ lint:
 # Sign-off groups that need only the sources, at every level
 bench-rtl:
 	@for level in $(LEVELS); do \
-	  echo "== signoff lock, design, bench: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	  echo "== signoff lock, design, bench, mutants: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/$$level.bench || exit 1; \
 	done
 
 # Constraints and taps before routing: the port on its placed layout, the other levels
@@ -54,3 +57,17 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Every level from the sources to GDS, then the sign-off command at every level,
+# partitions first, and the project's own figure scripts
+signoff: gds-aff_port gds-aff_release gds-mrigal_aff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== signoff: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(CI_JOBS) --out build/signoff/$$level.full || status=1; \
+	done; \
+	for check in check-flat-timing check-clocks check-cells check-scan check-reset-x test-checks test-check-floorplan; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
