@@ -1,0 +1,133 @@
+Runs
+====
+
+One row for each run of a level that was read, oldest first. Times are those of the
+run's database on 2026-12-25. WNS and TNS are setup at SS, hold is the worst hold
+slack at FF, both with 5% OCV and the specification's uncertainty. Until routing the
+clocks are ideal; after it the wires are extracted. Area is standard-cell area without
+the SRAM macros. Overflow is global-routing overflow in gcell edges, DRC the router's
+markers. Records of the runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - 16:25
+     - all
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,056 / 6,555 / 1,002
+     - First synthesis of every level
+   * - 16:40
+     - ``aff_port``
+     - placement
+     - +107.7
+     - 0
+     - 
+     - 
+     - 
+     - 1,856.5
+     - 
+   * - 17:03
+     - ``aff_release``
+     - placement
+     - -137.0
+     - -2,641.7
+     - 
+     - 
+     - 
+     - 
+     - Release placement missed setup on the write notices
+   * - 17:17
+     - ``aff_port``
+     - final, signed off in part
+     - +46.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 1,956.1
+     - Hold margin of the port partition
+   * - 17:24
+     - ``aff_release``
+     - placement
+     - +26.7
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - Release placement missed setup on the write notices
+   * - 18:12
+     - ``aff_port``
+     - sign-off
+     - +77.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 
+     - Release order against the testbench
+   * - 18:47
+     - ``aff_release``
+     - sign-off
+     - +56.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 
+     - Release sign-off and gate-level simulation from random starts
+   * - 18:50
+     - ``mrigal_aff``
+     - final
+     - +102.9
+     - 0
+     - +9.6
+     - 0
+     - 2
+     - 2,583 (estimate)
+     - Chip clock insertion
+   * - 19:53
+     - ``aff_release``
+     - final
+     - +26.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 7,893.6
+     - 
+   * - 20:00
+     - ``aff_port``
+     - final
+     - +23.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 2,023.8
+     - 
+   * - 20:01
+     - ``mrigal_aff``
+     - final
+     - +112.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 1,907.8
+     - Chip clock insertion
