@@ -45,3 +45,37 @@ input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Crossings between clk and pclk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ctl_req_q", "u_apb.sts_req_q", "u_control.ctl_ack_q", "u_control.sts_ack_q"]
+reason = "request and acknowledge of the four-phase control and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset, asserted asynchronously and released through a synchronizer in the clk domain and in the APB domain's view of it"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset, asserted asynchronously and released through its synchronizer in the pclk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.ctl_data_q"]
+to = ["u_control.cmd_q"]
+reason = "the control request's opcode and payload, held stable while the request is high and captured on the synchronized rising request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.sts_window", "u_control.sts_owed", "u_control.sts_locked", "u_control.sts_link_en", "u_control.sts_last_tag", "u_control.sts_in_reset", "u_control.sts_held", "u_control.sts_error", "u_control.ctl_refused_q"]
+reason = "the status snapshot and the control write's result, held stable while the acknowledge is high and captured on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word aligned, and no register has a writable bit above bit 16"
