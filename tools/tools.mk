@@ -14,7 +14,9 @@ SYNTH_SDC_DIR := /opt/signoff
 SYNTH_INPUTS := tools/synth.tcl
 
 # Layout runs one Tcl script a stage and exits
-PNR_RUN = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+# Commands of the layout tool that the flow calls by neutral names
+PNR_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
+PNR_RUN = FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # Pictures come from the open viewer, which reads the DEF
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
