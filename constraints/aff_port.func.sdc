@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Count the top's tree as source latency. It reaches this partition's clock pin
-# about 210 ps after the die pin, and the partition's own tree adds about 290 ps.
-set_clock_latency -source 210 [get_clocks clk]
+# 232 to 247 ps after the die pin at SS, and the partition's own tree adds about
+# 220 ps.
+set_clock_latency -source 240 [get_clocks clk]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -32,9 +33,10 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Link, through the north band
-set_input_delay {*}$outside -max 460 [get_ports lnk_*]
-set_input_delay {*}$outside -min 0 [get_ports lnk_*]
+# Link, through the north band. The flits may arrive up to 30 ps before the
+# mean, because the top's reference register is derated early.
+set_input_delay {*}$outside -max 570 [get_ports lnk_*]
+set_input_delay {*}$outside -min -30 [get_ports lnk_*]
 
 # Credit, to the north-band register
 set_output_delay {*}$outside -max 400 [get_ports crd_*]
@@ -54,15 +56,15 @@ set_output_delay {*}$outside -min 0 [get_ports rdd_*]
 
 # Control and reset, from the top's control block
 set control [get_ports {rst_n link_en init_* err_clear}]
-set_input_delay {*}$outside -max 400 $control
-set_input_delay {*}$outside -min 0 $control
+set_input_delay {*}$outside -max 540 $control
+set_input_delay {*}$outside -min -15 $control
 
 # Status, to the top's control block
-set_output_delay {*}$outside -max 400 [get_ports st_*]
+set_output_delay {*}$outside -max 560 [get_ports st_*]
 set_output_delay {*}$outside -min 0 [get_ports st_*]
 
 # Scan
-set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 540 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -max 480 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

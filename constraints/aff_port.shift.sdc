@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Count the top's tree as source latency. It reaches this partition's clock pin
-# about 210 ps after the die pin, and the partition's own tree adds about 290 ps.
-set_clock_latency -source 210 [get_clocks clk]
+# 232 to 247 ps after the die pin at SS, and the partition's own tree adds about
+# 220 ps.
+set_clock_latency -source 240 [get_clocks clk]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -38,3 +39,7 @@ set_input_delay {*}$outside -max 5485 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5485 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Links and control, which may change early as in the functional mode
+set_input_delay {*}$outside -min -30 [get_ports lnk_*]
+set_input_delay {*}$outside -min -15 [get_ports {rst_n link_en init_* err_clear}]

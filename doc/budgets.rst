@@ -15,8 +15,9 @@ Clock latency
 The top's tree reaches a partition's clock pin part of the way to the registers. When
 you time a partition alone, that part is a source latency on ``clk``
 (``set_clock_latency -source``), and the partition's own tree is propagated from its
-clock port. The registers then land in the same 480 to 520 ps window as in the whole
-chip, and the partition's clock latency figure counts from the die pin.
+clock port. The registers then land in the same window as in the whole chip, and the
+partition's clock latency figure counts from the die pin. The figures below are the
+routed chip's at SS with derates, from ``make check-clocks``.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +27,17 @@ chip, and the partition's clock latency figure counts from the die pin.
      - Own tree (ps)
      - Registers and SRAM clock pins (ps)
    * - ``aff_port``
-     - 210
-     - about 290
-     - 480 to 520
+     - 240 (232 to 247 measured)
+     - about 220
+     - 444 to 480
    * - ``aff_release``
-     - 300
-     - about 200
-     - 480 to 520
+     - 260 (262 measured)
+     - about 180
+     - 434 to 445
    * - ``mrigal_aff``
      - 0 (the die pin)
-     - 480 to 520
-     - 480 to 520
+     - 408 to 424
+     - 408 to 424
 
 Every port delay counts from the mean clock arrival at the level's own registers
 (``at_mean_arrival`` in the SDC), as sign-off measures port budgets. Because every
@@ -44,6 +45,14 @@ level's registers share one window, a budget measured from one level's mean can 
 added to a budget measured from another's. Before the tree is built, the delays count
 from the ideal clock edge instead, and the source latency moves inputs, outputs and
 registers alike.
+
+The register that a budget counts from is derated like any other, so at SS its late
+arrival is about 22 ps after its mean and its early arrival about 22 ps before it.
+Flat timing counts a path from that late or early arrival, while the capturing
+partition counts from its own mean. A maximum budget therefore holds this allowance on
+top of the wire and logic before the pin, and a minimum budget can be negative. Where
+a minimum is negative, the partition closes hold against data that changes that early,
+and the padding sits inside the partition beside its input registers.
 
 Every input of a partition, the clock port included, is driven by
 ``BUFx4_ASAP7_75t_L``, and every output carries 4 fF, as at the top. Write a
@@ -72,8 +81,8 @@ derate on its own cells and wires.
      - Capture (ps)
    * - Flit: link pin to port input register (t)
      - 400 outside the die
-     - 60, north-band buffer
-     - 398.8, port
+     - 170, north band and derate
+     - 288.8, port
    * - Write notice: port input register (t) to release registers (t+1)
      - 308.8, port
      - 120
@@ -94,157 +103,201 @@ derate on its own cells and wires.
      - 458.8, port
      - 400, wire and band register
      - 
-   * - Control and reset: top control block or reset pipeline to a partition
+   * - Control and reset: top control block or reset pipeline to a port
+     - 540, top
+     - 
+     - 318.8, port
+   * - Control and reset: top control block or reset pipeline to the release
      - 400, top
      - 
-     - 458.8, partition
-   * - Status: partition to top control block
-     - 458.8, partition
+     - 458.8, release
+   * - Status: port to top control block
+     - 298.8, port
+     - 
+     - 560, top
+   * - Status: release to top control block
+     - 458.8, release
      - 
      - 400, top
-   * - Stage-core port: release to and from the south pins
-     - 498.8, release (or 320 outside the die)
+   * - Stage-core ready: south pin to release
+     - 320 outside the die
+     - 90
+     - 448.8, release
+   * - Stage-core data: release to south pins
+     - 498.8, release
      - 40
-     - 320 outside the die (or 498.8, release)
-   * - Scan chain ends: west pins to and from a partition
-     - 200 outside the die (or 458.8, partition)
-     - 200
-     - 458.8, partition (or 200 outside the die)
+     - 320 outside the die
+   * - Scan chain ends: west pins to a partition
+     - 200 outside the die
+     - 340
+     - 318.8, partition
+   * - Scan chain ends: partition to west pins
+     - 378.8, partition
+     - 280
+     - 200 outside the die
 
-The shares follow the floorplan in the specification.
+The shares follow the floorplan in the specification, and where flat timing of the
+routed chip measured more on the top's side, the measured figure with about 20 ps of
+margin replaces the estimate. The partition's share is what is left of 858.8 ps, and
+each partition still meets setup with it.
 
-* The port gets 458.8 ps on most paths that it launches or captures, because its
-  control and status pins are on the south edge while the registers behind them may
-  sit anywhere along the 283 um spine.
-* The flit leaves the port 398.8 ps, since the specification gives the link 400 ps
-  outside the die and the north band is only a buffer and about 10 um of wire. The
-  input register must therefore sit at the port's north end.
+* The port gets 458.8 ps on the read data and credits that it launches, because its
+  pins are on the south edge while the registers behind them may sit anywhere along
+  the 283 um spine.
+* The flit reaches the port's pins 400 ps after the top's reference register plus the
+  north band and the reference's late derate (about 22 ps). This measured up to 467 ps
+  from the port's mean at SS, and up to 574 ps while the top still padded the link
+  inputs for hold, so the top's share of 170 ps keeps room for some padding there.
+  The port keeps 288.8 ps, which covers its input buffer beside the pin and up to
+  160 um of wire to an input register.
 * The read request leaves the port 388.8 ps, since its request register sits at the
   south end beside the pins. The release gets 350 ps for it. Its request registers sit
   with the issue logic in the middle of the release, up to 80 um from its west and
-  east edges, and a first synthesis estimate of that path, with its wire and output
-  buffer, was about 270 ps.
+  east edges.
 * The write notice is split the other way. The release decodes each notice's bank and
-  window into its choice of the next read in the same cycle, which a first synthesis
-  estimate put at about 410 ps, so it gets 430 ps. The port's notice leaves the input
-  register at the north end and only has to cross the 283 um to the south edge,
-  about 240 ps with its clock-to-output and repeaters, so it gets 308.8 ps.
+  window into its choice of the next read in the same cycle, so it gets 430 ps. The
+  port's notice only has to cross the 283 um to the south edge, so it gets 308.8 ps.
 * The release gets 558.8 ps on read data, which passes the 4:2 crossbar into the output
-  queue. ``sc_ready`` selects hold or load across the whole output queue, so the
-  stage-core port gets 498.8 ps.
+  queue, and 498.8 ps on the stage-core outputs.
 * The top gets 120 ps between a port and the release. Ports 0 and 3 reach the
-  release's side edges over about 130 um of repeated wire, about 60 ps at 0.48 ps/um,
-  and the rest covers the repeaters and derate. Control and status get 400 ps because the control block sits at the west
-  edge and port 3's pins are about 420 um away.
+  release's side edges over about 130 um of repeated wire.
+* Control and status to and from the ports measured up to 508 and 529 ps at SS,
+  because the control block sits at the west edge and port 3's pins are about 420 um
+  away. The release's control and status keep 400 ps each way.
+* ``sc_ready`` measured 386 ps at the release, 66 ps of it in the top from the south
+  pin to the release's pin, so the top's share is 90 ps.
 * The scan ports carry nothing in functional mode, but the first and last flop of each
-  chain are still timed there. They get 200 ps outside the die, which the
-  specification leaves free, so that every partition scan port has the same 400 ps as
-  its other control pins.
+  chain are still timed there. The top's scan wires from the west pins to ports 2 and
+  3 measured up to 510 ps in and 449 ps out, so the top gets 340 ps in and 280 ps out.
 
-The top shares are estimates from the specification's wire figures, and the clock
-report and extracted timing of each build replace them.
+Every maximum in the tables below is checked again by flat timing of each build
+(``make check-flat-timing``), and a miss there means that the top's share has grown.
 
 Port delays, functional mode
 ----------------------------
 
-Every ``-min`` delay is 0: data at any port may change at the mean clock arrival, and
-each side closes its own hold against that.
+Data at a port may change at the mean clock arrival, and each side closes its own hold
+against that, except where the minimum below is negative. The flit inputs, the port's
+control inputs and ``sc_ready`` reached their partitions up to 24, 14 and 4 ps before
+the partition's mean in flat timing, so their minimums hold that with some margin.
 
 .. list-table:: ``aff_port``
    :header-rows: 1
 
    * - Ports
      - Dir
-     - Delay (ps)
+     - Max (ps)
+     - Min (ps)
      - Derivation
    * - ``clk``
      - in
-     - 210 source latency
+     - 240 source latency
+     - 
      - Top's tree to the south-edge centre
    * - ``lnk_valid``, ``lnk_tag``, ``lnk_data``
      - in
-     - 460
-     - 400 outside the die + 60 north band
+     - 570
+     - -30
+     - 400 outside the die + 170 north band and derate
    * - ``crd_valid``, ``crd_mb``
      - out
      - 400
+     - 0
      - Top to the north-band register
    * - ``wn_valid``, ``wn_mb``, ``wn_slot``, ``wn_last``
      - out
      - 550
+     - 0
      - 120 top + 430 release
    * - ``rd_valid``, ``rd_mb``, ``rd_slot``
      - in
      - 470
+     - 0
      - 350 release + 120 top
    * - ``rdd_valid``, ``rdd_data``
      - out
      - 400
+     - 0
      - Top to the register station
    * - ``rst_n``, ``link_en``, ``init_valid``, ``init_mb``, ``init_count``, ``err_clear``
      - in
-     - 400
+     - 540
+     - -15
      - Top control block or reset pipeline
    * - ``st_held``, ``st_owed``, ``st_last_tag``, ``st_init_ready``, ``st_err_drop``
      - out
-     - 400
+     - 560
+     - 0
      - Top control block
    * - ``scan_en``, ``scan_in``
      - in
-     - 400
-     - 200 outside the die + 200 top
+     - 540
+     - 0
+     - 200 outside the die + 340 top
    * - ``scan_out``
      - out
-     - 400
-     - 200 top + 200 outside the die
+     - 480
+     - 0
+     - 280 top + 200 outside the die
 
 .. list-table:: ``aff_release``
    :header-rows: 1
 
    * - Ports
      - Dir
-     - Delay (ps)
+     - Max (ps)
+     - Min (ps)
      - Derivation
    * - ``clk``
      - in
-     - 300 source latency
+     - 260 source latency
+     - 
      - Top's tree to the north-edge centre
    * - ``wnN_valid``, ``wnN_mb``, ``wnN_slot``, ``wnN_last``
      - in
      - 428.8
+     - 0
      - 308.8 port + 120 top
    * - ``rdN_valid``, ``rdN_mb``, ``rdN_slot``
      - out
      - 508.8
+     - 0
      - 120 top + 388.8 port
    * - ``rddN_valid``, ``rddN_data``
      - in
      - 300
+     - 0
      - Register station and wire
    * - ``sc_ready``
      - in
-     - 360
-     - 320 outside the die + 40 top
+     - 410
+     - -20
+     - 320 outside the die + 90 top
    * - ``sc_valid``, ``sc_data``, ``sc_lane_valid``, ``sc_lane_mb``, ``sc_lane_slot``, ``sc_lane_last``
      - out
      - 360
+     - 0
      - 40 top + 320 outside the die
    * - ``rst_n``, ``window``, ``err_clear``
      - in
      - 400
+     - 0
      - Top control block or reset pipeline
    * - ``st_err_window``, ``st_err_duplicate``
      - out
      - 400
+     - 0
      - Top control block
    * - ``scan_en``, ``scan_in``
      - in
-     - 400
-     - 200 outside the die + 200 top
+     - 540
+     - 0
+     - 200 outside the die + 340 top
    * - ``scan_out``
      - out
-     - 400
-     - 200 top + 200 outside the die
+     - 480
+     - 0
+     - 280 top + 200 outside the die
 
 ``scan_en`` is also held at 0 by case analysis, so its delay matters only if that is
 removed. ``rst_n`` of a partition is synchronous, registered once in the top after the
@@ -259,7 +312,8 @@ path, and the top's wire between two partitions gets 1,000 ps. Every partition p
 therefore has 5,485 ps in and out (4,485 + 1,000), and two partitions add up to
 4,485 + 1,000 + 4,485 = 9,970 ps. At the top every port has the specification's
 4,000 ps, which leaves 9,970 - 4,000 - 4,485 = 1,485 ps for the top's wire from a pin
-to a partition. The source latencies are the same as in functional mode.
+to a partition. The source latencies and the negative minimums are the same as in
+functional mode, since hold does not depend on the period.
 
 Exceptions
 ----------
@@ -301,9 +355,9 @@ reason in the SDC.
 Limits not in the budgets
 -------------------------
 
-The mean arrivals of two levels can differ by up to 40 ps inside the 480 to 520 ps
-window. The partition budgets do not hold that difference, so it shows only in flat
-timing across the levels.
+The mean arrivals of two levels differ by up to 51 ps at SS (the top's registers at
+417 ps, port 0's at 468 ps). Only the flit budget holds part of that difference, so
+the rest shows only in flat timing across the levels.
 
 The SDCs set no ``set_max_transition``, so Liberty's slew and capacitance limits hold
 everywhere. Sign-off holds the SRAM clock pins to the 60 ps clock-pin slew limit of

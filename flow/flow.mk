@@ -25,7 +25,7 @@ FLOW_SDC_aff_release ?= constraints/aff_release.func.sdc
 FLOW_SDC_mrigal_aff ?= constraints/mrigal_aff.func.sdc
 
 # Stage scripts and the common files that each one reads
-FLOW_COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl
+FLOW_COMMON_TCL := flow/common/platform.tcl flow/common/load.tcl $(PNR_HOOKS)
 FLOW_FLOORPLAN_TCL := $(FLOW_COMMON_TCL) flow/common/stage_floorplan.tcl flow/common/macros.tcl \
   flow/common/pins.tcl flow/common/grid.tcl flow/common/scan.tcl
 FLOW_PLACE_TCL := $(FLOW_COMMON_TCL) flow/common/stage_place.tcl flow/common/pins.tcl flow/common/scan.tcl \

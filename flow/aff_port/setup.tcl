@@ -27,6 +27,9 @@ set clock_layers M4-M6
 # Placement
 set place_density 0.65
 
+# Port buffers sit this far inside the edge, beside their pins
+set port_buffer_inset 1.0
+
 # Scan: two chains on clk, numbered from 0
 set scan_domains {{clk 2 0}}
 set scan_max_length 2000
@@ -36,6 +39,11 @@ set scan_avoid_last {}
 # by the platform's mean of all layers
 set tree_clocks {clk}
 set clock_wire_layer M5
+
+# Build the tree of SLVT buffers, which cross the 270 um spine in 202 to 265 ps
+# at SS against 243 to 306 ps for LVT ones.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 # Repair margins. A hold margin of 20 ps padded 3,500 ends and took 14% of the
 # cell area, against 5% at 10 ps, so 10 ps is kept after the tree and hold is

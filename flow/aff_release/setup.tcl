@@ -1,7 +1,9 @@
 # Release partition settings
 
-# Outline: the release spans ports 1 and 2 and the channel between them
-set utilization 0.50
+# Outline: the release spans ports 1 and 2 and the channel between them. Aim a
+# point under the 50% target, since repair and the port buffers beside the pins
+# add about 4% after the floorplan.
+set utilization 0.49
 set channel_width 12.0
 set port_figures $flow_root/$::env(FLOW_BUILD)/aff_port/figures_floorplan.txt
 
@@ -24,6 +26,9 @@ set clock_layers M4-M6
 
 # Placement
 set place_density 0.65
+
+# Port buffers sit this far inside the edge, beside their pins
+set port_buffer_inset 1.0
 
 # Scan: six chains on clk, numbered from 0
 set scan_domains {{clk 6 0}}

@@ -4,6 +4,11 @@ set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
 set flow_root $::env(FLOW_ROOT)
 
+# Read the hooks that give the layout tool's own commands neutral names
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
 # Read the kit and partition views, at the slow corner alone or at each named
 # corner (SS, TT or FF). The SRAM's typical view serves every corner.
 proc read_views {{corners {}}} {

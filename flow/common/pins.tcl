@@ -162,6 +162,36 @@ proc keep_port_buffers {} {
   puts "keep_port_buffers: $held port nets held"
 }
 
+# Move the buffer of every held port net beside its pin, a little inside the
+# die, for detailed placement to legalize. The top's timing views and the flat
+# timing then count the long wire inside the partition from the buffer on,
+# rather than as part of the net that crosses the partition's edge.
+proc place_port_buffers {inset} {
+  set die [[block] getDieArea]
+  set moved 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max($x - $width / 2, [$die xMin] + [dbu $inset]), [$die xMax] - [dbu $inset] - $width)}]
+    set y [expr {min(max($y - $height / 2, [$die yMin] + [dbu $inset]), [$die yMax] - [dbu $inset] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "place_port_buffers: $moved buffers moved to their pins"
+}
+
 # Spread ports over a stretch of one edge on several layers in turn, so that
 # neighbours on one layer stand twice as far apart
 proc place_pin_rows {ports edge layers from to} {

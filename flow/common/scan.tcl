@@ -284,3 +284,31 @@ proc avoid_last_flop {flops patterns} {
   }
   error "avoid_last_flop: every flop matches $patterns"
 }
+
+# Move scan enables that setup repair left on the scan_en port net behind the
+# port's buffer again, so that every flop's enable comes through the buffer tree
+proc rehome_scan_enables {} {
+  set port [port_net scan_en]
+  set buffered NULL
+  foreach iterm [$port getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SE"} {
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set buffered [$output getNet]
+      }
+    }
+  }
+  if {$buffered eq "NULL"} {
+    error "rehome_scan_enables: no buffer on the scan_en port net"
+  }
+  set moved 0
+  foreach iterm [$port getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      $iterm disconnect
+      $iterm connect $buffered
+      incr moved
+    }
+  }
+  puts "rehome_scan_enables: $moved enables moved behind [$buffered getName]"
+}
+

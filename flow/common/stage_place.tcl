@@ -34,10 +34,17 @@ buffer_ports -buffer_cell $port_buffer
 keep_port_buffers
 global_placement -timing_driven -incremental -density $place_density
 
+# Bring the port buffers back to their pins, where the partitions ask for it
+if {[info exists port_buffer_inset]} {
+  place_port_buffers $port_buffer_inset
+  detailed_placement
+}
+
 # Repair slew, load and fan-out, then setup at the slow corner
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+rehome_scan_enables
 detailed_placement
 connect_supplies
 check_placement -verbose

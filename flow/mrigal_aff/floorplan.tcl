@@ -29,21 +29,27 @@ initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] \
   -core_area [list 0 0 $width $height]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Keep every channel a snap step under its width, since place_macro moves a
+# partition onto the tracks of its pin layers (0.048 um in x, up to 0.192 um
+# in y). The ports' x stay on a grid common to the sites and those tracks.
+set snap_step 0.192
+set macro_grid [expr {8 * $site_width}]
+set channel_x [snap_down [expr {$channel_width - $snap_step}] $macro_grid]
+set channel_y [snap_down [expr {$channel_width - $snap_step}] $row_height]
+set side_band [snap_down [expr {($width - $row_width) / 2}] $macro_grid]
+set port_bottom [snap_down [expr {$height - $north_band - $port_height}] $row_height]
+
 # Ports in a row under the north band, link 0 at the west; the release under
 # ports 1 and 2, so that their buses drop straight in
-set side_band [expr {($width - $row_width) / 2}]
-set port_bottom [expr {$height - $north_band - $port_height}]
 set partitions {}
 for {set port 0} {$port < 4} {incr port} {
-  set x [expr {$side_band + $port * ($port_width + $channel_width)}]
-  place_macro -macro_name u_port$port -location [list [snap_down $x $site_width] \
-    [snap_down $port_bottom $row_height]] -orientation R0
+  set x [expr {$side_band + $port * ($port_width + $channel_x)}]
+  place_macro -macro_name u_port$port -location [list $x $port_bottom] -orientation R0
   lappend partitions [[block] findInst u_port$port]
 }
 set release_x [microns [lindex [[[block] findInst u_port1] getLocation] 0]]
-set release_y [expr {$port_bottom - $channel_width - $release_height}]
-place_macro -macro_name u_release -location [list $release_x [snap_down $release_y $row_height]] \
-  -orientation R0
+set release_y [expr {$port_bottom - $channel_y - $release_height}]
+place_macro -macro_name u_release -location [list $release_x $release_y] -orientation R0
 lappend partitions [[block] findInst u_release]
 foreach partition $partitions {
   $partition setPlacementStatus FIRM

@@ -40,11 +40,14 @@ set scan_max_length 2000
 set scan_avoid_last {*_sync.sample_q*}
 
 # Clock trees: clock wires estimated on M5, which carries the branches, and the
-# trunk built of BUFx16f repeaters on M6 and M7
+# trunk built of BUFx24 repeaters on M6 and M7. Every clock buffer is SLVT,
+# since with LVT ones the tree reached the ports' clock pins 40 ps later.
 set tree_clocks {clk pclk}
 set clock_wire_layer M5
-set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_layers M6-M7
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 # Repair margins, as in the partitions
 set setup_margin 10
