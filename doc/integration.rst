@@ -86,7 +86,7 @@ Pins
      - M4
      - 1
 
-The die is 466.128 x 373.140 um. The input and output budgets that your logic must meet
+The die is 467.424 x 374.220 um. The input and output budgets that your logic must meet
 at these pins are in Targets of the Mrigal-AFF specification, and the SDC carries them.
 
 Clock

@@ -551,17 +551,19 @@ Clock tree
 
 The die's ``clk`` pin is on the west edge at the southwest corner, where the chip spine
 taps in beside the stage core's own tree. An unloaded trunk runs from the pin to a tap
-point in the channel above the centre of the release. It is built of four ``BUFx16f``
-repeaters on M6 and M7, at (10, 30), (60, 86.4), (145, 86.4) and (233.1, 86.4) um, the
-last being the tap. The trunk carries no sink, so it is common to every path.
+point in the channel above the centre of the release. It is built of four ``BUFx24``
+repeaters of the SLVT flavour at (10, 30), (60, 86.4), (145, 86.4) and (233.1, 86.4)
+um, the last being the tap. The wires between them are held to M6 and M7 with a
+non-default rule of double width and double spacing, which halves their resistance and
+shields them. The trunk carries no sink, so it is common to every path. Every clock
+buffer of the top and of the ports is of the SLVT flavour.
 
 From the tap the tree builder balances branches to the five partition clock pins (the
 south-edge centre of each port, the north-edge centre of the release) and to the top's
 own sinks, the north-band credit registers and the register stations included. It
 counts each partition's own insertion from the partition's timing view. In the routed
-flow run of 18:47 these were 236 to 311 ps for the port and 163 to 225 ps for the
-release (shortest and longest clock path at SS). The ``pclk`` tree took 174.3 to
-210.3 ps at SS.
+flow run of 20:00 these were 202 to 265 ps for the port and 176 to 211 ps for the
+release at SS with derates. The ``pclk`` tree took 174.3 to 210.3 ps at SS.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -571,57 +573,47 @@ The plan put every sink between 480 and 520 ps from the die pin at SS. The sprea
 38 ps, so skew would stay near 78 ps against the specification's 100 ps. The latest
 sink at 520 ps with 5% late derate would be about 546 ps against the limit of 600 ps.
 
-The port clock pin was budgeted at 210 ps. R11 of the design review puts a repeated M5
-line at about 0.48 ps/um. M7 has about 65% of the resistance and 85% of the
-capacitance per um of M5, which gives about 0.36 ps/um. The trunk (338 um) and the
-longest branch (182 um) would then take about 190 ps, and the buffers at the tap bring
-the total to 210 ps. The release pin was budgeted at 300 ps. These pin figures are the
-source latencies in the partitions' SDCs.
-
-The flat clock figures of routed run B give the arrivals below, at SS with the 5% late
-derate.
+The first routed top (run B, layouts of 18:57) missed this. Its trunk wires were
+rebuffered and routed on M2 to M6 by repair, because the clock script had marked only
+the tap net, so the trunk alone took 230 to 265 ps and the latest sink arrived at
+647.1 ps. With the trunk held on M7 as above, the tap is reached at 154 ps and the
+port clock pins at 243 to 256 ps. The partitions' SDCs now take 240 ps (port) and
+260 ps (release) as their clock source latency. The flat clock figures of the final
+layouts of 20:00 give the arrivals below, at SS with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
 
    * - Sinks
      - Planned (ps)
-     - Measured, run B (ps)
+     - Run B (ps)
+     - Final layouts of 20:00 (ps)
    * - Port partition clock pin
      - 210
      - 362.1 to 369.3
-   * - Port flops and SRAM clock pins
-     - 480 to 520 (about 290 inside the port)
-     - 614.5 to 647.1 (SRAM clock pins 624.7 to 642.9)
+     - 233.3 to 247.8
    * - Release partition clock pin
      - 300
      - 422.1
-   * - Release flops
-     - 480 to 520 (about 200 inside the release)
-     - 604.0 to 612.5
-   * - Top flops, north band and stations included
+     - 269.2
+   * - Every flop and SRAM clock pin
      - 480 to 520
-     - 591.9 to 615.2
+     - 591.9 to 647.1
+     - 444.0 to 487.0
    * - Skew across all levels
      - about 78
-     - 55.1 (50.5 at FF)
+     - 55.1
+     - 43.0 (45.8 at FF)
    * - Latest sink
      - about 546
-     - 647.1 (393.1 at FF)
+     - 647.1
+     - 487.0 (333.3 at FF)
 
-The skew meets its limit, and so does the clock-pin slew (42.3 ps at SS against
-60 ps). The insertion delay does not. At 647.1 ps the latest sink, a register of
-``u_port0``, is 47 ps over the specification's 600 ps at SS. This is open work.
-
-The partitions' own trees came out as planned. The miss lies in the top, which reaches
-the port clock pins about 155 ps and the release's about 120 ps later than the
-partitions' SDCs assume. The trunk alone takes about 230 to 265 ps at SS, where the
-plan counted about 120 ps for its 338 um. An earlier trunk of six ``BUFx12`` measured
-266 ps to the tap at placement, at 31 to 39 ps a repeater and 10 to 15 ps of wire
-between repeaters. The same lateness puts each port's input registers after the top
-registers that launch into them. That gives the hold misses on every link input in
-flat timing (down to -53.2 ps at func SS in run B). Most of the top's hold cells pad
-these inputs, and they take 15.49% of its cell area against the 10% limit.
+Insertion, skew and the clock-pin slew (39.2 ps at SS against 60 ps) now meet the
+specification. The same change cleared the flat hold misses at the ports' link inputs
+(-53.2 ps in run B, +20.7 ps at SS and +7.2 ps at FF now), together with port buffers
+placed beside their pins so that flat timing annotates the partitions' long input
+wires. The top's hold cells fell from 15.49% to 4.49% of its cell area.
 
 Inside the port
 ~~~~~~~~~~~~~~~
@@ -728,9 +720,9 @@ Release
 The release is as wide as ports 1 and 2 and the channel between them (2 x 100.656 +
 12 um, 213.408 um on the site grid), so both ports stand fully over its north edge. Its
 height follows from the measured cell area with the port buffers, which fill about
-50% of the 70.200 um outline at floorplan. The plan had estimated 160 x 70 um from about 11,200 um2. The placed
-and routed release fills 52.5% to 52.8% of its outline, within the specification's
-50% (-1, +3).
+49% of the 71.280 um outline at floorplan, since buffers beside its pins add about
+3 points by routing. The plan had estimated 160 x 70 um from about 11,200 um2. The
+routed release of 19:53 fills 52.2% of its outline, within 50% (-1, +3).
 
 Ports 1 and 2 enter its north edge from directly above, port 0 its west edge and port 3
 its east edge. The stage-core port leaves its south edge. A port's bus to the release
@@ -758,13 +750,13 @@ tracks apart.
      - M3, M5
      - 5,187
      - 21%
-   * - West, 70.2 um
+   * - West, 71.3 um
      - Port 0, window, error clears and errors, scan chains
      - 566
      - M4, M6
      - 1,280
      - 44%
-   * - East, 70.2 um
+   * - East, 71.3 um
      - Port 3
      - 532
      - M4, M6
@@ -793,11 +785,11 @@ Die
    * - Height
      - North band + port + channel + release + south band, on the row grid
      - 392
-     - 373.140
+     - 374.220
    * - Width
      - 1.25 x height, on the site grid
      - 490
-     - 466.128
+     - 467.424
    * - North band
      - Link input buffers and credit registers under the link pins
      - 10
@@ -822,11 +814,13 @@ Die
 The height sets the die, because the port row and its side bands are narrower than
 1.25 times the height. The south band was first 5 um, and the top's router left
 markers at three release pins, so it is 10 um. The die keeps its 1.25:1 ratio
-(466.128 x 373.140 um). At placement of the earlier RTL of 17:03 the release was
+(467.424 x 374.220 um in the routed top of 20:01). At placement of the earlier RTL of 17:03 the release was
 66.420 um tall with a 5 um south band, and the die 455.112 x 363.960 um.
 
-The cell figures of run B measured the channels at 11.772 to 12.048 um. The channel
-between ports 1 and 2 (12.048 um) is over the specification's 12 um, and is open.
+The cell figures of run B measured the channels at 11.772 to 12.048 um, because the
+macro placer snaps a partition's x to 0.048 um and its y by up to 0.192 um. The
+floorplan now places the partitions on a 0.432 um grid with one snap step of margin,
+and the cell figures on the final layouts of 20:00 measure 11.580 to 11.664 um.
 
 Top
 ~~~
@@ -1123,23 +1117,23 @@ partition budget in each of the four placed port contexts.
    * - Port utilization
      - 52%
      - 52%
-     - 53.16% (run B)
+     - 53.46% (final layouts of 20:00)
      - Met
    * - Release utilization
      - 50%
      - 50%
-     - 52.80% (run B)
+     - 52.20% (final layouts of 20:00)
      - Met
    * - Channels between partitions
      - At most 12 um
      - 12 um
-     - 11.772 to 12.048 um (run B)
-     - Missed between ports 1 and 2
+     - 11.580 to 11.664 um (final layouts of 20:00)
+     - Met
    * - Link input delay
      - 400 ps
      - Input register in the port
-     - Setup met. Hold down to -53.2 ps at SS into every port (run B)
-     - Missed
+     - Setup and hold met in flat timing (final layouts of 20:00)
+     - Met
    * - Credit output delay
      - 360 ps
      - Credit register in the north band
@@ -1148,8 +1142,8 @@ partition budget in each of the four placed port contexts.
    * - Stage-core port delay
      - 320 ps each way
      - Output register in the release
-     - Met in flat timing. The release's own ``sc_ready`` budget reads 395.2 ps
-       against 360 ps (run A)
+     - Met in flat timing. The release's own output budget reads 406.5 ps against
+       360 ps (final layouts of 20:00)
      - Met at the top
    * - APB delay
      - 4 ns
@@ -1159,35 +1153,36 @@ partition budget in each of the four placed port contexts.
    * - Insertion delay
      - At most 600 ps
      - 480 to 520 ps
-     - 591.9 to 647.1 ps at SS, up to 393.1 ps at FF (run B)
-     - Missed at SS
+     - 444.0 to 487.0 ps at SS, up to 333.3 ps at FF (final layouts of 20:00)
+     - Met
    * - Skew
      - At most 100 ps
      - About 78 ps
-     - 55.1 ps at SS, 50.5 ps at FF (run B)
+     - 43.0 ps at SS, 45.8 ps at FF (final layouts of 20:00)
      - Met
    * - Setup and hold
      - Met at SS and FF
      - Falling-edge SRAM inputs
-     - Partitions alone met (port +77.5 and +9.7 ps, release +56.7 and +8.2 ps in
-       their sign-off runs). Flat setup +53.8 ps, flat hold -53.2 ps at SS and
-       -44.4 ps at FF (run B)
-     - Missed in flat hold
+     - Flat setup +43.8 ps at SS, flat hold +20.7 ps at SS and +7.2 ps at FF; the
+       top's own sign-off run of 20:02 +127.3 and +7.5 ps. Six partition budget items
+       miss (final layouts of 20:00)
+     - Met, budgets open
    * - Hold buffers
      - Under 10% of cell area
      - No delay cells on SRAM inputs
-     - 6.12% over all levels, 15.49% in the top alone (run B)
-     - Missed in the top
+     - 3.68% over all levels, 4.49% in the top (final layouts of 20:00)
+     - Met
    * - SLVT cells
      - At most 35%
      - LVT first
-     - 3.28% of 125,121 cells (run B)
+     - 8.76% of 120,208 cells (final layouts of 20:00)
      - Met
    * - Static IR drop
      - Under 3% per rail
      - 1.0% per partition, 1.95% at the top
-     - Release 0.77% (sign-off run of 18:47). Port and top not measured
-     - Open
+     - Top 0.92% (sign-off run of 20:02), release 0.77% (sign-off run of 18:47);
+       port not measured yet
+     - Open for the port
    * - Read loop
      - At most 7 cycles
      - 5 cycles
