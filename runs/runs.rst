@@ -131,3 +131,13 @@ markers. Records of the runs that decided something are beside this table.
      - 0
      - 1,907.8
      - Chip clock insertion
+   * - 20:58
+     - ``aff_release``
+     - sign-off
+     - +29.7
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,893.6
+     - Sign-off runs
