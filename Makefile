@@ -3,6 +3,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 LEVELS := aff_port aff_release mrigal_aff
+
+# Platform and kit of the installed flow, where the environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 SIGNOFF := signoff
 CI_JOBS ?= 8
 
