@@ -34,7 +34,7 @@ FLOW_CTS_TCL := $(FLOW_COMMON_TCL) flow/common/stage_cts.tcl flow/common/grid.tc
 FLOW_ROUTE_TCL := $(FLOW_COMMON_TCL) flow/common/stage_route.tcl flow/common/grid.tcl flow/common/report.tcl
 FLOW_ECO_TCL := $(FLOW_COMMON_TCL) flow/common/stage_eco.tcl flow/common/grid.tcl flow/common/report.tcl
 FLOW_FINAL_TCL := $(FLOW_COMMON_TCL) flow/common/stage_final.tcl flow/common/grid.tcl flow/common/report.tcl
-FLOW_VIEWS_TCL := $(FLOW_COMMON_TCL) flow/common/stage_views.tcl
+FLOW_VIEWS_TCL := $(FLOW_COMMON_TCL) flow/common/stage_views.tcl flow/common/abstract.tcl
 
 # LEF views of the kit, and of the partitions that a level holds
 FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -181,7 +181,12 @@ FLOW_CTS_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
 FLOW_ROUTE_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
 
 # Continuous integration: the port through global placement, its checks and its proof
-ci-flow: check-place-aff_port check-floorplan-aff_port equiv-aff_port test-check-floorplan
+ci-flow: check-place-aff_port check-floorplan-aff_port equiv-aff_port test-check-floorplan test-abstract
+
+# The fold of pin shapes in the release's abstract, on a good and a bad case
+test-abstract:
+	@echo "== abstract fold on tests/cases/abstract, the grown case expected to be refused"
+	@tclsh tests/abstract_fold.tcl $(FLOW_BUILD)/test_abstract
 
 # The floorplan check must fail on a port with a macro turned away from the spine
 test-check-floorplan: place-aff_port
@@ -198,4 +203,4 @@ test-check-floorplan: place-aff_port
 	  echo "== check_floorplan failed, but not on the macro orientation: FAILED"; exit 1; \
 	fi
 
-.PHONY: ci-flow test-check-floorplan
+.PHONY: ci-flow test-check-floorplan test-abstract

@@ -35,11 +35,22 @@ write_timing_model -library_name ${level}_$name $out/${level}_$name.lib
 
 # Write the abstract once, with the shapes of the outer micron and the rest
 # of every layer closed. A LEF closed to the edge overhangs it by the M5
-# straps' 23 nm and shorts every wire that the top brings to a pin. The
-# release's shapes stay as drawn: grown by the default factor, the south pins
-# of its stage-core port merge into one band of obstruction, and the top's
-# router left spacing markers beside a dozen of them.
-set bloat [dict get {aff_port 10 aff_release 1} $level]
+# straps' 23 nm and shorts every wire that the top brings to a pin.
+#
+# The port's shapes are grown tenfold, which merges its edge into a few
+# obstructions; its pins face the top across wide spacing and the top's
+# routing check reads them clean. The release's edge is dense (3,213 pins,
+# most on its read-data sides), so its shapes stay as drawn, and the
+# drawn metal that touches a pin joins that pin (flow/common/abstract.tcl).
+# Left as obstruction, the stub behind each pin made a line end against
+# another object wherever a top wire landed, and the top's routing check read
+# 2,564 end-of-line keep-out markers there (top run of 20:02).
+set bloat [dict get {aff_port 10 aff_release 0} $level]
 if {$name eq "ss"} {
   write_abstract_lef -bloat_factor $bloat -edge_detail 1.0 $out/$level.lef
+  if {$level eq "aff_release"} {
+    source $flow_root/flow/common/abstract.tcl
+    set moved [fold_pin_shapes $out/$level.lef 1.0]
+    puts "abstract: $moved edge shapes joined their pins"
+  }
 }

@@ -1,0 +1,59 @@
+# Test of the pin-shape fold of a partition's abstract (flow/common/abstract.tcl)
+# on two hand-written abstracts. Run: tclsh tests/abstract_fold.tcl OUT_DIR
+# The first must fold the three obstruction rectangles that touch a pin and
+# keep the rest; the second, whose grown edge bridges two pins, must fail.
+
+source [file join [file dirname [info script]] .. flow common abstract.tcl]
+set out [lindex $argv 0]
+file mkdir $out
+set cases [file join [file dirname [info script]] cases abstract]
+set failures 0
+
+proc expect {name passed detail} {
+  global failures
+  puts "[expr {$passed ? {PASS} : {FAIL}}] $name: $detail"
+  if {!$passed} {
+    incr failures
+  }
+}
+
+# Rectangles of a LEF, as "PIN name layer rect" or "OBS layer rect" lines
+proc lef_shapes {path} {
+  set shapes {}
+  set owner ""
+  set layer ""
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    set words [string map {";" ""} [string trim $line]]
+    switch -- [lindex $words 0] {
+      PIN { set owner "PIN [lindex $words 1]" }
+      OBS { set owner OBS }
+      LAYER { set layer [lindex $words 1] }
+      RECT { lappend shapes "$owner $layer [lrange $words 1 4]" }
+    }
+  }
+  close $file
+  return $shapes
+}
+
+file copy -force $cases/edge_pins.lef $out/edge_pins.lef
+set moved [fold_pin_shapes $out/edge_pins.lef 1.0]
+expect good/moved [expr {$moved == 3}] "$moved rectangles moved, 3 expected"
+set shapes [lef_shapes $out/edge_pins.lef]
+foreach shape {
+  {PIN a M4 0 2.0 0.084 2.024} {PIN a M4 0.084 2.0 0.5 2.024} {PIN b M4 0 3.0 0.084 3.024}
+  {OBS M4 0.2 4.0 0.3 4.2} {OBS M4 1 1 9 9}
+} {
+  expect "good/[lrange $shape 0 1]" [expr {[lsearch -exact $shapes $shape] >= 0}] "holds $shape"
+}
+foreach shape {{OBS M4 0 2.0 0.084 2.024} {OBS M4 0.084 2.0 0.5 2.024} {OBS M4 0 3.0 0.084 3.024}} {
+  expect good/obstruction [expr {[lsearch -exact $shapes $shape] < 0}] "no longer holds $shape"
+}
+
+file copy -force $cases/edge_pins_grown.lef $out/edge_pins_grown.lef
+set refused [catch {fold_pin_shapes $out/edge_pins_grown.lef 1.0} message]
+expect grown/refused [expr {$refused && [string match "*touches the pins*" $message]}] \
+  [expr {$refused ? $message : "the fold accepted a rectangle that bridges two pins"}]
+
+puts "abstract fold: $failures items failed"
+exit [expr {$failures > 0}]
