@@ -50,9 +50,10 @@ set_output_delay {*}$outside -min 0 [get_ports wn_*]
 set_input_delay {*}$outside -max 470 [get_ports rd_*]
 set_input_delay {*}$outside -min 0 [get_ports rd_*]
 
-# Read data, to the top's station
+# Read data, to the top's station, whose clock arrives up to 40 ps after the
+# port's mean (partition budgets, port delays)
 set_output_delay {*}$outside -max 400 [get_ports rdd_*]
-set_output_delay {*}$outside -min 0 [get_ports rdd_*]
+set_output_delay {*}$outside -min -40 [get_ports rdd_*]
 
 # Control and reset, from the top's control block
 set control [get_ports {rst_n link_en init_* err_clear}]
@@ -60,7 +61,7 @@ set_input_delay {*}$outside -max 540 $control
 set_input_delay {*}$outside -min -15 $control
 
 # Status, to the top's control block
-set_output_delay {*}$outside -max 560 [get_ports st_*]
+set_output_delay {*}$outside -max 590 [get_ports st_*]
 set_output_delay {*}$outside -min 0 [get_ports st_*]
 
 # Scan

@@ -45,7 +45,7 @@ set_input_delay {*}$outside -min 0 [get_ports rdd?_*]
 set_input_delay {*}$outside -max 410 [get_ports sc_ready]
 set_input_delay {*}$outside -min -20 [get_ports sc_ready]
 set stage_core [get_ports {sc_valid sc_data* sc_lane_*}]
-set_output_delay {*}$outside -max 360 $stage_core
+set_output_delay {*}$outside -max 430 $stage_core
 set_output_delay {*}$outside -min 0 $stage_core
 
 # Control and reset, from the top's control block

@@ -112,9 +112,9 @@ derate on its own cells and wires.
      - 
      - 458.8, release
    * - Status: port to top control block
-     - 298.8, port
+     - 268.8, port
      - 
-     - 560, top
+     - 590, top
    * - Status: release to top control block
      - 458.8, release
      - 
@@ -124,8 +124,8 @@ derate on its own cells and wires.
      - 90
      - 448.8, release
    * - Stage-core data: release to south pins
-     - 498.8, release
-     - 40
+     - 428.8, release
+     - 110
      - 320 outside the die
    * - Scan chain ends: west pins to a partition
      - 200 outside the die
@@ -158,12 +158,20 @@ each partition still meets setup with it.
   window into its choice of the next read in the same cycle, so it gets 430 ps. The
   port's notice only has to cross the 283 um to the south edge, so it gets 308.8 ps.
 * The release gets 558.8 ps on read data, which passes the 4:2 crossbar into the output
-  queue, and 498.8 ps on the stage-core outputs.
+  queue, and 428.8 ps on the stage-core outputs, which leave its output queue's
+  registers through one buffer. The top's share of those outputs was 40 ps, for a
+  buffer beside each south pin, until flat timing of the final layouts of 20:00
+  measured 406.5 ps from the release's mean to the die pin at SS (86.5 ps in the top):
+  the top pads each stage-core output for the hold minimum at the die pins, with four
+  hold buffers on the worst one. The top now gets 110 ps.
 * The top gets 120 ps between a port and the release. Ports 0 and 3 reach the
   release's side edges over about 130 um of repeated wire.
 * Control and status to and from the ports measured up to 508 and 529 ps at SS,
   because the control block sits at the west edge and port 3's pins are about 420 um
-  away. The release's control and status keep 400 ps each way.
+  away. Port 3's status later measured 561.1 ps at SS (final layouts of 20:00), so the
+  top's share of status grew from 560 to 590 ps; the port's status registers sit
+  beside its pins and use under 100 ps of the 268.8 that it keeps. The release's
+  control and status keep 400 ps each way.
 * ``sc_ready`` measured 386 ps at the release, 66 ps of it in the top from the south
   pin to the release's pin, so the top's share is 90 ps.
 * The scan ports carry nothing in functional mode, but the first and last flop of each
@@ -180,6 +188,14 @@ Data at a port may change at the mean clock arrival, and each side closes its ow
 against that, except where the minimum below is negative. The flit inputs, the port's
 control inputs and ``sc_ready`` reached their partitions up to 24, 14 and 4 ps before
 the partition's mean in flat timing, so their minimums hold that with some margin.
+
+An output's negative minimum works the other way: the capturing register is clocked
+after the launching partition's mean, so the partition must hold its output that much
+longer. The register stations sit on the top's tree beside the ports, and flat timing
+of the final layouts of 20:00 put their hold requirement up to 23.5 ps (SS) and 16.7 ps
+(FF) after the port's mean, against a budget of 0. Hold was met there with over 100 ps
+to spare, since the port's read-data register, its inverter and its output buffer take
+about 160 ps at SS; the port's minimum is now -40 ps, which it meets without padding.
 
 .. list-table:: ``aff_port``
    :header-rows: 1
@@ -217,8 +233,8 @@ the partition's mean in flat timing, so their minimums hold that with some margi
    * - ``rdd_valid``, ``rdd_data``
      - out
      - 400
-     - 0
-     - Top to the register station
+     - -40
+     - Top to the register station, clocked after the port's mean
    * - ``rst_n``, ``link_en``, ``init_valid``, ``init_mb``, ``init_count``, ``err_clear``
      - in
      - 540
@@ -226,7 +242,7 @@ the partition's mean in flat timing, so their minimums hold that with some margi
      - Top control block or reset pipeline
    * - ``st_held``, ``st_owed``, ``st_last_tag``, ``st_init_ready``, ``st_err_drop``
      - out
-     - 560
+     - 590
      - 0
      - Top control block
    * - ``scan_en``, ``scan_in``
@@ -275,9 +291,9 @@ the partition's mean in flat timing, so their minimums hold that with some margi
      - 320 outside the die + 90 top
    * - ``sc_valid``, ``sc_data``, ``sc_lane_valid``, ``sc_lane_mb``, ``sc_lane_slot``, ``sc_lane_last``
      - out
-     - 360
+     - 430
      - 0
-     - 40 top + 320 outside the die
+     - 110 top + 320 outside the die
    * - ``rst_n``, ``window``, ``err_clear``
      - in
      - 400

@@ -52,7 +52,7 @@ load_ff = 4
 name = "sc_*"
 modes = ["func"]
 input_ns = [0.0, 0.360]
-output_ns = [0.0, 0.360]
+output_ns = [0.0, 0.430]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
