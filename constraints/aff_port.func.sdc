@@ -33,10 +33,10 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Link, through the north band. The flits may arrive up to 30 ps before the
-# mean, because the top's reference register is derated early.
+# Link, through the north band. The flits may arrive up to 40 ps before the
+# mean, because the top's registers are clocked ahead of the port's.
 set_input_delay {*}$outside -max 570 [get_ports lnk_*]
-set_input_delay {*}$outside -min -30 [get_ports lnk_*]
+set_input_delay {*}$outside -min -40 [get_ports lnk_*]
 
 # Credit, to the north-band register
 set_output_delay {*}$outside -max 400 [get_ports crd_*]
@@ -61,11 +61,11 @@ set_input_delay {*}$outside -max 540 $control
 set_input_delay {*}$outside -min -15 $control
 
 # Status, to the top's control block
-set_output_delay {*}$outside -max 590 [get_ports st_*]
+set_output_delay {*}$outside -max 660 [get_ports st_*]
 set_output_delay {*}$outside -min 0 [get_ports st_*]
 
 # Scan
-set_input_delay {*}$outside -max 540 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 480 [get_ports scan_out*]
+set_output_delay {*}$outside -max 560 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -41,7 +41,7 @@ set_output_delay {*}$outside -max 5485 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Links and control, which may change early as in the functional mode
-set_input_delay {*}$outside -min -30 [get_ports lnk_*]
+set_input_delay {*}$outside -min -40 [get_ports lnk_*]
 set_input_delay {*}$outside -min -15 [get_ports {rst_n link_en init_* err_clear}]
 
 # Read data, whose station is clocked after the port's mean as in the

@@ -58,7 +58,7 @@ set_output_delay {*}$outside -max 400 [get_ports st_*]
 set_output_delay {*}$outside -min 0 [get_ports st_*]
 
 # Scan
-set_input_delay {*}$outside -max 540 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 480 [get_ports scan_out*]
+set_output_delay {*}$outside -max 560 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

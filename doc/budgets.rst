@@ -112,9 +112,9 @@ derate on its own cells and wires.
      - 
      - 458.8, release
    * - Status: port to top control block
-     - 268.8, port
+     - 198.8, port
      - 
-     - 590, top
+     - 660, top
    * - Status: release to top control block
      - 458.8, release
      - 
@@ -129,11 +129,11 @@ derate on its own cells and wires.
      - 320 outside the die
    * - Scan chain ends: west pins to a partition
      - 200 outside the die
-     - 340
-     - 318.8, partition
+     - 400
+     - 258.8, partition
    * - Scan chain ends: partition to west pins
-     - 378.8, partition
-     - 280
+     - 298.8, partition
+     - 360
      - 200 outside the die
 
 The shares follow the floorplan in the specification, and where flat timing of the
@@ -168,15 +168,19 @@ each partition still meets setup with it.
   release's side edges over about 130 um of repeated wire.
 * Control and status to and from the ports measured up to 508 and 529 ps at SS,
   because the control block sits at the west edge and port 3's pins are about 420 um
-  away. Port 3's status later measured 561.1 ps at SS (final layouts of 20:00), so the
-  top's share of status grew from 560 to 590 ps; the port's status registers sit
-  beside its pins and use under 100 ps of the 268.8 that it keeps. The release's
-  control and status keep 400 ps each way.
+  away. Port 3's status later measured 561.1 ps at SS (final layouts of 20:00) and
+  613.9 ps once the top was rebuilt around the new release abstract (flat timing of
+  the layouts of 22:06), so the top's share of status is now 660 ps. The port's status
+  registers sit beside its pins and use under 100 ps of the 198.8 that it keeps. The
+  release's control and status keep 400 ps each way.
 * ``sc_ready`` measured 386 ps at the release, 66 ps of it in the top from the south
   pin to the release's pin, so the top's share is 90 ps.
 * The scan ports carry nothing in functional mode, but the first and last flop of each
   chain are still timed there. The top's scan wires from the west pins to ports 2 and
-  3 measured up to 510 ps in and 449 ps out, so the top gets 340 ps in and 280 ps out.
+  3 measured up to 510 ps in and 449 ps out at first, and 541.9 ps in and 492.0 ps out
+  in flat timing of the layouts of 22:06, so the top gets 400 ps in and 360 ps out. The
+  partition's first and last chain flops had over 180 ps to spare against the earlier
+  budgets.
 
 Every maximum in the tables below is checked again by flat timing of each build
 (``make check-flat-timing``), and a miss there means that the top's share has grown.
@@ -187,7 +191,9 @@ Port delays, functional mode
 Data at a port may change at the mean clock arrival, and each side closes its own hold
 against that, except where the minimum below is negative. The flit inputs, the port's
 control inputs and ``sc_ready`` reached their partitions up to 24, 14 and 4 ps before
-the partition's mean in flat timing, so their minimums hold that with some margin.
+the partition's mean in flat timing, so their minimums hold that with some margin. The
+flits later reached ports 0 and 3 up to 33.2 ps early in shift mode at FF (flat timing
+of the layouts of 22:06), so their minimum is now -40 ps.
 
 An output's negative minimum works the other way: the capturing register is clocked
 after the launching partition's mean, so the partition must hold its output that much
@@ -213,7 +219,7 @@ about 160 ps at SS; the port's minimum is now -40 ps, which it meets without pad
    * - ``lnk_valid``, ``lnk_tag``, ``lnk_data``
      - in
      - 570
-     - -30
+     - -40
      - 400 outside the die + 170 north band and derate
    * - ``crd_valid``, ``crd_mb``
      - out
@@ -242,19 +248,19 @@ about 160 ps at SS; the port's minimum is now -40 ps, which it meets without pad
      - Top control block or reset pipeline
    * - ``st_held``, ``st_owed``, ``st_last_tag``, ``st_init_ready``, ``st_err_drop``
      - out
-     - 590
+     - 660
      - 0
      - Top control block
    * - ``scan_en``, ``scan_in``
      - in
-     - 540
+     - 600
      - 0
-     - 200 outside the die + 340 top
+     - 200 outside the die + 400 top
    * - ``scan_out``
      - out
-     - 480
+     - 560
      - 0
-     - 280 top + 200 outside the die
+     - 360 top + 200 outside the die
 
 .. list-table:: ``aff_release``
    :header-rows: 1
@@ -306,14 +312,14 @@ about 160 ps at SS; the port's minimum is now -40 ps, which it meets without pad
      - Top control block
    * - ``scan_en``, ``scan_in``
      - in
-     - 540
+     - 600
      - 0
-     - 200 outside the die + 340 top
+     - 200 outside the die + 400 top
    * - ``scan_out``
      - out
-     - 480
+     - 560
      - 0
-     - 280 top + 200 outside the die
+     - 360 top + 200 outside the die
 
 ``scan_en`` is also held at 0 by case analysis, so its delay matters only if that is
 removed. ``rst_n`` of a partition is synchronous, registered once in the top after the
