@@ -10,6 +10,8 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 SIGNOFF := signoff
 CI_JOBS ?= 8
+# Extra options of the whole sign-off runs, such as --record
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -69,9 +71,9 @@ signoff: gds-aff_port gds-aff_release gds-mrigal_aff
 	@status=0; \
 	for level in $(LEVELS); do \
 	  echo "== signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(CI_JOBS) --out build/signoff/$$level.full || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level.full || status=1; \
 	done; \
-	for check in check-flat-timing check-clocks check-cells check-scan check-reset-x test-checks test-check-floorplan; do \
+	for check in check-flat-timing check-clocks check-cells check-scan check-reset-x test-checks test-check-floorplan test-abstract; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
