@@ -13,7 +13,9 @@ from kit_cells import cell_library
 
 PERIOD_NS = 10.0
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
-INVERTERS = re.compile(r"^INV")
+# Timing repair may put a chain link behind a functional inverter and a clock
+# inverter (CKINVDCx20 in the release of 22:15), so both kinds count
+INVERTERS = re.compile(r"^(INV|CKINV)")
 BUFFERS = re.compile(r"^(BUF|HB)")
 
 
