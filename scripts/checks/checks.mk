@@ -149,7 +149,7 @@ test-checks: test-check-flat-timing test-check-clocks test-check-cells test-chec
 # A port budget for the read data that no port context can meet
 test-check-flat-timing: check-data
 	@mkdir -p $(CHECK_TEST)/flat
-	$(call check_expect_failure,flat timing with $(CHECK_CASES)/port_read_data_budget.sdc,$(CHECK_TEST)/flat/func_SS.log,^FAIL budget/func/ss/u_port1/output_max/rdd_\*,\
+	$(call check_expect_failure,flat timing with $(CHECK_CASES)/port_read_data_budget.sdc,$(CHECK_TEST)/flat/func_SS.log,^FAIL budget/func/ss/u_port0/output_max/rdd_\*,\
 	  env FLOW_ROOT=$(CURDIR) CHECK_MODE=func CHECK_CORNER=SS CHECK_DATA=$(CHECK_DATA) CHECK_OUT=$(CHECK_TEST)/flat \
 	  CHECK_SDC_aff_port=$(CHECK_CASES)/port_read_data_budget.sdc $(CHECK_TIMER) $(CHECK_SCRIPTS)/flat_timing.tcl)
 
