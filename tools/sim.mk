@@ -32,14 +32,15 @@ sim-4state: $(TB_BUILD)/files.f
 # Four-state reset check of the check scripts, on the RTL unless netlists are given
 RESET_X_BENCH := scripts/checks/reset_x_tb.sv
 RESET_X_SOURCES ?= $(TB_CELLS) $(TB_RTL)
-RESET_X_BUILD := $(TB_BUILD)/reset_x
+RESET_X_BUILD ?= $(TB_BUILD)/reset_x
+RESET_X_STARTS ?= 0 1 2
 
 .PHONY: check-reset-x-4state
 
 check-reset-x-4state: $(TB_CELLS)
 	@mkdir -p $(RESET_X_BUILD)
 	@failed=0; \
-	for start in 0 1 2; do \
+	for start in $(RESET_X_STARTS); do \
 	  echo "reset run $$start under $(POPPY)"; \
 	  $(POPPY) sim $(RESET_X_SOURCES) $(RESET_X_BENCH) --top reset_x_tb --seed $(POPPY_SEED) --threads $(POPPY_THREADS) \
 	    --timescale 1ns/1ps +start=$$start +shift_cycles=2000 > $(RESET_X_BUILD)/start$$start.log 2>&1 || failed=1; \
@@ -47,3 +48,27 @@ check-reset-x-4state: $(TB_CELLS)
 	  grep -q '^reset_x: every check passed' $(RESET_X_BUILD)/start$$start.log || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# The same check on the routed netlists that the figure scripts read, and on a
+# top netlist whose first credit register has lost its reset, which must fail
+RESET_X_NETLIST_CELLS := $(CHECK_BUILD)/reset_x_4state/cells.v
+RESET_X_NETLISTS = $(RESET_X_NETLIST_CELLS) $(CHECK_SRAM_MODEL) $(CHECK_DATA)/aff_port.v $(CHECK_DATA)/aff_release.v
+
+.PHONY: check-reset-x-4state-netlists test-check-reset-x-4state
+
+$(RESET_X_NETLIST_CELLS): scripts/checks/kit_cells.py
+	@mkdir -p $(@D)
+	@$(CHECK_PYTHON) scripts/checks/kit_cells.py --flavour L --flavour SL --out $@
+
+check-reset-x-4state-netlists: check-data $(RESET_X_NETLIST_CELLS)
+	@echo "== four-state reset simulation under $(POPPY) on $(CHECK_STAGE) netlists"
+	@$(MAKE) --no-print-directory check-reset-x-4state RESET_X_BUILD=$(CHECK_BUILD)/reset_x_4state \
+	  RESET_X_SOURCES="$(RESET_X_NETLISTS) $(CHECK_DATA)/mrigal_aff.v"
+
+test-check-reset-x-4state: check-data $(RESET_X_NETLIST_CELLS)
+	@mkdir -p $(CHECK_TEST)/reset_x_4state
+	@$(CHECK_PYTHON) $(CHECK_CASES)/credit_reset_removed.py $(CHECK_DATA)/mrigal_aff.v $(CHECK_TEST)/reset_x_4state/mrigal_aff.v
+	$(call check_expect_failure,four-state reset simulation under $(POPPY) without the credit register's reset,\
+	  $(CHECK_TEST)/reset_x_4state/check.log,^FAIL reset_x/core_alone_from_power_up/core,\
+	  $(MAKE) --no-print-directory check-reset-x-4state RESET_X_BUILD=$(CHECK_TEST)/reset_x_4state/run RESET_X_STARTS=1 \
+	  RESET_X_SOURCES="$(RESET_X_NETLISTS) $(CHECK_TEST)/reset_x_4state/mrigal_aff.v")
