@@ -16,8 +16,8 @@ SIGNOFF_FLAGS ?=
 include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
-include tools/sim.mk
 include scripts/checks/checks.mk
+include tools/sim.mk
 include model/murphi/model.mk
 
 .PHONY: help lint bench-rtl early ci signoff
@@ -73,7 +73,8 @@ signoff: gds-aff_port gds-aff_release gds-mrigal_aff
 	  echo "== signoff: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level.full || status=1; \
 	done; \
-	for check in check-flat-timing check-clocks check-cells check-scan check-reset-x test-checks test-check-floorplan test-abstract; do \
+	for check in check-flat-timing check-clocks check-cells check-scan check-reset-x check-reset-x-4state-netlists \
+	  test-checks test-check-reset-x-4state test-check-floorplan test-abstract; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
