@@ -63,6 +63,20 @@ since only a grown abstract can give one. ``make test-abstract`` folds a hand-wr
 abstract and must refuse one whose grown edge bridges two pins. The port's abstract is
 unchanged: its pins stand on wide spacing and sign-off's check found no marker there.
 
+Supply pins keep the shapes that the abstract writer gives them. The first version
+of the fold also joined the edge shapes that touch ``VDD`` to the release's supply pin
+(M2 pieces from 264 to 524, M6 from 21 to 34), and the top's whole sign-off run started
+at 23:21 from the clean checkout failed ``ir``:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 645 s
+           fail drop/VDD: 2.3447 % (at most 1.95), 16.4 mV at u_release (233.28, 46.265)
+
+against 0.903% in the top's run of 20:02. That run was stopped there, and the fold now
+leaves a rectangle that touches only a supply pin as obstruction; ``make
+test-abstract`` holds that case too.
+
 Result
 ------
 

@@ -1,7 +1,8 @@
 # Test of the pin-shape fold of a partition's abstract (flow/common/abstract.tcl)
 # on two hand-written abstracts. Run: tclsh tests/abstract_fold.tcl OUT_DIR
-# The first must fold the three obstruction rectangles that touch a pin and
-# keep the rest; the second, whose grown edge bridges two pins, must fail.
+# The first must fold the three obstruction rectangles that touch a signal pin
+# and keep the rest, the one that touches the supply pin included; the second,
+# whose grown edge bridges two pins, must fail.
 
 source [file join [file dirname [info script]] .. flow common abstract.tcl]
 set out [lindex $argv 0]
@@ -42,7 +43,7 @@ expect good/moved [expr {$moved == 3}] "$moved rectangles moved, 3 expected"
 set shapes [lef_shapes $out/edge_pins.lef]
 foreach shape {
   {PIN a M4 0 2.0 0.084 2.024} {PIN a M4 0.084 2.0 0.5 2.024} {PIN b M4 0 3.0 0.084 3.024}
-  {OBS M4 0.2 4.0 0.3 4.2} {OBS M4 1 1 9 9}
+  {OBS M4 0.2 4.0 0.3 4.2} {OBS M4 1 1 9 9} {OBS M6 0 5.0 0.5 5.1}
 } {
   expect "good/[lrange $shape 0 1]" [expr {[lsearch -exact $shapes $shape] >= 0}] "holds $shape"
 }

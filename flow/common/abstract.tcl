@@ -10,6 +10,12 @@
 # into that pin's port: drawn metal that touches a pin is that pin's net, or
 # the partition would hold a short. A rectangle that touches two pins is an
 # error, since only a grown (bloated) abstract can give one.
+#
+# Supply pins keep the shapes that write_abstract_lef gives them: a rectangle
+# that touches only a supply pin stays obstruction. Folded into VDD, the
+# release's edge shapes gave its supply pin M2 and M6 pieces off the grid, and
+# the top's static drop read 2.34% at the release's centre, against 0.90%
+# with the pins as written (top sign-off runs of started at 23:21, and of 20:02).
 
 proc abstract_rect {text} {
   return [lrange [string map {";" ""} $text] 1 4]
@@ -35,12 +41,18 @@ proc fold_pin_shapes {lef_file band} {
   set layer ""
   set in_obs 0
   set bins [dict create]
+  set supplies [dict create]
   set index 0
   foreach line $lines {
     set words [string map {";" ""} [string trim $line]]
     switch -- [lindex $words 0] {
       SIZE { set width [lindex $words 1]; set height [lindex $words 3] }
       PIN { set pin [lindex $words 1] }
+      USE {
+        if {$pin ne "" && [lindex $words 1] in {POWER GROUND}} {
+          dict set supplies $pin 1
+        }
+      }
       OBS { set in_obs 1; set pin "" }
       LAYER { set layer [lindex $words 1] }
       RECT {
@@ -94,7 +106,7 @@ proc fold_pin_shapes {lef_file band} {
             if {[dict size $hits] > 1} {
               error "fold_pin_shapes: $layer [string trim $line] touches the pins [dict keys $hits]"
             }
-            if {[dict size $hits] == 1} {
+            if {[dict size $hits] == 1 && ![dict exists $supplies [lindex [dict keys $hits] 0]]} {
               set pin_index [lindex [dict values $hits] 0]
               dict lappend moved $pin_index "        RECT  [join $rect { }] ;"
               dict set dropped $index 1

@@ -21,6 +21,14 @@ MACRO edge_pins
         RECT  0 3.0 0.084 3.024 ;
     END
   END b
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M6 ;
+        RECT  0 5.0 10 5.1 ;
+    END
+  END VDD
   OBS
     LAYER M4 ;
      RECT  0 2.0 0.084 2.024 ;
@@ -28,6 +36,8 @@ MACRO edge_pins
      RECT  0 3.0 0.084 3.024 ;
      RECT  0.03 2.0 0.06 3.024 ;
      RECT  1 1 9 9 ;
+    LAYER M6 ;
+     RECT  0 5.0 0.5 5.1 ;
   END
 END edge_pins
 END LIBRARY
