@@ -75,7 +75,11 @@ at 23:21 from the clean checkout failed ``ir``:
 
 against 0.903% in the top's run of 20:02. That run was stopped there, and the fold now
 leaves a rectangle that touches only a supply pin as obstruction; ``make
-test-abstract`` holds that case too.
+test-abstract`` holds that case too. The top rebuilt on the corrected abstract came out
+identical to the layout of 22:16 (the same DEF and netlist), so the drop had moved with
+the release's supply pin shapes in the abstract alone, which the static drop analysis
+reads. ``--only routing,ir`` then passed both: no
+routing marker, and a VDD drop of 1.22% at ``u_port1``.
 
 Result
 ------
