@@ -40,8 +40,8 @@ lint:
 # Sign-off groups that need only the sources, at every level
 bench-rtl:
 	@for level in $(LEVELS); do \
-	  echo "== signoff lock, design, bench, mutants: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/$$level.bench || exit 1; \
+	  echo "== signoff lock, design, bench, coverage, mutants: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/$$level.bench || exit 1; \
 	done
 
 # Constraints and taps before routing: the port on its placed layout, the other levels
