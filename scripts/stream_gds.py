@@ -52,5 +52,9 @@ if missing:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(out_file)
+# Write no time stamps, so that a rebuild from the same sources gives the same
+# bytes, and a level's sign-off run still judges the GDS that its parent holds
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"stream_gds: wrote {out_file}")
