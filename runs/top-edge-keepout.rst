@@ -60,26 +60,16 @@ The views stage writes the release's abstract with its shapes as drawn and joins
 obstruction rectangle of the outer micron that touches exactly one pin to that pin
 (``flow/common/abstract.tcl``). A rectangle that touches two pins stops the stage,
 since only a grown abstract can give one. ``make test-abstract`` folds a hand-written
-abstract and must refuse one whose grown edge bridges two pins. The port's abstract is
-unchanged: its pins stand on wide spacing and sign-off's check found no marker there.
+abstract and must refuse one whose grown edge bridges two pins. The port's abstract gets
+no fold: its pins stand on wide spacing and sign-off's check found no marker there.
 
-Supply pins keep the shapes that the abstract writer gives them. The first version
-of the fold also joined the edge shapes that touch ``VDD`` to the release's supply pin
-(M2 pieces from 264 to 524, M6 from 21 to 34), and the top's whole sign-off run started
-at 23:21 from the clean checkout failed ``ir``:
-
-::
-
-   FAIL  ir           1 of 2 items passed, 645 s
-           fail drop/VDD: 2.3447 % (at most 1.95), 16.4 mV at u_release (233.28, 46.265)
-
-against 0.903% in the top's run of 20:02. That run was stopped there, and the fold now
-leaves a rectangle that touches only a supply pin as obstruction; ``make
-test-abstract`` holds that case too. The top rebuilt on the corrected abstract came out
-identical to the layout of 22:16 (the same DEF and netlist), so the drop had moved with
-the release's supply pin shapes in the abstract alone, which the static drop analysis
-reads. ``--only routing,ir`` then passed both: no
-routing marker, and a VDD drop of 1.22% at ``u_port1``.
+Supply pins are not folded: a rectangle that touches only a supply pin stays
+obstruction, and ``make test-abstract`` holds that case. The first version of the fold
+joined the edge shapes that touch ``VDD`` to the release's supply pin, and the top's
+next whole sign-off run failed ``ir`` at the release's centre. That failure turned out
+to have another cause, the release's current drawn from the slivers of M1 in its
+supply pins (run record Top static drop at the release), but the supply pins stay as
+the abstract writer gives them apart from that record's fix.
 
 Result
 ------

@@ -2,7 +2,8 @@
 # on two hand-written abstracts. Run: tclsh tests/abstract_fold.tcl OUT_DIR
 # The first must fold the three obstruction rectangles that touch a signal pin
 # and keep the rest, the one that touches the supply pin included; the second,
-# whose grown edge bridges two pins, must fail.
+# whose grown edge bridges two pins, must fail. The supply pin of the first must
+# then keep only its M6 shape, its M1 sliver turned into an obstruction.
 
 source [file join [file dirname [info script]] .. flow common abstract.tcl]
 set out [lindex $argv 0]
@@ -50,6 +51,14 @@ foreach shape {
 foreach shape {{OBS M4 0 2.0 0.084 2.024} {OBS M4 0.084 2.0 0.5 2.024} {OBS M4 0 3.0 0.084 3.024}} {
   expect good/obstruction [expr {[lsearch -exact $shapes $shape] < 0}] "no longer holds $shape"
 }
+
+# The supply pin keeps its M6 shape, and its M1 sliver becomes an obstruction
+set moved [supply_pins_on_layer $out/edge_pins.lef M6]
+expect supply/moved [expr {$moved == 1}] "$moved supply rectangles moved, 1 expected"
+set shapes [lef_shapes $out/edge_pins.lef]
+expect supply/kept [expr {[lsearch -exact $shapes {PIN VDD M6 0 5.0 10 5.1}] >= 0}] "holds PIN VDD M6 0 5.0 10 5.1"
+expect supply/obstruction [expr {[lsearch -exact $shapes {OBS M1 0 9.0 0.018 9.018}] >= 0}] "holds OBS M1 0 9.0 0.018 9.018"
+expect supply/removed [expr {[lsearch -exact $shapes {PIN VDD M1 0 9.0 0.018 9.018}] < 0}] "no longer holds PIN VDD M1 0 9.0 0.018 9.018"
 
 file copy -force $cases/edge_pins_grown.lef $out/edge_pins_grown.lef
 set refused [catch {fold_pin_shapes $out/edge_pins_grown.lef 1.0} message]

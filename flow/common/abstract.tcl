@@ -11,11 +11,7 @@
 # the partition would hold a short. A rectangle that touches two pins is an
 # error, since only a grown (bloated) abstract can give one.
 #
-# Supply pins keep the shapes that write_abstract_lef gives them: a rectangle
-# that touches only a supply pin stays obstruction. Folded into VDD, the
-# release's edge shapes gave its supply pin M2 and M6 pieces off the grid, and
-# the top's static drop read 2.34% at the release's centre, against 0.90%
-# with the pins as written (top sign-off runs of started at 23:21, and of 20:02).
+# Supply pins are left alone here; supply_pins_on_layer below trims them.
 
 proc abstract_rect {text} {
   return [lrange [string map {";" ""} $text] 1 4]
@@ -133,4 +129,71 @@ proc fold_pin_shapes {lef_file band} {
   puts -nonewline $file [join $result "\n"]
   close $file
   return [dict size $dropped]
+}
+
+# Keep a partition's supply pins on the layer where the top joins them, in
+# place. write_abstract_lef also lists the ends of the M1 rails and M2 straps in
+# the outer micron as VDD and VSS pin shapes. The top never joins those, and the
+# static drop analysis of the top draws a partition's whole current from the
+# lowest layer of its supply pin: from those slivers of M1 the release's
+# 33.8 mW read 2.37% of drop at its centre in the top's run of 00:38, against
+# the 1.95% share. Each supply pin rectangle on another layer becomes an
+# obstruction, so the top's router still keeps clear of it. Returns the count
+# moved.
+proc supply_pins_on_layer {lef_file keep_layer} {
+  set file [open $lef_file]
+  set lines [split [read $file] "\n"]
+  close $file
+
+  set pin ""
+  set supply 0
+  set layer ""
+  set moved {}
+  set result {}
+  set obs_index -1
+  foreach line $lines {
+    set words [string map {";" ""} [string trim $line]]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set supply 0 }
+      USE {
+        if {$pin ne "" && [lindex $words 1] in {POWER GROUND}} {
+          set supply 1
+        }
+      }
+      LAYER { set layer [lindex $words 1] }
+      OBS { set pin ""; set supply 0; set obs_index [llength $result] }
+    }
+    if {$supply && [lindex $words 0] eq "RECT" && $layer ne $keep_layer} {
+      lappend moved $layer [lrange $words 1 4]
+      continue
+    }
+    lappend result $line
+  }
+  if {$obs_index < 0} {
+    error "supply_pins_on_layer: no OBS in $lef_file"
+  }
+  # Drop the LAYER lines of ports that lost every rectangle
+  set cleaned {}
+  set count [llength $result]
+  set insert_at -1
+  for {set i 0} {$i < $count} {incr i} {
+    set line [lindex $result $i]
+    set next [string trim [lindex $result [expr {$i + 1}]]]
+    if {$i < $obs_index && [regexp {^\s*LAYER } $line] && ![string match "RECT*" $next]} {
+      continue
+    }
+    lappend cleaned $line
+    if {$i == $obs_index} {
+      set insert_at [llength $cleaned]
+    }
+  }
+  set extra {}
+  foreach {layer rect} $moved {
+    lappend extra "    LAYER $layer ;" "     RECT  [join $rect { }] ;"
+  }
+  set cleaned [linsert $cleaned $insert_at {*}$extra]
+  set file [open $lef_file w]
+  puts -nonewline $file [join $cleaned "\n"]
+  close $file
+  return [expr {[llength $moved] / 2}]
 }

@@ -48,9 +48,12 @@ write_timing_model -library_name ${level}_$name $out/${level}_$name.lib
 set bloat [dict get {aff_port 10 aff_release 0} $level]
 if {$name eq "ss"} {
   write_abstract_lef -bloat_factor $bloat -edge_detail 1.0 $out/$level.lef
+  source $flow_root/flow/common/abstract.tcl
   if {$level eq "aff_release"} {
-    source $flow_root/flow/common/abstract.tcl
     set moved [fold_pin_shapes $out/$level.lef 1.0]
     puts "abstract: $moved edge shapes joined their pins"
   }
+  # The top joins the supply pins on M6 alone (flow/common/abstract.tcl)
+  set moved [supply_pins_on_layer $out/$level.lef M6]
+  puts "abstract: $moved supply pin shapes off M6 became obstructions"
 }

@@ -25,6 +25,8 @@ MACRO edge_pins
     DIRECTION INOUT ;
     USE POWER ;
     PORT
+      LAYER M1 ;
+        RECT  0 9.0 0.018 9.018 ;
       LAYER M6 ;
         RECT  0 5.0 10 5.1 ;
     END
