@@ -21,8 +21,8 @@ set tap_distance 25
 set grid_m5_pitch 5.4
 set grid_m6_pitch 10.8
 set grid_m7_pitch 10.8
-set grid_m8_pitch 25.0
-set grid_m9_pitch 25.0
+set grid_m8_pitch 12.5
+set grid_m9_pitch 12.5
 
 # Pins and routing
 set pin_layer_vertical M5
