@@ -38,7 +38,7 @@ set_output_delay {*}$outside -max 508.8 [get_ports rd?_*]
 set_output_delay {*}$outside -min 0 [get_ports rd?_*]
 
 # Read data, from the top's stations
-set_input_delay {*}$outside -max 300 [get_ports rdd?_*]
+set_input_delay {*}$outside -max 350 [get_ports rdd?_*]
 set_input_delay {*}$outside -min 0 [get_ports rdd?_*]
 
 # Stage-core port, straight through the top

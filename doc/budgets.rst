@@ -96,9 +96,9 @@ derate on its own cells and wires.
      - 400, wire and station
      - 
    * - Read data: top station (4) to release output queue (5)
-     - 300, station and wire
+     - 350, station and wire
      - 
-     - 558.8, release
+     - 508.8, release
    * - Credit: port credit register (3) to north-band register (4)
      - 458.8, port
      - 400, wire and band register
@@ -157,8 +157,11 @@ each partition still meets setup with it.
 * The write notice is split the other way. The release decodes each notice's bank and
   window into its choice of the next read in the same cycle, so it gets 430 ps. The
   port's notice only has to cross the 283 um to the south edge, so it gets 308.8 ps.
-* The release gets 558.8 ps on read data, which passes the 4:2 crossbar into the output
-  queue, and 428.8 ps on the stage-core outputs, which leave its output queue's
+* The release gets 508.8 ps on read data, which passes the 4:2 crossbar into the output
+  queue. It had 558.8 ps until the top's station-to-release wires measured 310.8 ps at
+  SS in flat timing (top rebuilt at 01:10 on abstracts whose supply pins stand on M6
+  alone), against the station's share of 300; the release's own read-data paths had
+  86 ps to spare. It gets 428.8 ps on the stage-core outputs, which leave its output queue's
   registers through one buffer. The top's share of those outputs was 40 ps, for a
   buffer beside each south pin, until flat timing of the final layouts of 20:00
   measured 406.5 ps from the release's mean to the die pin at SS (86.5 ps in the top):
@@ -287,7 +290,7 @@ about 160 ps at SS; the port's minimum is now -40 ps, which it meets without pad
      - 120 top + 388.8 port
    * - ``rddN_valid``, ``rddN_data``
      - in
-     - 300
+     - 350
      - 0
      - Register station and wire
    * - ``sc_ready``

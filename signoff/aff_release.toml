@@ -37,7 +37,7 @@ load_ff = 4
 [[timing.port]]
 name = "rdd*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.350]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
