@@ -54,10 +54,27 @@ maximum item, and 13.1 ps of hold slack at FF on its worst link input against -3
 The budgets moved to: port status 660 ps, scan inputs 600 ps and scan outputs 560 ps
 at both partitions, link inputs' minimum -40 ps in both modes.
 
-Result: final layouts of 22:16
+Third round: top of 01:10
+-------------------------
+
+The layouts of 22:16 passed every item; the closest was the release's read-data input,
+297.2 ps against 300 at SS. The top was then rebuilt twice, on abstracts whose supply
+pins stand on M6 alone and with M8 and M9 straps every 12.5 um (run record Top static
+drop at the release), and the station-to-release wires moved:
+
+::
+
+   FAIL budget/func/ss/u_release/input_max/rdd?_* 310.8 ps at rdd0_data[0], budget 300
+
+The release's own timing of its read-data inputs had 86.5 ps to spare against 300
+(a scratch session on its final netlist and extraction), so the station's share is now
+350 ps and the release keeps 508.8 ps.
+
+Result: final layouts of 01:20
 ------------------------------
 
-Flat timing passes every item in both modes at SS and FF:
+Flat timing of the final layouts (port 22:14, release 01:18, top 01:20) passes every
+item in both modes at SS and FF:
 
 ::
 
@@ -66,7 +83,8 @@ Flat timing passes every item in both modes at SS and FF:
    flat_timing shift/ss: every item passed
    flat_timing shift/ff: every item passed
 
-The closest budget items are the release's read-data input, 297.2 ps against 300 at
-SS, and the read request into port 1, 10.1 ps against a minimum of 0 at FF. The port
-closes hold against flits 40 ps early with 775 more cells than at 22:06 (13,399 in
-all).
+The closest budget items are minimums at FF: port 1's control inputs at -13.0 ps
+against -15, and its read request at 2.5 ps against 0. The release's read-data input
+reads 284.3 ps against 350. The port closes hold against flits 40 ps early with 775
+more cells than at 22:06 (13,399 in all), and its hold cells take 9.31% of its cell
+area.

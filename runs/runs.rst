@@ -141,3 +141,103 @@ markers. Records of the runs that decided something are beside this table.
      - 0
      - 7,893.6
      - Sign-off runs
+   * - 22:06
+     - ``aff_port``
+     - final
+     - +16.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 
+     - Partition budget revision
+   * - 22:06
+     - ``aff_release``
+     - final
+     - +41.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 
+     - Top edge keep-out markers
+   * - 22:06
+     - ``mrigal_aff``
+     - final
+     - +91.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 
+     - Top edge keep-out markers
+   * - 22:14
+     - ``aff_port``
+     - final
+     - +10.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,094.2
+     - Partition budget revision
+   * - 22:15
+     - ``aff_release``
+     - final
+     - +52.1
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,918.0
+     - 
+   * - 22:16
+     - ``mrigal_aff``
+     - final
+     - +158.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 1,843.0
+     - Partition budget revision
+   * - 00:56
+     - ``mrigal_aff``
+     - final
+     - +88.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 
+     - Top static drop at the release
+   * - 01:08
+     - ``mrigal_aff``
+     - final
+     - +87.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 
+     - Top static drop at the release
+   * - 01:18
+     - ``aff_release``
+     - final
+     - +40.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,890.4
+     - Partition budget revision
+   * - 01:20
+     - ``mrigal_aff``
+     - final
+     - +122.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 1,878.9
+     - Partition budget revision
