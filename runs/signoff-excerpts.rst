@@ -4,8 +4,190 @@ Sign-off runs
 Excerpts of the whole sign-off runs of each level. Each run read the level's layout as
 it stood at its start.
 
+make signoff of 01:25, from a clean checkout
+--------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the repository at commit
+763469d, with an empty build folder. The flow rebuilt every level from the RTL; its
+DEF, netlists and GDS equal, byte for byte, those of the final layouts of 22:14
+(port), 01:18 (release) and 01:20 (top). Each level's run wrote its figures to
+``runs/signoff.csv``, so ``record`` reads N/A in these runs.
+
+Port (``aff_port``):
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  power        3 of 3 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS aff_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures: setup slack +17.5 ps, hold slack +10.1 ps at FF, power 48.9 mW (SRAMs counted at
+4 mW each), IR drop 0.68% on VDD, 13,399 placed cells, utilization 53.7%, mutants 90%,
+lines and branches 100%.
+
+Release (``aff_release``):
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        5 of 5 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  rtl          5 of 5 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   SIGNOFF PASS aff_release: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Figures: setup slack +50.6 ps, hold slack +9.0 ps at FF, power 33.7 mW, IR drop 0.47%,
+54,240 placed cells, utilization 52.2%, lines and branches 100%.
+
+Top (``mrigal_aff``):
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  drc          3 of 5 items passed
+           fail rule/V4.S.1-2-3: 154 of 'Min. spacing between V4 : 33nm' at (157.07, 81.78) in mrigal_aff, (157.98, 81.78) in mrigal_aff, (149.39, ...
+           fail rule/V5.S.1-2-3: 92 of 'Min. spacing between V5 : 33nm' at (126.61, 65.10) in mrigal_aff, (126.61, 65.49) in mrigal_aff, (126.61, 6...
+   PASS  levels       2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF FAIL mrigal_aff (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: setup slack +122.3 ps, hold slack +9.5 ps at FF (timed by the partitions'
+Liberty views), power 238.8 mW for the whole chip with each partition counted by its own
+run, IR drop 1.25% on VSS. The ``drc`` failure is open (``signoff/pending``, README
+Status).
+
+make signoff of 23:57, from a clean checkout
+--------------------------------------------
+
+The same at commit 3064a7b, on the layouts of 22:14 (port), 22:15 (release) and 22:16
+(top). The port and the release passed; the top's run failed ``ir`` (2.367% at the
+release, run record Top static drop at the release) and was stopped before its end.
+
+Port (``aff_port``), 6.6 minutes:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       29 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS aff_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures: setup slack +17.5 ps (``lnk_data[83]`` to its input register), hold slack
++10.1 ps at FF, power 48.9 mW (SRAMs counted at 4 mW each), IR drop 0.68% on VDD,
+clock-pin slew 30.8 ps, skew at the port registers 12.1 ps, 13,399 placed cells,
+utilization 53.7%, mutants 90%, lines and branches 100%.
+
+Release (``aff_release``), 28.7 minutes, the last 15 in the single-threaded timing
+audits:
+
+::
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       29 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS aff_release: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Figures: setup slack +54.7 ps, hold slack +7.4 ps at FF, power 33.8 mW, IR drop 0.53%
+on VSS (0.50% on VDD), clock-pin slew 24.2 ps, skew at the port registers 4.3 ps,
+54,531 placed cells, utilization 52.4%, mutants 93.3%, lines and branches 100%.
+
+
+Earlier runs
+------------
+
+These judged layouts that have since been rebuilt.
+
 Release, run of 20:58 on the routed layout of 19:53
----------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every check but ``record`` passed. The run was not made with ``--record``, so
 ``runs/signoff.csv`` still has no row for the release.
@@ -32,7 +214,7 @@ power is counted at 4 mW a macro), IR drop 0.40%, clock skew at the port registe
 utilization 52.2%.
 
 Top, run of 20:02 on the routed layouts of 20:00
-------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -52,7 +234,7 @@ markers lie where top wires end beside the release's edge pins, which the router
 not see in the release's abstract. They are open.
 
 Port, run of 18:12 on the routed layout of 18:04
-------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every layout, timing and deck group passed (slack: setup +77.5 ps, hold +9.7 ps). The
 bench still failed on the release order that the signed compare caused, so bench,
