@@ -12,7 +12,10 @@ The testbench runs named in the last column passed on the RTL at 19:47, from res
 from random start states. The models passed in the ``make model`` run of 17:33, which
 also caught every known-wrong variant. Run A and run B are the routed runs of the
 figure scripts (flat timing, clock figures, cell figures, scan shift and the four-state
-reset check), and run B is the latest. Sign-off runs are named by level and start time.
+reset check) on the layouts of 18:26 and 18:57, and run C is that of the final layouts
+(port 22:14, release 01:18, top 01:20), the latest. Sign-off runs are named by level
+and start time; those of ``make signoff`` of 01:25 ran from a clean checkout of the
+frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +82,9 @@ reset check), and run B is the latest. Sign-off runs are named by level and star
        the minimum reset length covers the synchronizer, the reset pipeline and the
        gate.
      - ``resets``, ``random_start`` and every run from random start states passed on
-       the RTL. The four-state reset check passed (run A). The release's gate-level
-       runs from random start states failed (sign-off run of 18:47) and are open
+       the RTL. The four-state reset check passed on the routed netlists in both
+       simulators (run C), and the gate-level runs from random start states passed at
+       every level (``make signoff`` of 01:25). Passed
    * - R7
      - At W = 32 the upstream has sent slots 0 to 16, slots 0 to 9 are taken and it
        holds 5 unused credits. A core reset alone is followed by 8 new credits per link,
@@ -105,8 +109,9 @@ reset check), and run B is the latest. Sign-off runs are named by level and star
      - Ports 1 and 2 enter the north edge from directly above, port 0 the west edge and
        port 3 the east edge. The release is shaped to fit.
      - The floorplan check passed at every level. The release routed without
-       overflow (routed flow run of 18:47). The top's router left 2 markers at one
-       release pin on M6, which are open
+       overflow, and the top passed sign-off's routing check once the release's
+       abstract joined the stub behind each edge pin to its pin (run record Top edge
+       keep-out markers). Passed
    * - R10
      - SRAM clock pins 60 ps early at SS are only about 36 ps early at FF, so the hold
        slack at a write-data pin is the wire delay less 4 ps. An offset large enough for
@@ -114,9 +119,9 @@ reset check), and run B is the latest. Sign-off runs are named by level and star
      - Serious
      - SRAM clock pins sit in the flop window, and the SRAM inputs launch from
        falling-edge registers. Delay cells are the fallback and count as hold buffers.
-     - Sign-off slack of ``aff_port`` (hold +9.7 ps at FF, 18:12) and its clocks
-       group passed. In run B the SRAM clock pins lie in their port's flop window.
-       Passed at the partition
+     - Sign-off slack of ``aff_port`` (hold +9.7 ps at FF, 18:12; +10.1 ps in ``make
+       signoff`` of 01:25) and its clocks group passed. In run B and run C the SRAM
+       clock pins lie in their port's flop window. Passed
    * - R11
      - The port's internal clock latency was budgeted at 200 ps. The farthest flop is
        335 um from the clock pin and needs 260 to 290 ps, so with the top at 300 ps far
@@ -124,24 +129,26 @@ reset check), and run B is the latest. Sign-off runs are named by level and star
      - Serious
      - The port clock pin is at about 210 ps from the die pin and the port tree takes
        about 290 ps. Every sink lies between 480 and 520 ps.
-     - The port's own tree measured 236 to 311 ps (routed flow run of 18:47), as
-       planned. The top reaches the port clock pins at 362.1 to 369.3 ps instead of
-       210 ps, so the chip misses 600 ps (F5). Open
+     - The port's own tree measures 251 to 276 ps from its clock pin (run C), as
+       planned. After F5 the top reaches the port clock pins at 228.9 to 242.2 ps, and
+       every sink lies between 428.2 and 488.3 ps at SS (run C). Passed
    * - R12
      - The top's IR share rested on a feed pitch that nothing stated. At about 1.35
        W/mm2, one point feed every 50 um gives about 2.3%, over the 1.95% share.
      - Serious
      - Each rail is fed on a 50 um pitch, each feed a 16 um strap segment, for about
        1.1%.
-     - Sign-off IR of ``aff_release`` passed (0.77%, 18:47). The port's and the
-       top's IR checks have not run. Open
+     - Sign-off IR passed at every level in ``make signoff`` of 01:25: port 0.68%,
+       release 0.47%, top 1.25%, with the top's M8 and M9 straps every 12.5 um.
+       Passed
    * - R13
      - The ports sit flush with the die's north edge with only vertical M7 over them,
        leaving no top area for the credit registers and link input buffers.
      - Minor
      - A north band of about 10 um above the ports.
-     - The floorplan check of the band passed. Link inputs miss hold in flat
-       timing (run B, F5). Open
+     - The floorplan check of the band passed. Flat hold of the link inputs is met
+       (run C), and every port closes hold against flits 40 ps early (run record
+       Partition budget revision). Passed
    * - R14
      - A bank clock gate drives two 25 fF macro clock pins and about 40 um of wire,
        over the ``ICGx1`` limit of 46 fF. Even at 46 fF its output slew is 343 to 402 ps
@@ -242,14 +249,18 @@ reset check), and run B is the latest. Sign-off runs are named by level and star
        for the first three ``clk`` cycles after ``rst_n`` falls, and the upstream
        discards every credit seen before it restarts its credits.
      - ``random_start``, ``resets`` and every run from random start states on the RTL,
-       passed. The four-state reset check (run A) passed. The release's gate-level runs
-       from random start states failed (sign-off run of 18:47) and are open
+       passed. The four-state reset check passed in both simulators (run C), and the
+       gate-level runs from random start states passed at every level (``make
+       signoff`` of 01:25). Passed
    * - F5
      - The top's tree reaches the port clock pins at 362.1 to 369.3 ps at SS, not at
        210 ps, because the trunk alone takes about 230 to 265 ps. Port 0's registers
        land at 647.1 ps, over the 600 ps limit, and every link input misses hold (down
        to -53.2 ps) because the port's input registers clock after the top's.
      - Serious
-     - None yet. The trunk and the branches to the ports must lose about 50 ps, and
-       the hold cost of the link inputs must then be checked again.
-     - Clock figures and flat timing (run B, insertion 647.1 ps, skew 55.1 ps). Open
+     - The trunk's wires are held to M6 and M7 with a rule of double width and
+       spacing and driven by SLVT ``BUFx24`` repeaters, and the partitions' clock
+       source latencies and budgets were derived again (run record Chip clock
+       insertion).
+     - Clock figures and flat timing (run C: insertion 488.3 ps, skew 60.1 ps, flat
+       hold +9.3 ps at FF). Passed

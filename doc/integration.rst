@@ -93,18 +93,16 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner, next to the stage core's own tree. Inside, an
-unloaded trunk of four ``BUFx16f`` on M6 and M7 runs to a tap above the release, and
+unloaded trunk of four SLVT ``BUFx24`` on M6 and M7 runs to a tap above the release, and
 balanced branches reach every sink. Balance your tap of the chip spine against the
-insertion delay from the ``clk`` pin to the sinks. The latest measured figures, from
-the flat clock figures of routed run B, are 591.9 to 647.1 ps at SS with 5% late
-derate, and up to 393.1 ps at FF. The skew across all levels is 55.1 ps at SS.
+insertion delay from the ``clk`` pin to the sinks. The flat clock figures of run C
+(the final layouts of 01:20) put every flop and SRAM clock pin 428.2 to 488.3 ps from
+the pin at SS with 5% late derate, and up to 333.1 ps at FF, against the specification's
+600 ps. The skew across all levels is 60.1 ps at SS and 50.5 ps at FF. Take later
+figures from Targets of the Mrigal-AFF specification.
 
-The specification limits insertion to 600 ps, and the SS figure is over it (see
-`Status`_). Expect the figure to change when that is closed, and take the latest one
-from Targets of the Mrigal-AFF specification.
-
-``pclk`` enters on the west edge and is asynchronous to ``clk``. Its tree took 174.3 to
-210.3 ps at SS. In scan shift mode both clocks run at 100 MHz.
+``pclk`` enters on the west edge and is asynchronous to ``clk``. Its tree took 138.5 to
+173.4 ps at SS (layout of 01:20). In scan shift mode both clocks run at 100 MHz.
 
 Power
 -----
@@ -114,8 +112,12 @@ chip grid onto the top's M9 straps at points on a 50 um pitch or finer, and land
 feed along at least 16 um of strap. The top's share of the static drop (1.95%) assumes
 these feeds. The partitions take 1.0% each below their M6, so the 3% rail budget is
 counted from your feed points. Each of the 32 SRAM macros is counted at 4 mW (an
-estimate). The release measured 32.8 mW and a drop of 0.77% at the workload's activity.
-The ports' and the top's power and drop are not measured yet.
+estimate). At the workload's activity and TT, the sign-off runs of the clean checkout
+(``make signoff`` of 01:25) measured 48.9 mW and a drop of 0.68% for each port,
+33.7 mW and 0.47% for the release, and 238.8 mW for the whole chip with 1.25% of drop
+in the top, whose check
+draws each partition's current at one point of its M6 supply pins. Feed the top's M9
+straps, which stand every 12.5 um for each rail.
 
 Scan
 ----
@@ -226,42 +228,43 @@ its cause.
 Status
 ------
 
-Mrigal-AFF is not signed off. The partitions have been routed and meet setup and hold
-alone, and every testbench run passes on the RTL, but the following items are open.
-Each figure names the run that gave it, as listed in Targets of the Mrigal-AFF
-specification.
+The port and the release partitions are signed off: their whole sign-off runs in
+``make signoff`` of 01:25, from a clean checkout of the frozen RTL, end in SIGNOFF PASS.
+The top level is not signed off: its run fails ``drc`` with V4 and V5 cut-spacing
+markers at the release's north, south and west edges, where the top's vias meet the
+release's edge pins beside the release's own vias, which its abstract does not carry.
+Do not tape out a copy of this top until that is closed and listed as passed in
+Targets of the Mrigal-AFF specification.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Latest figure
-   * - Clock insertion from the die pin
-     - 647.1 ps at SS against 600 ps (run B)
-   * - Flat hold on every link input
-     - Down to -53.2 ps at SS and -44.4 ps at FF (run B)
-   * - Partition budgets in the placed port contexts
-     - 23 items missed at func SS (run B), among them the ports' ``lnk_*`` inputs and
-       the release's ``sc_ready``
-   * - Hold cells in the top
-     - 15.49% of its cell area against 10% (run B)
-   * - Channel between ports 1 and 2
-     - 12.048 um against 12 um (run B)
-   * - Router markers in the top
-     - 2, at one M6 pin on the release's west edge (routed flow run of 18:47)
-   * - Release sign-off (18:47)
-     - Fails gate-level simulation (12 of 22, from random start states), mutants (80%
-       against 85%) and structure (``window[5]`` unread)
-   * - Port sign-off (18:12)
-     - Ran on the RTL from before the round-robin fix and failed its testbench, so
-       power, IR drop, coverage, mutants and gate-level simulation did not run. Not
-       repeated
-   * - Top sign-off
-     - Not run
-   * - Four-state reset check
-     - Passed in another simulator (run A). Not run in the four-state simulator
+   * - Level
+     - Sign-off verdict (``make signoff`` of 01:25)
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+     - Static drop
+   * - ``aff_port``
+     - SIGNOFF PASS, 27 checks
+     - +17.5 ps
+     - +10.1 ps
+     - 48.9 mW
+     - 0.68%
+   * - ``aff_release``
+     - SIGNOFF PASS, 26 checks
+     - +50.6 ps
+     - +9.0 ps
+     - 33.7 mW
+     - 0.47%
+   * - ``mrigal_aff``
+     - SIGNOFF FAIL: 28 checks pass, ``drc`` fails
+     - +122.3 ps
+     - +9.5 ps
+     - 238.8 mW, whole chip
+     - 1.25%
 
-The clock and hold items share one cause. The top's tree reaches the partition clock
-pins about 155 ps (ports) and 120 ps (release) later than their SDCs assume, so the
-ports' registers land last and their input registers clock after the top's registers
-that feed them.
+Flat timing across both levels with extracted parasitics meets setup (+44.7 ps at SS)
+and hold (+28.3 ps at SS, +9.3 ps at FF) in both modes, and every partition budget in
+all four port contexts (run C of the Mrigal-AFF specification). The SRAM figures rest
+on a typical-only macro model and are estimates; the macro's own layout is not merged.

@@ -9,10 +9,12 @@ one per link) and ``aff_release`` once (``u_release``). What you can see at the 
 registers is given in the Mrigal-AFF interface, and the partitions' port budgets are
 in Mrigal-AFF partition budgets. This document explains how the design meets them,
 derives its sizes, clock budgets and margins, and sets the planned figures beside the
-measured ones. Each measured figure names its run. Run A and run B are the routed runs
-of the project's figure scripts (flat timing, clock figures, cell figures, scan shift
-and the four-state reset check) on the databases of 18:26 and 18:57, and run B is the
-latest.
+measured ones. Each measured figure names its run. Run A, run B and run C are the
+routed runs of the project's figure scripts (flat timing, clock figures, cell figures,
+scan shift and the four-state reset check). Run A and run B read the databases of
+18:26 and 18:57. Run C, the latest, reads the final layouts: the port of 22:14, the
+release of 01:18 and the top of 01:20, which ``make signoff`` of 01:25 rebuilt bit for
+bit from a clean checkout and judged in its whole sign-off runs, one a level.
 
 Design
 ------
@@ -58,7 +60,7 @@ Size
 
 The plan estimated 53,000 unique cells and about 113,000 as placed. The first
 synthesis of the complete RTL (run record First synthesis of every level) and the
-routed flow run of 18:47 measured the following. Routed registers are the scan flops
+cell figures of run C (the final layouts) measured the following. Routed registers are the scan flops
 on the chains, plus the six reset synchronizer flops in the top.
 
 .. list-table::
@@ -71,25 +73,25 @@ on the chains, plus the six reset synchronizer flops in the top.
    * - ``aff_port``
      - 20,000
      - 8,549, 3,375, 1,056 um2
-     - 12,291, 3,380, 1,940.9 um2
+     - 13,399, 3,380, 2,094.2 um2
    * - ``aff_release``
      - 21,000
      - 49,559, 10,067, 6,555 um2
-     - 54,083, 10,105, 7,863.9 um2
+     - 54,240, 10,105, 7,890.4 um2
    * - ``mrigal_aff``, own logic
      - 12,000
      - 6,252, 2,680, 1,002 um2
-     - 21,874, 2,680, about 2,580 um2
+     - 14,948, 2,680, 1,878.9 um2
    * - Whole chip, as placed
      - 113,000
      - 90,007
-     - 125,121
+     - 122,784
 
-The routed cell areas of the partitions come from their sign-off runs (``aff_port`` at
-18:12, ``aff_release`` at 18:47). The top's area is derived from the flow's figure for
-its hold cells (255.5 um2, 9.9% of its cell area). The routed counts include the port
-buffers, repair buffers and hold cells. The hold cells alone are 1,795 in each port,
-913 in the release and 3,998 in the top.
+The routed counts include the port buffers, repair buffers and hold cells. The hold
+cells alone are 2,368 in each port (9.31% of its cell area), 948 in the release
+(0.71%) and 1,714 in the top (5.78%). The port's share is high because it closes hold
+against flits that may arrive 40 ps before its mean clock (Mrigal-AFF partition
+budgets, port delays).
 
 The port is a pipeline of 512-bit registers in front of its SRAMs and holds little
 logic, so it is well under its estimate. About one inverter stands beside each of its
@@ -102,6 +104,67 @@ release from 49,559 to 44,663 cells at synthesis.
 ``WINDOW`` stays 32. It sizes only the release's scoreboard, so no value in the
 accepted range of 16 to 32 brings either partition near its estimate. The design was
 neither padded nor cut to reach the planned figures.
+
+RTL freeze
+----------
+
+The RTL is frozen. Its last change was the release's round-robin fix (run record
+Release round-robin order), and the whole flow, the sign-off command at every level and
+the project's figure scripts have since run on it from a clean checkout (``make
+signoff`` of 01:25). A later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, written in its commit message.
+
+The outlines follow from the measured cell area of each level, as the flow derives
+them at the floorplan. The figures below are from the synthesis and floorplan of the
+frozen RTL, as ``make signoff`` of 01:25 rebuilt them from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Cell area at synthesis
+     - Cell area sized at the floorplan
+     - Target utilization
+     - Outline
+   * - ``aff_port``
+     - 8,526
+     - 1,048.9 um2, and 12,448.8 um2 of SRAM
+     - 1,706.2 um2, and 12,448.8 um2 of SRAM
+     - 52%
+     - 100.656 x 270.540 um
+   * - ``aff_release``
+     - 45,727
+     - 6,418.1 um2
+     - 7,435.5 um2
+     - 50% (sized at 49%)
+     - 213.408 x 71.280 um
+   * - ``mrigal_aff``, own logic
+     - 6,286
+     - 1,003.9 um2
+     - 
+     - 
+     - die 467.424 x 374.220 um
+
+The area sized at the floorplan is the synthesized netlist with every register swapped
+for its scan flop (3,380 in a port, 10,105 in the release) and one ``BUFx3`` for each
+signal pin.
+
+* Port: 14,155.0 um2 at 52% is 27,221.2 um2. At the plan's aspect of 105:283 that is
+  100.497 um wide, 100.656 um on four sites (0.216 um), and 27,221.2 / 100.656 =
+  270.44 um tall, 270.540 um on two rows (0.540 um). The routed port fills 53.72% of
+  it (cell figures of run C), within the floorplan check's -1 to +3 points.
+* Release: as wide as ports 1 and 2 with the 12 um channel between them, 2 x 100.656
+  + 12 = 213.312 um, 213.408 um on four sites. It is sized at 49%, a point under its
+  50% target, since repair and the port buffers add about three points after the
+  floorplan: 7,435.5 / 0.49 / 213.408 = 71.10 um, 71.280 um on two rows. The routed
+  release fills 52.18% (run C).
+* Die: the height is the north band (10 um), a port (270.540), a channel (12), the
+  release (71.280) and the south band (10), 373.820 um. At 1.25:1 the width is
+  467.275 um, 467.424 um on four sites; the height is 374.220 um on two rows, so the
+  ratio is 1.249:1. The port row with its three 12 um channels is 438.624 um, which
+  leaves about 14 um on each side. The partitions are placed on a 0.432 um grid a
+  snap step inside each 12 um channel (11.580 to 11.664 um measured in run C).
 
 Data flow
 ---------
@@ -561,9 +624,10 @@ buffer of the top and of the ports is of the SLVT flavour.
 From the tap the tree builder balances branches to the five partition clock pins (the
 south-edge centre of each port, the north-edge centre of the release) and to the top's
 own sinks, the north-band credit registers and the register stations included. It
-counts each partition's own insertion from the partition's timing view. In the routed
-flow run of 20:00 these were 202 to 265 ps for the port and 176 to 211 ps for the
-release at SS with derates. The ``pclk`` tree took 174.3 to 210.3 ps at SS.
+counts each partition's own insertion from the partition's timing view. In the final
+layouts these were 213.0 to 272.7 ps for the port and 162.0 to 197.6 ps for the release
+at SS with derates, from each partition's clock pin. The ``pclk`` tree took 138.5 to
+173.4 ps at SS.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -578,8 +642,8 @@ rebuffered and routed on M2 to M6 by repair, because the clock script had marked
 the tap net, so the trunk alone took 230 to 265 ps and the latest sink arrived at
 647.1 ps. With the trunk held on M7 as above, the tap is reached at 154 ps and the
 port clock pins at 243 to 256 ps. The partitions' SDCs now take 240 ps (port) and
-260 ps (release) as their clock source latency. The flat clock figures of the final
-layouts of 20:00 give the arrivals below, at SS with the 5% late derate.
+260 ps (release) as their clock source latency. The flat clock figures of run C
+(the final layouts) give the arrivals below, at SS with the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -587,33 +651,34 @@ layouts of 20:00 give the arrivals below, at SS with the 5% late derate.
    * - Sinks
      - Planned (ps)
      - Run B (ps)
-     - Final layouts of 20:00 (ps)
+     - Run C (ps)
    * - Port partition clock pin
      - 210
      - 362.1 to 369.3
-     - 233.3 to 247.8
+     - 228.9 to 242.2
    * - Release partition clock pin
      - 300
      - 422.1
-     - 269.2
+     - 268.4
    * - Every flop and SRAM clock pin
      - 480 to 520
      - 591.9 to 647.1
-     - 444.0 to 487.0
+     - 428.2 to 488.3
    * - Skew across all levels
      - about 78
      - 55.1
-     - 43.0 (45.8 at FF)
+     - 60.1 (50.5 at FF)
    * - Latest sink
      - about 546
      - 647.1
-     - 487.0 (333.3 at FF)
+     - 488.3 (333.1 at FF)
 
-Insertion, skew and the clock-pin slew (39.2 ps at SS against 60 ps) now meet the
-specification. The same change cleared the flat hold misses at the ports' link inputs
-(-53.2 ps in run B, +20.7 ps at SS and +7.2 ps at FF now), together with port buffers
-placed beside their pins so that flat timing annotates the partitions' long input
-wires. The top's hold cells fell from 15.49% to 4.49% of its cell area.
+Insertion, skew and the clock-pin slew (41.7 ps at SS against 60 ps in run C) meet
+the specification. The same change cleared the flat hold misses at the ports' link
+inputs (-53.2 ps in run B; flat hold over the whole chip is +28.3 ps at SS and +9.3 ps
+at FF in run C), together with port buffers placed beside their pins so that flat
+timing annotates the partitions' long input wires. The top's hold cells fell from
+15.49% of its cell area in run B to 5.78% in run C.
 
 Inside the port
 ~~~~~~~~~~~~~~~
@@ -622,15 +687,18 @@ The first cut of the plan budgeted 200 ps inside the port, and R11 of the design
 showed that the tree needs about 290 ps. The farthest port flop lies 335 um from the
 clock pin at the south-edge centre (52.5 um across and 283 um up). A repeated M5 line
 over that distance takes about 160 ps, and the root gate and the leaf levels add 100 to
-130 ps, for 260 to 290 ps. The routed port measured 236 to 311 ps from its clock pin
-(routed flow run of 18:47), with a skew of 24.9 ps among its 3,390 clock pins in run B.
+130 ps, for 260 to 290 ps. Timed alone in run C, the routed port's clock pins lie
+490.9 to 515.8 ps from the die pin at SS, its 240 ps source latency included, so 251 to
+276 ps from its own clock pin, with a skew of 24.9 ps. Its SRAM clock pins arrive
+3.2 ps after the mean of its flops.
 
 SRAM clocks and hold
 ~~~~~~~~~~~~~~~~~~~~
 
 An SRAM clock pin is reached through the root gate, the bank gate and the bank's clock
-buffer, and the branch is balanced into the same window as the flops. In run B the SRAM
-clock pins of each port lie inside the window of that port's flops.
+buffer, and the branch is balanced into the same window as the flops. In run B and run
+C the SRAM clock pins of each port lie inside the window of that port's flops; in run C
+their mean is 10.8 ps after the flops' mean in every port of the chip.
 
 The macro needs 50 ps of hold on every input at every corner. An SRAM clock that
 arrives early enough to cover that at FF breaks the skew limit. Design review R10 shows
@@ -647,8 +715,10 @@ therefore launched from the falling-edge launch register.
 
 The placed port's worst setup paths are these nets, from the write-data launch register
 to the southmost bank, with each bit fanning out over about 190 um to the four macros
-of its column. The routed port still meets setup with +77.5 ps and hold with +9.7 ps in
-its sign-off run of 18:12. The macro timing comes from a typical-only model, so every
+of its column. The routed port met setup with +77.5 ps and hold with +9.7 ps in its
+sign-off run of 18:12. In that of ``make signoff`` of 01:25 it meets them with
++17.5 ps and +10.1 ps, and its worst setup path is now a link input behind its
+hold padding. The macro timing comes from a typical-only model, so every
 SRAM figure here is an estimate.
 
 Hold margin
@@ -679,8 +749,13 @@ recorded in the run record Hold margin of the port partition.
 On the port's first tree, 512 of the 568 endpoints that missed hold were link inputs.
 The port's input delays count
 from the mean clock arrival at its registers, while the input registers sit at the
-north end, 32 ps later at FF than the mean. With 10 ps the routed port ends with 1,795
-hold cells (6.7% of its cell area), the release with 913 (0.7%).
+north end, 32 ps later at FF than the mean. With 10 ps and the link inputs' minimum of
+-30 ps the routed port ended with 1,795 hold cells (6.7% of its cell area). Flat
+timing then showed flits up to 33.2 ps early in shift mode at FF, and with a minimum
+of -40 ps the port ends with 2,368 hold cells (9.31%) in run C, the release with 948
+(0.71%). The port's figure is under the specification's 10%, with little room: a
+further move of the link budget would have to come with a change in the clock
+arrival of the north band rather than more padding in the port.
 
 Scan shift mode
 ~~~~~~~~~~~~~~~
@@ -694,8 +769,8 @@ Floorplan
 The floorplan follows the data flow. Links arrive on the north edge, each over its own
 port. The stage-core port leaves the south edge under the release. The APB, resets and
 scan pins sit on the west edge, and ``clk`` at the southwest corner. Every outline is
-derived by the flow from the measured cell area of its level, so the figures below are
-those of the routed flow run of 18:47.
+derived by the flow from the measured cell area of its level (RTL freeze, above), and
+the figures below are those of the final layouts (run C).
 
 Ports
 ~~~~~
@@ -722,7 +797,7 @@ The release is as wide as ports 1 and 2 and the channel between them (2 x 100.65
 height follows from the measured cell area with the port buffers, which fill about
 49% of the 71.280 um outline at floorplan, since buffers beside its pins add about
 3 points by routing. The plan had estimated 160 x 70 um from about 11,200 um2. The
-routed release of 19:53 fills 52.2% of its outline, within 50% (-1, +3).
+routed release fills 52.18% of its outline in run C, within 50% (-1, +3).
 
 Ports 1 and 2 enter its north edge from directly above, port 0 its west edge and port 3
 its east edge. The stage-core port leaves its south edge. A port's bus to the release
@@ -814,13 +889,13 @@ Die
 The height sets the die, because the port row and its side bands are narrower than
 1.25 times the height. The south band was first 5 um, and the top's router left
 markers at three release pins, so it is 10 um. The die keeps its 1.25:1 ratio
-(467.424 x 374.220 um in the routed top of 20:01). At placement of the earlier RTL of 17:03 the release was
+(467.424 x 374.220 um in the routed top of 01:20). At placement of the earlier RTL of 17:03 the release was
 66.420 um tall with a 5 um south band, and the die 455.112 x 363.960 um.
 
 The cell figures of run B measured the channels at 11.772 to 12.048 um, because the
 macro placer snaps a partition's x to 0.048 um and its y by up to 0.192 um. The
 floorplan now places the partitions on a 0.432 um grid with one snap step of margin,
-and the cell figures on the final layouts of 20:00 measure 11.580 to 11.664 um.
+and the cell figures of run C measure 11.580 to 11.664 um.
 
 Top
 ~~~
@@ -873,10 +948,14 @@ feed is modelled as a 16 um strap segment.
   ln(25 / 0.5) / ln(25 / 4) is about 2.1, so the drop falls to about 1.1%.
 
 All of these figures are estimates. The sign-off IR check at each level measures the
-drop with the workload's power. The release's sign-off run of 18:47 measured 32.8 mW
-and a static drop of 0.77% (5.4 mV), inside its 1.0% share. The ports' and the top's
-power and drop are not measured yet, because the port's sign-off run of 18:12 stopped
-at its testbench and the top's sign-off has not run.
+drop with the workload's power at TT. In the sign-off runs of ``make signoff`` of
+01:25, each port took 48.9 mW (the SRAMs counted at 4 mW each) with a drop of
+0.68%, the release 33.7 mW with 0.47%, and the whole chip 238.8 mW, with a drop of
+1.25% in the top.
+The top's check draws each partition's whole current at one point of its supply pins
+on M6; with M8 and M9 straps every 25 um that point read 2.37% at the release's centre,
+and the top's M8 and M9 straps now stand every 12.5 um (run record Top static drop at
+the release). Each is inside its share, and together they are under the 3% budget.
 
 DFT
 ---
@@ -916,9 +995,11 @@ falling-edge flop would take the bit that the last rising-edge flop took in the 
 cycle, and one bit would be lost in every shift. Both chains end on a rising-edge
 flop, so ``scan_out`` keeps the full-cycle budget of the functional SDC.
 
-The scan shift simulation of routed run A shifted a random pattern through all 17
-chains of the flat netlist, and through the chains of each partition alone, and
-every bit came out as predicted.
+The scan shift simulation of run C shifted a random pattern through all 17 chains of
+the flat netlist, and through the chains of each partition alone, and every bit came
+out as predicted. Timing repair had put one link of the release's chain 0 behind a
+functional inverter, a buffer and a clock inverter (still the flop's ``QN``), which the
+tracer first did not follow; it now counts clock inverters as inverters.
 
 Verification
 ------------
@@ -989,22 +1070,22 @@ Other simulations
 
    * - Simulation
      - Result
-   * - Scan shift through every chain, flat netlist and each partition (routed run A)
+   * - Scan shift through every chain, flat netlist and each partition (run C)
      - Passed
    * - Four-state reset check on the flat netlist, with both resets from power-up, each
        alone, both again and a shift, watching every control output after each reset
-       (routed run A)
-     - Passed (990 samples, and 84 and 8 in the single-reset runs). It ran in Icarus,
-       because Icarus cannot compile the RTL. The four-state simulator has not run it
-       yet
-   * - Gate-level testbench of the release, synthesized and final netlist (sign-off run
-       of 18:47)
-     - Failed 12 of 22. Five tests fail from random start states, for example
-       ``workload`` with 8 flits held and 8 credits owed after 4,000 cycles, while the
-       RTL passes them
+       (run C)
+     - Passed in the four-state simulator and in the open event simulator (990
+       samples, and 84 and 8 in the single-reset runs)
+   * - Gate-level testbench of every level, synthesized and final netlists, from
+       random start states (sign-off ``gatesim``, ``make signoff`` of 01:25)
+     - Passed at every level. The release's run of 18:47 had failed 12 of 22 from
+       random start states, on a testbench fault (run record Release sign-off and
+       gate-level simulation from random starts)
 
-Scan shift, the four-state check and the bad-input runs of the figure scripts were not
-repeated on run B.
+Every figure script also ran on a bad input and failed on the item that it names
+(``make test-checks``, ``test-check-reset-x-4state``, ``test-check-floorplan`` and
+``test-abstract``, run C).
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -1117,72 +1198,72 @@ partition budget in each of the four placed port contexts.
    * - Port utilization
      - 52%
      - 52%
-     - 53.46% (final layouts of 20:00)
+     - 53.72% (run C)
      - Met
    * - Release utilization
      - 50%
      - 50%
-     - 52.20% (final layouts of 20:00)
+     - 52.18% (run C)
      - Met
    * - Channels between partitions
      - At most 12 um
      - 12 um
-     - 11.580 to 11.664 um (final layouts of 20:00)
+     - 11.580 to 11.664 um (run C)
      - Met
    * - Link input delay
      - 400 ps
      - Input register in the port
-     - Setup and hold met in flat timing (final layouts of 20:00)
+     - Setup and hold met in flat timing, and every port's link budget met (run C)
      - Met
    * - Credit output delay
      - 360 ps
      - Credit register in the north band
-     - Met in flat timing (run B)
+     - Met in flat timing (run C)
      - Met
    * - Stage-core port delay
      - 320 ps each way
      - Output register in the release
-     - Met in flat timing. The release's own output budget reads 406.5 ps against
-       360 ps (final layouts of 20:00)
-     - Met at the top
+     - Met in flat timing; the release's output budget of 430 ps reads 333.3 ps at
+       SS (run C)
+     - Met
    * - APB delay
      - 4 ns
      - APB block in the west
-     - ``pclk`` setup +622.8 ps, hold +11.2 ps (run B)
+     - ``pclk`` setup +619.1 ps at SS, hold +10.7 ps at FF (flat timing, run C)
      - Met
    * - Insertion delay
      - At most 600 ps
      - 480 to 520 ps
-     - 444.0 to 487.0 ps at SS, up to 333.3 ps at FF (final layouts of 20:00)
+     - 428.2 to 488.3 ps at SS, up to 333.1 ps at FF (run C)
      - Met
    * - Skew
      - At most 100 ps
      - About 78 ps
-     - 43.0 ps at SS, 45.8 ps at FF (final layouts of 20:00)
+     - 60.1 ps at SS, 50.5 ps at FF (run C)
      - Met
    * - Setup and hold
      - Met at SS and FF
      - Falling-edge SRAM inputs
-     - Flat setup +43.8 ps at SS, flat hold +20.7 ps at SS and +7.2 ps at FF; the
-       top's own sign-off run of 20:02 +127.3 and +7.5 ps. Six partition budget items
-       miss (final layouts of 20:00)
-     - Met, budgets open
+     - Flat setup +44.7 ps at SS, flat hold +28.3 ps at SS and +9.3 ps at FF, every
+       partition budget met in both modes (run C); the sign-off runs of each level
+       are in Sign-off below
+     - Met
    * - Hold buffers
      - Under 10% of cell area
      - No delay cells on SRAM inputs
-     - 3.68% over all levels, 4.49% in the top (final layouts of 20:00)
+     - 5.20% over all levels; port 9.31%, release 0.71%, top 5.78% (run C)
      - Met
    * - SLVT cells
      - At most 35%
      - LVT first
-     - 8.76% of 120,208 cells (final layouts of 20:00)
+     - 10.79% of 122,784 cells (run C)
      - Met
    * - Static IR drop
      - Under 3% per rail
      - 1.0% per partition, 1.95% at the top
-     - Top 0.92% (sign-off run of 20:02), release 0.77% (sign-off run of 18:47);
-       port not measured yet
-     - Open for the port
+     - Port 0.68%, release 0.47%, top 1.25% (sign-off runs of ``make signoff``
+       of 01:25)
+     - Met
    * - Read loop
      - At most 7 cycles
      - 5 cycles
@@ -1198,3 +1279,40 @@ partition budget in each of the four placed port contexts.
      - 2.0
      - 2.000 (``workload``)
      - Met
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` of 01:25 rebuilt every level from a clean
+checkout of the frozen RTL and ran the sign-off command at every level, partitions
+first, then the project's figure scripts (run C) and their failing cases. Excerpts are
+in the run record Sign-off runs, and the figures in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+     - Static drop
+   * - ``aff_port``
+     - SIGNOFF PASS, 27 checks
+     - +17.5 ps
+     - +10.1 ps
+     - 48.9 mW
+     - 0.68%
+   * - ``aff_release``
+     - SIGNOFF PASS, 26 checks
+     - +50.6 ps
+     - +9.0 ps
+     - 33.7 mW
+     - 0.47%
+   * - ``mrigal_aff``
+     - SIGNOFF FAIL: 28 checks pass, ``drc`` fails (cut spacing at the release's
+       edges, listed in ``signoff/pending``)
+     - +122.3 ps
+     - +9.5 ps
+     - 238.8 mW, whole chip
+     - 1.25%
