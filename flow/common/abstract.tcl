@@ -197,3 +197,112 @@ proc supply_pins_on_layer {lef_file keep_layer} {
   close $file
   return [expr {[llength $moved] / 2}]
 }
+
+# Cut shapes of a partition's outer band
+#
+# write_abstract_lef writes routing layers only. A top via that lands on an
+# edge pin then sits beside the partition's own via on the stub behind that
+# pin, and the rule deck reads a cut spacing error (V4.S and V5.S in the top's
+# run of make signoff of 01:25, all within 1.5 um of the release's edges), which
+# the top's router could not see. This lists each via cut of the routed
+# database, signal and supply wires alike, that lies within band microns of the
+# die's edge, as {layer x0 y0 x1 y1} in microns from the die's origin. It
+# needs the routed database loaded.
+proc band_cut_shapes {band} {
+  set block [ord::get_db_block]
+  set per_micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set x0 [$die xMin]
+  set y0 [$die yMin]
+  set x1 [$die xMax]
+  set y1 [$die yMax]
+  set reach [expr {round($band * $per_micron)}]
+  set shapes [dict create]
+
+  # One via at (x, y): its cut boxes that reach into the band
+  set add_via {{boxes x y} {
+    upvar 1 shapes shapes x0 x0 y0 y0 x1 x1 y1 y1 reach reach per_micron per_micron
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+        continue
+      }
+      set bx0 [expr {$x + [$box xMin]}]
+      set by0 [expr {$y + [$box yMin]}]
+      set bx1 [expr {$x + [$box xMax]}]
+      set by1 [expr {$y + [$box yMax]}]
+      if {$bx0 < $x0 + $reach || $bx1 > $x1 - $reach || $by0 < $y0 + $reach || $by1 > $y1 - $reach} {
+        set rect [lmap value [list [expr {$bx0 - $x0}] [expr {$by0 - $y0}] [expr {$bx1 - $x0}] [expr {$by1 - $y0}]] {
+          format %.3f [expr {double($value) / $per_micron}]
+        }]
+        dict set shapes [list [$layer getName] {*}$rect] 1
+      }
+    }
+  }}
+
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $iterator begin $wire
+      while {[$iterator next $shape]} {
+        if {![$shape isVia]} {
+          continue
+        }
+        lassign [$shape getViaXY] x y
+        if {[$shape getTechVia] ne "NULL"} {
+          set boxes [[$shape getTechVia] getBoxes]
+        } else {
+          set boxes [[$shape getVia] getBoxes]
+        }
+        apply $add_via $boxes $x $y
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        if {[$sbox getTechVia] ne "NULL"} {
+          set boxes [[$sbox getTechVia] getBoxes]
+        } else {
+          set boxes [[$sbox getBlockVia] getBoxes]
+        }
+        apply $add_via $boxes $x $y
+      }
+    }
+  }
+  return [dict keys $shapes]
+}
+
+# Add cut shapes, as from band_cut_shapes, to the obstructions of an abstract,
+# in place. Returns the count added.
+proc add_cut_obstructions {lef_file shapes} {
+  set file [open $lef_file]
+  set lines [split [read $file] "\n"]
+  close $file
+  set obs_index [lsearch -regexp $lines {^\s*OBS\s*$}]
+  if {$obs_index < 0} {
+    error "add_cut_obstructions: no OBS in $lef_file"
+  }
+  set extra {}
+  set last ""
+  foreach shape [lsort -dictionary $shapes] {
+    lassign $shape layer x0 y0 x1 y1
+    if {!($x0 < $x1 && $y0 < $y1)} {
+      error "add_cut_obstructions: empty rectangle $shape"
+    }
+    if {$layer ne $last} {
+      lappend extra "    LAYER $layer ;"
+      set last $layer
+    }
+    lappend extra "     RECT  $x0 $y0 $x1 $y1 ;"
+  }
+  set lines [linsert $lines [expr {$obs_index + 1}] {*}$extra]
+  set file [open $lef_file w]
+  puts -nonewline $file [join $lines "\n"]
+  close $file
+  return [llength $shapes]
+}

@@ -56,4 +56,13 @@ if {$name eq "ss"} {
   # The top joins the supply pins on M6 alone (flow/common/abstract.tcl)
   set moved [supply_pins_on_layer $out/$level.lef M6]
   puts "abstract: $moved supply pin shapes off M6 became obstructions"
+  # The via cuts of the outer micron, which the abstract otherwise lacks, so
+  # that the top's router keeps its vias on the edge pins clear of them
+  # (flow/common/abstract.tcl)
+  set cuts [band_cut_shapes 1.0]
+  if {[llength $cuts] == 0} {
+    error "abstract: no via cut in the outer band of a routed partition"
+  }
+  set added [add_cut_obstructions $out/$level.lef $cuts]
+  puts "abstract: $added via cuts of the outer band became obstructions"
 }
