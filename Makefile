@@ -20,7 +20,7 @@ include scripts/checks/checks.mk
 include tools/sim.mk
 include model/murphi/model.mk
 
-.PHONY: help lint bench-rtl early ci signoff
+.PHONY: help lint bench-rtl early ci signoff handoff
 
 CI_STEPS := bench-rtl ci-flow early
 
@@ -32,6 +32,7 @@ help:
 	@echo "make place-LEVEL   one level through placement (LEVEL: $(LEVELS))"
 	@echo "make gds-LEVEL     one level through routing to its GDS"
 	@echo "make signoff       every level to GDS, the sign-off command and the own figure scripts"
+	@echo "make handoff       the hand-off views of every level, in build/handoff"
 
 # Lint the whole RTL
 lint:
@@ -79,3 +80,26 @@ signoff: gds-aff_port gds-aff_release gds-mrigal_aff
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Hand-off views of every level in one folder, with their checksums
+HANDOFF := build/handoff
+handoff: gds-aff_port gds-aff_release gds-mrigal_aff views-aff_port views-aff_release check-data \
+  check-clocks check-clocks-aff_port check-clocks-aff_release
+	@rm -rf $(HANDOFF)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level/clocks; \
+	  cp $(FLOW_BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $(FLOW_BUILD)/$$level/final.def $(HANDOFF)/$$level/$$level.def && \
+	  cp $(FLOW_BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $(CHECK_BUILD)/data/final/$$level.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ && \
+	  cp $(FLOW_BUILD)/$$level/final_clock_*.rpt $(HANDOFF)/$$level/clocks/ || exit 1; \
+	done
+	@for level in aff_port aff_release; do \
+	  cp $(FLOW_BUILD)/$$level/$$level.lef $(foreach corner,ss tt ff,$(FLOW_BUILD)/$$level/$${level}_$(corner).lib) \
+	    $(HANDOFF)/$$level/ && \
+	  cp $(CHECK_BUILD)/clocks_$$level/clock_$${level}_*.txt $(HANDOFF)/$$level/clocks/ || exit 1; \
+	done
+	@cp $(CHECK_BUILD)/clocks/clock_mrigal_aff_*.txt $(HANDOFF)/mrigal_aff/clocks/
+	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "== hand-off views of $(LEVELS) in $(HANDOFF), checksums in $(HANDOFF)/SHA256SUMS"

@@ -14,7 +14,9 @@ Views
 The Makefile builds every view from the checkout. ``make gds-LEVEL`` takes a level
 through routing to its GDS, ``make views-LEVEL`` writes its abstract and timing views
 from the routed database, and ``make check-data`` extracts its parasitics. LEVEL is
-``aff_port``, ``aff_release`` or ``mrigal_aff``.
+``aff_port``, ``aff_release`` or ``mrigal_aff``. ``make handoff`` builds all of them
+and copies the views of every level, with the clock reports, to ``build/handoff/LEVEL``,
+named after the level, with their checksums in ``build/handoff/SHA256SUMS``.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,9 @@ from the routed database, and ``make check-data`` extracts its parasitics. LEVEL
    * - LEF
      - ``build/flow/LEVEL/LEVEL.lef``
      - Abstract with pins and blockages. The outer micron is kept as drawn, so that pins
-       standing two tracks apart stay reachable
+       standing two tracks apart stay reachable, and its via cuts are listed as
+       blockages on their cut layers, so that your vias on the edge pins keep their
+       spacing to the partition's own
    * - Liberty
      - ``build/flow/LEVEL/LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - Timing model of the functional mode at each corner, written on extracted wires
@@ -47,9 +51,11 @@ from the routed database, and ``make check-data`` extracts its parasitics. LEVEL
      - Clocks, port budgets and exceptions with their reasons. The partitions' SDCs
        carry the budgets of Mrigal-AFF partition budgets
    * - Clock report
-     - ``build/flow/LEVEL/final_clock_clk.rpt``
-     - Insertion delay and skew of the level's own tree. ``make check-clocks`` gives
-       the figures across all levels
+     - ``build/flow/LEVEL/final_clock_clk.rpt``, and ``clock_LEVEL_MODE_CORNER.txt``
+       of ``make check-clocks-LEVEL`` (partitions alone) and ``make check-clocks``
+       (top, across all levels)
+     - Insertion delay and skew of the level's own tree, and per mode and corner the
+       insertion, skew, tree depth, SRAM against flop arrival and clock-pin slew
 
 The Liberty views leave out the source latency, driving cells, uncertainty, case
 analysis and derates of the SDC, so the top's tree is counted once. The SRAM figures in
