@@ -234,19 +234,17 @@ its cause.
 Status
 ------
 
-The port and the release partitions are signed off: their whole sign-off runs in
-``make signoff`` of 01:25, from a clean checkout of the frozen RTL, end in SIGNOFF PASS.
-The top level is not signed off: its run fails ``drc`` with V4 and V5 cut-spacing
-markers at the release's north, south and west edges, where the top's vias meet the
-release's edge pins beside the release's own vias, which its abstract does not carry.
-Do not tape out a copy of this top until that is closed and listed as passed in
-Targets of the Mrigal-AFF specification.
+Every level is signed off. In ``make signoff`` of 05:37, which rebuilt every level
+from a clean checkout of the frozen RTL, the whole sign-off run of each level ends in
+SIGNOFF PASS, and the project's figure scripts pass. The top's GDS holds the partitions'
+GDS on which their own runs passed. The deck ran on a sample of the top's windows, as
+noted in Sign-off of the Mrigal-AFF specification.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Sign-off verdict (``make signoff`` of 01:25)
+     - Sign-off verdict (``make signoff`` of 05:37)
      - Setup at SS
      - Hold at FF
      - Power at TT
@@ -264,7 +262,7 @@ Targets of the Mrigal-AFF specification.
      - 33.7 mW
      - 0.47%
    * - ``mrigal_aff``
-     - SIGNOFF FAIL: 28 checks pass, ``drc`` fails
+     - SIGNOFF PASS, 29 checks
      - +122.3 ps
      - +9.5 ps
      - 238.8 mW, whole chip

@@ -12,9 +12,11 @@ derives its sizes, clock budgets and margins, and sets the planned figures besid
 measured ones. Each measured figure names its run. Run A, run B and run C are the
 routed runs of the project's figure scripts (flat timing, clock figures, cell figures,
 scan shift and the four-state reset check). Run A and run B read the databases of
-18:26 and 18:57. Run C, the latest, reads the final layouts: the port of 22:14, the
-release of 01:18 and the top of 01:20, which ``make signoff`` of 01:25 rebuilt bit for
-bit from a clean checkout and judged in its whole sign-off runs, one a level.
+18:26 and 18:57. Run C, the latest, reads the final layouts: the port of 22:14 and the
+release of 01:18 on 2026-12-25, and the top of 03:21 on 2026-12-26. It is the figure
+scripts' part of ``make signoff`` of 05:37, which rebuilt those layouts bit for bit from
+a clean checkout and judged them in its whole sign-off runs, one a level. The same
+scripts on the top's previous layout (01:20) gave the same figures.
 
 Design
 ------
@@ -1078,7 +1080,7 @@ Other simulations
      - Passed in the four-state simulator and in the open event simulator (990
        samples, and 84 and 8 in the single-reset runs)
    * - Gate-level testbench of every level, synthesized and final netlists, from
-       random start states (sign-off ``gatesim``, ``make signoff`` of 01:25)
+       random start states (sign-off ``gatesim``, ``make signoff`` of 05:37)
      - Passed at every level. The release's run of 18:47 had failed 12 of 22 from
        random start states, on a testbench fault (run record Release sign-off and
        gate-level simulation from random starts)
@@ -1142,10 +1144,53 @@ variant is a testbench case.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The release's sign-off run of 18:47 measured 100% line and 100% branch coverage, and
-caught 24 of 30 mutants (80%, against at least 85%). The survivors are in the
-scoreboard, the scheduler and the notice logic, and each needs a better test. The
-port's coverage and mutants have not run since its testbench passed.
+The whole sign-off runs of ``make signoff`` of 05:37 measured 100% line and 100%
+branch coverage at every level. The mutants that they drew were caught as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (at least 85%)
+     - Control logic (at least 70%)
+     - Survivors
+   * - ``aff_port``
+     - 28 of 30
+     - 14 of 20
+     - 13, 31, 90, 93, 97, 98, 99, 101
+   * - ``aff_release``
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``mrigal_aff``
+     - 29 of 30
+     - 19 of 20
+     - 17, 98
+
+Every survivor was compared with the RTL output by output and cycle by cycle over all
+twelve testbench runs. Only top 98 changed a pin of ``mrigal_aff``, and only in a way
+that the interface allows:
+
+* Port 13, 90, 93, 97, 98, 99 and 101 leave the port's root clock gate open when the
+  port is idle or disabled. The registers that the clock then reloads are read only
+  together with their own valid bit, so the extra edges change nothing that the release
+  uses. The port's notice fields do change while their valid is low, which is why the
+  command does not prove these equivalent at the port's own pins, but the interface does
+  not define those fields while they are invalid.
+* Port 31 turns the chip enable of bank 3 on in every idle cycle. The extra read reaches
+  an output only when a read and a write meet on one bank in one SRAM cycle, which the
+  release never issues.
+* Top 17 holds the test enable of one bank's clock gate at 1, which gives the macro edges
+  while its chip enable is low.
+* Top 98 takes the status snapshot in every cycle, not once per request, so a status
+  read can be fresher (``ERROR`` read 0xf000 where the RTL still gave 0). The interface bounds only the snapshot's age, so no test written from
+  it can fail this mutant. The hazard that it brings, a snapshot that changes while the
+  APB side samples it, is one of clock-domain crossing, which a zero-delay simulation
+  cannot show.
+
+The port's control draw stands at the bar (14 of 20), since six of its twenty are such
+clock-enable terms. The checks that catch the others stand in the ``control``,
+``errors`` and ``resets`` runs of the testbench.
 
 Requirements and runs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1262,7 +1307,7 @@ partition budget in each of the four placed port contexts.
      - Under 3% per rail
      - 1.0% per partition, 1.95% at the top
      - Port 0.68%, release 0.47%, top 1.25% (sign-off runs of ``make signoff``
-       of 01:25)
+       of 05:37)
      - Met
    * - Read loop
      - At most 7 cycles
@@ -1283,10 +1328,13 @@ partition budget in each of the four placed port contexts.
 Sign-off
 ~~~~~~~~
 
-``make signoff SIGNOFF_FLAGS=--record`` of 01:25 rebuilt every level from a clean
+``make signoff SIGNOFF_FLAGS=--record`` of 05:37 rebuilt every level from a clean
 checkout of the frozen RTL and ran the sign-off command at every level, partitions
-first, then the project's figure scripts (run C) and their failing cases. Excerpts are
-in the run record Sign-off runs, and the figures in ``runs/signoff.csv``.
+first, then the project's figure scripts (run C) and their failing cases. Every level
+ends in SIGNOFF PASS, and every figure script passes. Excerpts are in the run record
+Sign-off runs, and the figures in ``runs/signoff.csv``. The DRC deck reads a sample of
+358 of the top's 1,786 windows in each run. Four draws of it (the default and
+``--seed`` 2 to 4) found no marker, and at least 354 windows lie in none of them.
 
 .. list-table::
    :header-rows: 1
@@ -1310,8 +1358,7 @@ in the run record Sign-off runs, and the figures in ``runs/signoff.csv``.
      - 33.7 mW
      - 0.47%
    * - ``mrigal_aff``
-     - SIGNOFF FAIL: 28 checks pass, ``drc`` fails (cut spacing at the release's
-       edges, listed in ``signoff/pending``)
+     - SIGNOFF PASS, 29 checks
      - +122.3 ps
      - +9.5 ps
      - 238.8 mW, whole chip

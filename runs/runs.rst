@@ -2,11 +2,12 @@ Runs
 ====
 
 One row for each run of a level that was read, oldest first. Times are those of the
-run's database on 2026-12-25. WNS and TNS are setup at SS, hold is the worst hold
-slack at FF, both with 5% OCV and the specification's uncertainty. Until routing the
-clocks are ideal; after it the wires are extracted. Area is standard-cell area without
-the SRAM macros. Overflow is global-routing overflow in gcell edges, DRC the router's
-markers. Records of the runs that decided something are beside this table.
+run's database on 2026-12-25, or on 2026-12-26 where the row says so. WNS and TNS are
+setup at SS, hold is the worst hold slack at FF, both with 5% OCV and the
+specification's uncertainty. Until routing the clocks are ideal; after it the wires are
+extracted. Area is standard-cell area without the SRAM macros. Overflow is
+global-routing overflow in gcell edges, DRC the router's markers. Records of the runs
+that decided something are beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +242,13 @@ markers. Records of the runs that decided something are beside this table.
      - 0
      - 1,878.9
      - Partition budget revision
+   * - 03:21 (2026-12-26)
+     - ``mrigal_aff``
+     - final
+     - +122.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 1,878.9
+     - Top cut spacing at the release's edges

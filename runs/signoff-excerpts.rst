@@ -4,6 +4,73 @@ Sign-off runs
 Excerpts of the whole sign-off runs of each level. Each run read the level's layout as
 it stood at its start.
 
+make signoff of 05:37, from a clean checkout
+--------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the repository at commit
+a54ac7c (2026-12-26), with an empty build folder. The flow rebuilt every level from the
+RTL; its DEF, netlists and GDS equal, byte for byte, those of the final layouts of
+22:14 (port) and 01:18 (release) on 2026-12-25 and 03:21 (top) on 2026-12-26, whose
+partition abstracts carry the via cuts of their outer micron (run record Top cut
+spacing at the release's edges). Each level's run wrote its figures to
+``runs/signoff.csv``.
+
+Port and release, with the same checks and figures as in the run of 01:25 below apart
+from the mutants that the new testbench checks catch:
+
+::
+
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS aff_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS aff_release: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The port caught 28 of 30 mutants over all modules and 14 of 20 in control logic, the
+release 30 and 20. Top (``mrigal_aff``):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  parasitics   3 of 3 items passed, 75 s
+   PASS  electrical   13 of 13 items passed, 76 s
+   PASS  corners      11 of 11 items passed, 77 s
+   PASS  slack        39 of 39 items passed, 77 s
+   PASS  equiv        6 of 6 items passed, 84 s
+   PASS  placement    4 of 4 items passed, 86 s
+   PASS  grid         7 of 7 items passed, 194 s
+   PASS  bench        16 of 16 items passed, 304 s
+   PASS  crossings    7 of 7 items passed, 329 s
+   PASS  rtl          6 of 6 items passed, 456 s
+   PASS  power        4 of 4 items passed, 472 s
+   PASS  coverage     3 of 3 items passed, 492 s
+   PASS  macros       11 of 11 items passed, 492 s
+   PASS  clocks       16 of 16 items passed, 541 s
+   PASS  gatesim      24 of 24 items passed, 541 s
+   PASS  exceptions   3 of 3 items passed, 542 s
+   PASS  constrained  19 of 19 items passed, 542 s
+   PASS  sdc          21 of 21 items passed, 553 s
+   PASS  routing      6 of 6 items passed, 681 s
+   PASS  ir           2 of 2 items passed, 764 s
+   PASS  lvs          7 of 7 items passed, 826 s
+   PASS  mutants      2 of 2 items passed, 1011 s
+         note: survivor 17 (all): rtl/lib/aff_clock_gate.sv:9: u_port0.g_bank[0].u_bank.u_gate.test_enable stuck at 1 at pin SE of u_port3.g_bank[3].u_bank.u_gate.u_icg
+         note: survivor 98 (control): rtl/aff_top_control.sv:193: 'sts_req_sync && !sts_ack_q' stuck at 1 as the condition of 'if (sts_req_sync && !sts_ack_q) begin', in the logic of u_control.sts_last_tag
+   PASS  drc          3 of 3 items passed, 2193 s
+         note: the deck ran on 358 of the die's 1786 windows; --seed draws others
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS mrigal_aff: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: setup slack +122.3 ps, hold slack +9.5 ps at FF (timed by the partitions'
+Liberty views), power 238.8 mW for the whole chip with each partition counted by its own
+run, IR drop 1.25% on VSS, 29 of 30 and 19 of 20 mutants caught. The survivors are
+discussed in Coverage and mutants of the specification. The same layouts had passed in
+``make signoff`` of 03:49 at commit 449f120, with the testbench before its mutant
+checks.
+
 make signoff of 01:25, from a clean checkout
 --------------------------------------------
 

@@ -82,8 +82,8 @@ mrigal_aff,exceptions,13
 mrigal_aff,hold_slack_ns,0.009454
 mrigal_aff,max_delays_ns,10.8888
 mrigal_aff,period_ns,0.8888
-mrigal_aff,power_mw,238.779
-mrigal_aff,setup_slack_ns,0.122295
+mrigal_aff,power_mw,238.778
+mrigal_aff,setup_slack_ns,0.122284
 mrigal_aff,synth_cells,6281
 mrigal_aff,timed_endpoints,21710
-mrigal_aff,wire_length_um,245828
+mrigal_aff,wire_length_um,245836
