@@ -55,6 +55,7 @@ set slvt_cells 0
 set hold_cells 0
 set hold_area 0.0
 set macro_area 0.0
+set added_area [dict create hold 0.0 clock_tree 0.0 repair 0.0]
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -78,6 +79,11 @@ foreach inst [[block] getInsts] {
   if {[regexp {^hold\d+$} [$inst getName]] || [string match HB* $name]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
+    dict set added_area hold [expr {[dict get $added_area hold] + $area}]
+  } elseif {[regexp {^(clkbuf|clk_trunk)} [$inst getName]]} {
+    dict set added_area clock_tree [expr {[dict get $added_area clock_tree] + $area}]
+  } elseif {[regexp {^(rebuffer|load_slew|remap|split|wire|max_cap|max_length)\d+$} [$inst getName]]} {
+    dict set added_area repair [expr {[dict get $added_area repair] + $area}]
   }
 }
 set core_area [core_area]
@@ -103,6 +109,18 @@ if {[dict exists $targets $level]} {
   figure utilization_pct/$level $utilization
   verdict utilization/$level [expr {$utilization >= $target - 1.0 && $utilization <= $target + 3.0}] \
     [format "%.3f%%, target %d%% (-1, +3)" $utilization $target]
+
+  # Split off what taps, the clock tree, repair and hold cells add to the core.
+  # Resized cells stay in the logic, so the logic share includes their growth.
+  set parts [dict merge [dict create taps $tap_area] $added_area]
+  set logic_part [expr {$macro_area + $logic_area}]
+  dict for {part area} $added_area {
+    set logic_part [expr {$logic_part - $area}]
+  }
+  dict set parts logic_and_macros $logic_part
+  dict for {part area} $parts {
+    figure utilization_part_pct/$part/$level [expr {100.0 * $area / $core_area}]
+  }
 }
 
 # Measure the channels between facing partitions at the top. Two partitions
