@@ -68,10 +68,12 @@ check-clocks: check-data
 	@echo "== clock figures on $(CHECK_STAGE) data, $(CHECK_MODES) at $(CHECK_CORNERS)"
 	$(call check_sessions,$(CHECK_SCRIPTS)/clock_figures.tcl,$(CHECK_BUILD)/clocks,CHECK_LEVEL=mrigal_aff)
 
-# A partition's own clock report, from its own routed data
-$(addprefix check-clocks-,aff_port aff_release): check-clocks-%: $(CHECK_BUILD)/data/final/%.spef
+# A partition's own clock report, from its own routed data, with its clock pin
+# in each placed instance as the top's run measured it
+$(addprefix check-clocks-,aff_port aff_release): check-clocks-%: $(CHECK_BUILD)/data/final/%.spef check-clocks
 	@echo "== clock figures of $* alone"
-	$(call check_sessions,$(CHECK_SCRIPTS)/clock_figures.tcl,$(CHECK_BUILD)/clocks_$*,CHECK_LEVEL=$* CHECK_DATA=$(CHECK_BUILD)/data/final)
+	$(call check_sessions,$(CHECK_SCRIPTS)/clock_figures.tcl,$(CHECK_BUILD)/clocks_$*,CHECK_LEVEL=$* CHECK_DATA=$(CHECK_BUILD)/data/final \
+	  CHECK_PLACED=$(CHECK_BUILD)/clocks)
 
 # Utilization, channels, hold buffers and SLVT share; the top adds up the levels
 check-cells:
@@ -153,12 +155,32 @@ test-check-flat-timing: check-data
 	  env FLOW_ROOT=$(CURDIR) CHECK_MODE=func CHECK_CORNER=SS CHECK_DATA=$(CHECK_DATA) CHECK_OUT=$(CHECK_TEST)/flat \
 	  CHECK_SDC_aff_port=$(CHECK_CASES)/port_read_data_budget.sdc $(CHECK_TIMER) $(CHECK_SCRIPTS)/flat_timing.tcl)
 
-# A clock-path slew limit that the port's tree can't meet
-test-check-clocks: $(CHECK_BUILD)/data/final/aff_port.spef
-	@mkdir -p $(CHECK_TEST)/clocks
-	$(call check_expect_failure,clock figures with $(CHECK_CASES)/port_clock_slew.sdc,$(CHECK_TEST)/clocks/func_SS.log,^FAIL clock_tree_slew/aff_port,\
-	  env FLOW_ROOT=$(CURDIR) CHECK_LEVEL=aff_port CHECK_MODE=func CHECK_CORNER=SS CHECK_DATA=$(CHECK_BUILD)/data/final \
-	  CHECK_OUT=$(CHECK_TEST)/clocks CHECK_SDC=$(CHECK_CASES)/port_clock_slew.sdc $(CHECK_TIMER) $(CHECK_SCRIPTS)/clock_figures.tcl)
+# One clock figure session at func SS on the routed data
+# (arguments: level, output folder, extra environment)
+check_clock_session = env FLOW_ROOT=$(CURDIR) CHECK_LEVEL=$(1) CHECK_MODE=func CHECK_CORNER=SS \
+  CHECK_DATA=$(CHECK_BUILD)/data/final CHECK_OUT=$(2) $(3) $(CHECK_TIMER) $(CHECK_SCRIPTS)/clock_figures.tcl
+
+# A clock-path slew limit that the port's tree can't meet, a clock latency
+# budget that no port clock pin meets, late SRAM clocks, and the top's
+# arrivals at the port clock pins missing or garbled
+test-check-clocks: $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/data/final/$(level).spef)
+	@rm -rf $(CHECK_TEST)/clocks
+	@mkdir -p $(CHECK_TEST)/clocks/top $(CHECK_TEST)/clocks/garbled
+	@echo "== clock figures of the top at func SS, for the port clock pins"
+	@$(call check_clock_session,mrigal_aff,$(CHECK_TEST)/clocks/top,) > $(CHECK_TEST)/clocks/top/func_SS.log 2>&1 || \
+	  { grep '^FAIL' $(CHECK_TEST)/clocks/top/func_SS.log; tail -5 $(CHECK_TEST)/clocks/top/func_SS.log; exit 1; }
+	@sed '2s/[^ ]*$$/-/' $(CHECK_TEST)/clocks/top/partition_clock_pins_func_ss.txt \
+	  > $(CHECK_TEST)/clocks/garbled/partition_clock_pins_func_ss.txt
+	$(call check_expect_failure,clock figures with $(CHECK_CASES)/port_clock_slew.sdc,$(CHECK_TEST)/clocks/slew.log,^FAIL clock_tree_slew/aff_port,\
+	  $(call check_clock_session,aff_port,$(CHECK_TEST)/clocks/slew,CHECK_SDC=$(CHECK_CASES)/port_clock_slew.sdc CHECK_PLACED=$(CHECK_TEST)/clocks/top))
+	$(call check_expect_failure,clock figures with $(CHECK_CASES)/port_clock_latency.sdc,$(CHECK_TEST)/clocks/latency.log,^FAIL clock_pin_budget/aff_port/func/ss/u_port0,\
+	  $(call check_clock_session,aff_port,$(CHECK_TEST)/clocks/latency,CHECK_SDC=$(CHECK_CASES)/port_clock_latency.sdc CHECK_PLACED=$(CHECK_TEST)/clocks/top))
+	$(call check_expect_failure,clock figures with $(CHECK_CASES)/port_sram_clock_late.sdc,$(CHECK_TEST)/clocks/sram.log,^FAIL clock_sram_spread/aff_port,\
+	  $(call check_clock_session,aff_port,$(CHECK_TEST)/clocks/sram,CHECK_SDC=$(CHECK_CASES)/port_sram_clock_late.sdc CHECK_PLACED=$(CHECK_TEST)/clocks/top))
+	$(call check_expect_failure,clock figures without the top's arrivals,$(CHECK_TEST)/clocks/missing.log,^FAIL inputs/aff_port,\
+	  $(call check_clock_session,aff_port,$(CHECK_TEST)/clocks/missing,CHECK_PLACED=$(CHECK_TEST)/clocks/none))
+	$(call check_expect_failure,clock figures with a garbled arrival of u_port0,$(CHECK_TEST)/clocks/garbled.log,^FAIL placed/aff_port,\
+	  $(call check_clock_session,aff_port,$(CHECK_TEST)/clocks/garbled,CHECK_PLACED=$(CHECK_TEST)/clocks/garbled))
 
 # Port 0 moved west, which widens its channel to port 1
 test-check-cells:

@@ -234,6 +234,7 @@ puts $table [format "%-10s %6s %8s %8s %8s %6s %6s %8s %8s %8s" group pins min m
   sram_min sram_max flop_mean]
 set all_late {}
 set unclocked 0
+set group_figures [dict create]
 dict for {group rows} $groups {
   set lates {}
   set flops {}
@@ -276,6 +277,7 @@ dict for {group rows} $groups {
   if {[llength $srams]} {
     figure clock_sram_minus_flop_mean_ps/$tag/$group [expr {($sram_low + $sram_high) / 2.0 - $flop_mean}]
   }
+  dict set group_figures $group [dict create all $lates flops $flops srams $srams]
 }
 close $table
 puts "clock_figures $tag: table in $table_path"
@@ -291,27 +293,47 @@ if {[llength $all_late] == 0} {
   finish
 }
 
+# Take the latest arrival on the first cells inside a clock pin
+proc pin_arrival {net} {
+  set arrival ""
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $net]] {
+    set late [number $pin arrival_max_rise]
+    if {![get_property $pin is_hierarchical] && $late ne "" && ($arrival eq "" || $late > $arrival)} {
+      set arrival $late
+    }
+  }
+  return $arrival
+}
+
 # Compare the clock's arrival at each partition's clock pin with the source
-# latency that the partition's SDC assumes for it
+# latency that the partition's SDC assumes for it, and keep the arrivals and
+# each instance's sinks for the partitions' own reports
+if {[llength $partitions] > 0} {
+  set placed_path $report_dir/partition_clock_pins_${mode}_[string tolower $corner].txt
+  set placed [open $placed_path w]
+  puts $placed [format "%-10s %-12s %8s %8s %8s %8s" instance level arrival min mean max]
+}
 foreach instance $partitions {
   set partition [dict get $partition_level $instance]
   set file [open $root/constraints/$partition.$mode.sdc]
   set budget ""
   regexp {set_clock_latency\s+-source\s+([0-9.]+)} [read $file] -> budget
   close $file
-  set arrival ""
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/clk]] {
-    set late [number $pin arrival_max_rise]
-    if {![get_property $pin is_hierarchical] && $late ne "" && ($arrival eq "" || $late > $arrival)} {
-      set arrival $late
-    }
-  }
-  if {$arrival eq ""} {
-    verdict clock_port/$tag/$instance 0 "no clock arrival inside $instance/clk"
+  set arrival [pin_arrival $instance/clk]
+  if {$arrival eq "" || ![dict exists $group_figures $instance]} {
+    verdict clock_port/$tag/$instance 0 "no clock arrival inside $instance/clk or at its sinks"
     continue
   }
   figure clock_port_arrival_ps/$tag/$instance $arrival
   puts [format "clock_figures %s: clk reaches %s at %.1f ps, its SDC assumes %s ps" $tag $instance $arrival $budget]
+  set lates [dict get $group_figures $instance all]
+  puts $placed [format "%-10s %-12s %8.1f %8.1f %8.1f %8.1f" $instance $partition $arrival \
+    [tcl::mathfunc::min {*}$lates] [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}] \
+    [tcl::mathfunc::max {*}$lates]]
+}
+if {[llength $partitions] > 0} {
+  close $placed
+  puts "clock_figures $tag: partition clock pins in $placed_path"
 }
 
 # Check insertion and skew over every level, from the die's clock pin
@@ -342,5 +364,151 @@ if {$clock_path_limit ne ""} {
   verdict clock_tree_slew/$tag [expr {$worst_tree_slew <= $clock_path_limit}] \
     [format "%.1f ps at %s, limit %s" $worst_tree_slew $worst_tree_name $clock_path_limit]
 }
+
+# Leave the top here, since the rest reports one partition alone
+if {$level eq "mrigal_aff"} {
+  finish
+}
+set report [open $table_path a]
+
+# Read the source latency that the SDC gives the clock pin
+set budget ""
+sta::with_output_to_variable latency_text {
+  report_clock_latency
+}
+regexp {(?n)^\s*[0-9.]+\s+([0-9.]+)\s+source latency} $latency_text -> budget
+set port_arrival [pin_arrival clk]
+if {$budget eq "" || $port_arrival eq ""} {
+  verdict clock_pin/$tag 0 "no source latency in the SDC or no arrival inside clk"
+  finish
+}
+
+# Count the own tree from the first cells inside the clock pin. In the
+# partition alone this arrival also holds the input driver that the SDC sets.
+puts $report ""
+puts $report [format "own tree from the clock pin, which clk reaches at %.1f ps (source latency %.1f ps and input driver)" \
+  $port_arrival $budget]
+puts $report [format "%-10s %6s %8s %8s %8s %6s" sinks pins min mean max skew]
+set figures [dict get $group_figures $level]
+foreach kind {flops srams all} {
+  set lates [dict get $figures $kind]
+  if {[llength $lates] == 0} {
+    puts $report [format "%-10s %6d %8s %8s %8s %6s" $kind 0 - - - -]
+    continue
+  }
+  set low [expr {[tcl::mathfunc::min {*}$lates] - $port_arrival}]
+  set high [expr {[tcl::mathfunc::max {*}$lates] - $port_arrival}]
+  set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates] - $port_arrival}]
+  puts $report [format "%-10s %6d %8.1f %8.1f %8.1f %6.1f" $kind [llength $lates] $low $mean $high \
+    [expr {$high - $low}]]
+  figure clock_own_tree_min_ps/$tag/$kind $low
+  figure clock_own_tree_max_ps/$tag/$kind $high
+}
+
+# Hold every SRAM clock pin within 40 ps of every flop, the clock spread that
+# the SRAM's setup and hold margins were derived with
+set sram_count [dict get {aff_port 8 aff_release 0} $level]
+set sram_spread_limit 40.0
+set flops [dict get $figures flops]
+set srams [dict get $figures srams]
+puts $report ""
+if {[llength $srams] != $sram_count || [llength $flops] == 0} {
+  verdict clock_sram_pins/$tag 0 "[llength $srams] SRAM and [llength $flops] flop clock pins, $sram_count SRAMs expected"
+} elseif {$sram_count == 0} {
+  puts $report "sram clock pins against the flops: $level has no SRAM"
+} else {
+  set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  set flop_low [tcl::mathfunc::min {*}$flops]
+  set flop_high [tcl::mathfunc::max {*}$flops]
+  set sram_low [tcl::mathfunc::min {*}$srams]
+  set sram_high [tcl::mathfunc::max {*}$srams]
+  set spread [expr {max($sram_high - $flop_low, $flop_high - $sram_low)}]
+  set passed [expr {$spread <= $sram_spread_limit}]
+  puts $report "sram clock pins against the flops' mean, and the widest gap between an SRAM and a flop"
+  puts $report [format "%-10s %8s %8s %8s %8s %8s %6s %6s" group sram_min sram_max flop_min flop_max spread limit \
+    result]
+  puts $report [format "%-10s %+8.1f %+8.1f %+8.1f %+8.1f %8.1f %6.0f %6s" $level [expr {$sram_low - $flop_mean}] \
+    [expr {$sram_high - $flop_mean}] [expr {$flop_low - $flop_mean}] [expr {$flop_high - $flop_mean}] \
+    $spread $sram_spread_limit [expr {$passed ? "PASS" : "FAIL"}]]
+  figure clock_sram_min_minus_flop_mean_ps/$tag [expr {$sram_low - $flop_mean}]
+  figure clock_sram_max_minus_flop_mean_ps/$tag [expr {$sram_high - $flop_mean}]
+  figure clock_sram_flop_spread_ps/$tag $spread
+  verdict clock_sram_spread/$tag $passed [format "%.1f ps, limit %.0f" $spread $sram_spread_limit]
+  if {$sram_high > $flop_high || $sram_low < $flop_low} {
+    puts [format "clock_figures %s: SRAM clock pins at %.1f to %.1f ps lie outside the flops' %.1f to %.1f ps" \
+      $tag $sram_low $sram_high $flop_low $flop_high]
+  }
+}
+
+# Read the top's arrival at each placed instance of this partition, written
+# by the top's own run in the same mode and corner
+set placed_path ""
+if {[info exists ::env(CHECK_PLACED)]} {
+  set placed_path $::env(CHECK_PLACED)/partition_clock_pins_${mode}_[string tolower $corner].txt
+}
+if {$placed_path eq "" || ![file exists $placed_path]} {
+  verdict inputs/$tag 0 "no partition clock pins from the top's run ('$placed_path')"
+  close $report
+  finish
+}
+set file [open $placed_path]
+set lines [split [string trim [read $file]] \n]
+close $file
+set placed_rows [dict create]
+if {[lindex $lines 0] ne [format "%-10s %-12s %8s %8s %8s %8s" instance level arrival min mean max]} {
+  verdict placed/$tag 0 "$placed_path: unparsed header '[lindex $lines 0]'"
+}
+foreach line [lrange $lines 1 end] {
+  set fields [regexp -inline -all {\S+} $line]
+  set numbers [lrange $fields 2 end]
+  if {[llength $fields] != 6 || [lsearch -not -regexp $numbers {^-?[0-9]+\.[0-9]$}] >= 0} {
+    verdict placed/$tag 0 "$placed_path: unparsed line '$line'"
+    continue
+  }
+  if {[lindex $fields 1] eq $level} {
+    dict set placed_rows [lindex $fields 0] $numbers
+  }
+}
+
+# Compare each instance's clock pin with the budget. The budget is an SS
+# figure with the late derate, so the fast corner is reported without a verdict.
+# The 20 ps each way is about the room between the planned skew across the
+# levels (78 ps) and the 100 ps limit, since an offset moves every sink.
+set latency_tolerance 20.0
+puts $report ""
+puts $report [format "clock pin as placed in mrigal_aff, against the source latency of %.1f ps (tolerance %.0f ps at SS)" \
+  $budget $latency_tolerance]
+puts $report [format "%-10s %8s %8s %8s %8s %6s" instance arrival offset tree_min tree_max result]
+dict for {instance partition} $partition_level {
+  if {$partition ne $level} {
+    continue
+  }
+  if {![dict exists $placed_rows $instance]} {
+    verdict placed/$tag/$instance 0 "$placed_path has no row for $instance"
+    continue
+  }
+  lassign [dict get $placed_rows $instance] arrival low mean high
+  set offset [expr {$arrival - $budget}]
+  set result -
+  if {$corner eq "SS"} {
+    set passed [expr {abs($offset) <= $latency_tolerance}]
+    set result [expr {$passed ? "PASS" : "FAIL"}]
+    verdict clock_pin_budget/$tag/$instance $passed [format "%.1f ps, budget %.1f ps, tolerance %.0f ps" \
+      $arrival $budget $latency_tolerance]
+  }
+  puts $report [format "%-10s %8.1f %+8.1f %8.1f %8.1f %6s" $instance $arrival $offset \
+    [expr {$low - $arrival}] [expr {$high - $arrival}] $result]
+  figure clock_pin_offset_ps/$tag/$instance $offset
+}
+if {$corner ne "SS"} {
+  puts $report "note: the budget is stated at SS, so the arrivals at $corner are given without a verdict"
+}
+close $report
+
+# Print the partition's sections as written
+set file [open $table_path]
+set text [read $file]
+close $file
+puts -nonewline [string range $text [string first "\n\n" $text]+1 end]
 
 finish
