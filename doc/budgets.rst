@@ -17,7 +17,8 @@ you time a partition alone, that part is a source latency on ``clk``
 (``set_clock_latency -source``), and the partition's own tree is propagated from its
 clock port. The registers then land in the same window as in the whole chip, and the
 partition's clock latency figure counts from the die pin. The figures below are the
-routed chip's at SS with derates, from ``make check-clocks``.
+routed chip's at SS with derates, from ``make check-clocks`` and the partitions' own
+clock reports of 08:10 on 2026-12-26, run on the final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +28,24 @@ routed chip's at SS with derates, from ``make check-clocks``.
      - Own tree (ps)
      - Registers and SRAM clock pins (ps)
    * - ``aff_port``
-     - 240 (232 to 247 measured)
-     - about 220
-     - 444 to 480
+     - 240 (228.9 to 242.2 measured)
+     - 224.9 to 246.7
+     - 454.5 to 488.3
    * - ``aff_release``
-     - 260 (262 measured)
-     - about 180
-     - 434 to 445
+     - 260 (268.4 measured)
+     - 175.8 to 183.8
+     - 444.2 to 452.2
    * - ``mrigal_aff``
      - 0 (the die pin)
-     - 408 to 424
-     - 408 to 424
+     - 428.2 to 440.0
+     - 428.2 to 440.0
+
+The top's tree must reach every placed partition's clock pin within 20 ps of that
+partition's source latency at SS. An offset moves every sink of the partition, and
+20 ps is about the room between the planned skew across the levels (78 ps) and the
+100 ps limit. Each partition's clock report in the hand-off checks this for every
+placed instance. The FF figures are given there without a verdict, since the budget
+is stated at SS.
 
 Every port delay counts from the mean clock arrival at the level's own registers
 (``at_mean_arrival`` in the SDC), as sign-off measures port budgets. Because every

@@ -698,9 +698,12 @@ SRAM clocks and hold
 ~~~~~~~~~~~~~~~~~~~~
 
 An SRAM clock pin is reached through the root gate, the bank gate and the bank's clock
-buffer, and the branch is balanced into the same window as the flops. In run B and run
-C the SRAM clock pins of each port lie inside the window of that port's flops; in run C
-their mean is 10.8 ps after the flops' mean in every port of the chip.
+buffer, and the branch is balanced into the same window as the flops. In run C the
+SRAM clock pins of each port arrive 7.4 to 14.3 ps after the mean of that port's flops
+at SS, so the latest SRAM pin is the port's latest sink, 1.9 ps after its latest flop.
+Their mean is 10.8 ps after the flops' mean in every port of the chip, and no SRAM pin
+is more than 21.1 ps from any flop of its port (the port's clock report of 08:10 on
+2026-12-26 holds this within the 40 ps spread used below).
 
 The macro needs 50 ps of hold on every input at every corner. An SRAM clock that
 arrives early enough to cover that at FF breaks the skew limit. Design review R10 shows
