@@ -39,10 +39,11 @@ named after the level, with their checksums in ``build/handoff/SHA256SUMS``.
      - Abstract with pins and blockages. The outer micron is kept as drawn, so that pins
        standing two tracks apart stay reachable, and its via cuts are listed as
        blockages on their cut layers, so that your vias on the edge pins keep their
-       spacing to the partition's own
+       spacing to the level's own. The top's abstract is described below
    * - Liberty
      - ``build/flow/LEVEL/LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - Timing model of the functional mode at each corner, written on extracted wires
+     - Timing model of the functional mode at each corner, written on extracted wires.
+       The top's libraries are named ``mrigal_aff_func_ss``, ``_tt`` and ``_ff``
    * - SPEF
      - ``build/checks/data/final/LEVEL.spef``
      - Parasitics extracted from the routed database
@@ -60,6 +61,41 @@ named after the level, with their checksums in ``build/handoff/SHA256SUMS``.
 The Liberty views leave out the source latency, driving cells, uncertainty, case
 analysis and derates of the SDC, so the top's tree is counted once. The SRAM figures in
 the Liberty and timing views rest on a typical-only macro model and are estimates.
+
+The top's views are written in the same way from its functional SDC, one session a
+corner, with the partitions' views of that corner. Its clocks, periods and exceptions
+are those of the functional mode. Because ``scan_en`` is left free, the views also
+hold the arcs of the scan ports, so that you can time the shift mode with them too.
+You add your own OCV derates and uncertainty. The views carry setup and hold arcs against ``clk`` or
+``pclk`` for every input that the design reads, a late and an early clock-to-output arc
+for every output (the early one in the group with ``sdf_cond``), and the insertion
+delay of both clock trees. ``rst_n`` and ``presetn`` have setup arcs only, as their SDC
+drops the hold check. ``apb_paddr[1:0]`` and ``apb_pwdata[31:17]`` are not read and
+have no arc.
+
+The top's abstract is meant for a chip that routes over the top on M8 and M9 alone.
+Inside the outer micron, M1 to M7 are closed, and the outer micron keeps its shapes
+as drawn, with its V1 to V6 cuts. M8 and M9 carry nothing but the supply pins, which
+are the top's straps, each 1.6 um wide on a 12.5 um pitch per rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - M8, across the die
+     - M9, across the die
+   * - ``VDD``
+     - 30 straps, y = 8.65 to 10.25 um and every 12.5 um after it
+     - 37 straps, x = 8.65 to 10.25 um and every 12.5 um after it
+   * - ``VSS``
+     - 30 straps, y = 5.45 to 7.05 um and every 12.5 um after it
+     - 37 straps, x = 5.45 to 7.05 um and every 12.5 um after it
+
+Note that the M9 straps stand 9 nm beyond the north and south edges, as they are
+drawn. The 3,362 signal pins lie on the edges and layers listed under `Pins`_. The
+views step holds the abstract's pins to the routed DEF (names, directions, edges,
+layers and shapes) and reads the abstract back, and fails if either check fails.
+OpenROAD read the abstract of 08:28 without a warning.
 
 Pins
 ----
@@ -95,6 +131,126 @@ Pins
 The die is 467.424 x 374.220 um. The input and output budgets that your logic must meet
 at these pins are in Targets of the Mrigal-AFF specification, and the SDC carries them.
 
+Interface timing
+----------------
+
+The table gives, for each interface, the pin with the largest setup or hold arc and
+the one with the latest or earliest clock-to-output in the top's Liberty views, beside
+the same figure from flat timing of the path through that pin. Setup is how long before
+the clock edge at the ``clk`` or ``pclk`` pin the data must reach the pin, so a
+negative value lets it arrive after the edge. Hold is how long after the edge it must
+stay. Clock-to-output counts from the edge at the clock pin to the output pin. The
+views are read at the slews that flat timing gives (the SDC's ``BUFx4`` driver) and at
+the SDC's load of 4 fF. Flat timing reads both levels with their extracted parasitics
+and 5% OCV, as the project's flat timing does, and its figures leave the uncertainty
+out, as the views do. Most of the difference between the two is that derate, which the
+views leave to you. Each pin is chosen at the corner that binds its check, SS for setup
+and the latest output, FF for hold and the earliest output.
+
+.. list-table:: Worst pins, in ps (``make check-interface-timing`` of 08:31 on the views of 08:28)
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - Pin
+     - View, SS
+     - Flat, SS
+     - View, FF
+     - Flat, FF
+   * - Links
+     - setup
+     - ``lnk0_data[464]``
+     - -144.2
+     - -94.7
+     - -156.1
+     - -121.5
+   * - Links
+     - hold
+     - ``lnk1_data[386]``
+     - 265.8
+     - 281.7
+     - 208.4
+     - 214.3
+   * - Credits
+     - latest output
+     - ``lnk3_crd_mb[2]``
+     - 593.1
+     - 631.2
+     - 370.6
+     - 391.9
+   * - Credits
+     - earliest output
+     - ``lnk1_crd_mb[0]``
+     - 484.6
+     - 458.7
+     - 310.4
+     - 293.0
+   * - Stage-core port
+     - setup
+     - ``sc_ready``
+     - -43.4
+     - 3.2
+     - -62.9
+     - -33.8
+   * - Stage-core port
+     - hold
+     - ``sc_ready``
+     - 285.6
+     - 298.8
+     - 196.7
+     - 205.1
+   * - Stage-core port
+     - latest output
+     - ``sc_data[417]``
+     - 739.0
+     - 763.0
+     - 431.5
+     - 444.3
+   * - Stage-core port
+     - earliest output
+     - ``sc_data[835]``
+     - 535.2
+     - 496.0
+     - 332.7
+     - 308.0
+   * - APB
+     - setup
+     - ``apb_paddr[2]``
+     - 730.2
+     - 781.1
+     - 375.4
+     - 404.1
+   * - APB
+     - hold
+     - ``apb_pwdata[7]``
+     - -16.8
+     - 0.1
+     - 16.8
+     - 27.2
+   * - APB
+     - latest output
+     - ``apb_prdata[9]``
+     - 553.6
+     - 582.4
+     - 314.8
+     - 330.8
+   * - APB
+     - earliest output
+     - ``apb_prdata[15]``
+     - 408.0
+     - 388.8
+     - 244.6
+     - 233.0
+
+No path in the table passes through an SRAM, on its data or its clock side, so none of
+these figures rests on the SRAM's typical-only view.
+
+``make check-interface-timing`` reruns the table from the routed data and the views. It
+writes each corner's figures and path reports to ``build/checks/interface``, and the
+table to ``interface_table.txt`` there. It fails on a missing file, a view pin that is
+not a port of the netlist, an input without arcs that flat timing still times, and any
+line of a view or a path report that it can't read.
+
 Clock
 -----
 
@@ -109,6 +265,68 @@ figures from Targets of the Mrigal-AFF specification.
 
 ``pclk`` enters on the west edge and is asynchronous to ``clk``. Its tree took 138.5 to
 173.4 ps at SS (layout of 01:20). In scan shift mode both clocks run at 100 MHz.
+
+Partition clock reports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+If you place a partition yourself, its clock report (``clock_LEVEL_MODE_CORNER.txt`` of
+``make check-clocks-LEVEL``) tells you what its clock pin needs and what its tree does.
+It holds four tables for each mode at SS and at FF, all with late arrivals and the 5%
+derate:
+
+* The partition timed alone from its SDC, in ps from the die pin, as the top's report
+  gives each level.
+* The own tree, counted from the first cell inside the clock pin, for the flops, the
+  SRAM clock pins and all sinks.
+* The SRAM clock pins against the mean of the flops, and the widest gap between any
+  SRAM clock pin and any flop. The gap must stay within 40 ps, the clock spread with
+  which the SRAM's setup and hold margins were derived (SRAM clocks and hold in the
+  Mrigal-AFF specification).
+* The top's arrival at the clock pin of each placed instance, measured by
+  ``make check-clocks`` in the same mode and corner, against the source latency of the
+  partition's SDC. At SS it must lie within 20 ps of that budget, which is about the
+  room left between the planned skew across the levels (78 ps) and the 100 ps limit.
+  The budget is stated at SS, so the FF arrivals are listed without a verdict.
+
+The script fails where one of these figures is missing, where the top's arrivals are
+missing or have a line it can't read, and where a limit is missed. The clock figure
+runs of 08:10 on the final layouts (port of 22:14, release of 01:18, top of 03:21) gave
+the figures below, the same in both modes, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``aff_port``
+     - ``aff_release``
+   * - Clock pin as placed, SS (budget)
+     - 228.9 to 242.2 (240), every instance passes
+     - 268.4 (260), passes
+   * - Clock pin as placed, FF
+     - 157.9 to 171.7
+     - 184.5
+   * - Own tree alone, SS
+     - 231.8 to 252.8, skew 21.1
+     - 180.4 to 188.4, skew 8.0
+   * - Own tree alone, FF
+     - 145.9 to 164.8, skew 18.9
+     - 101.4 to 111.5, skew 10.0
+   * - Own tree as placed, SS
+     - 224.9 to 246.7
+     - 175.8 to 183.8
+   * - SRAM clock pins from the flops' mean, SS and FF
+     - +7.4 to +14.3 and +0.5 to +7.4
+     - no SRAM
+   * - Widest gap between an SRAM and a flop, SS and FF
+     - 21.1 and 14.8, limit 40
+     - 
+
+Note that a partition timed alone reaches its first clock cell later than the top
+does, because the SDC's input driver adds its delay after the source latency (19.9 ps
+at the port and 9.2 ps at the release, at SS). At FF the SDC still gives 240 ps and
+260 ps of source latency where the top needs 157.9 to 184.5 ps, so the insertion of a
+partition alone at FF is about 80 ps later than in the chip. The latest SRAM clock pin
+of the port lies 1.9 ps after its latest flop at SS (512.7 against 510.9 ps alone).
 
 Power
 -----

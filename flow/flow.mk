@@ -120,12 +120,12 @@ gds-$(1): final-$(1) $$(foreach block,$$(FLOW_BLOCK_LEVELS_$(1)),gds-$$(block))
 	  -rd gds_files="$$(FLOW_CELL_GDS) $$(FLOW_BLOCK_GDS_$(1))" -rd empty_cells="fakeram7_*"
 	@tail -n 2 $(FLOW_BUILD)/$(1)/logs/gds.log
 
-# Abstract and timing views of a routed partition, one session a corner
+# Abstract and timing views of a routed level, one session a corner
 views-$(1): final-$(1)
 	@for corner in SS TT FF; do \
 	  $(FLOW_STAGE) $(1)/views_$$$$corner $(FLOW_BUILD)/$(1)/views_$$$$corner.stamp \
 	    $(FLOW_BUILD)/$(1)/logs/views_$$$$corner.log \
-	    "$(FLOW_BUILD)/$(1)/final.odb $$(FLOW_SDC_$(1)) $$(FLOW_VIEWS_TCL) flow/$(1)/setup.tcl" \
+	    "$(FLOW_BUILD)/$(1)/final.odb $$(FLOW_SDC_$(1)) $$(FLOW_VIEWS_TCL) flow/$(1)/setup.tcl $$(FLOW_VIEWS_INPUTS_$(1))" \
 	    "$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_`echo $$$$corner | tr A-Z a-z`.lib" \
 	    $$(call flow_env,$(1)) FLOW_CORNER=$$$$corner $$(PNR_RUN) flow/common/stage_views.tcl || exit 1; \
 	done
@@ -180,12 +180,16 @@ FLOW_PLACE_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
 FLOW_CTS_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
 FLOW_ROUTE_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
 
+# The top's timing views read the partitions' views of each corner, and its
+# abstract is checked against the routed DEF
+FLOW_VIEWS_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS) $(FLOW_BUILD)/mrigal_aff/final.def
+
 # Continuous integration: the port through global placement, its checks and its proof
 ci-flow: check-place-aff_port check-floorplan-aff_port equiv-aff_port test-check-floorplan test-abstract
 
-# The fold of pin shapes in the release's abstract, on a good and a bad case
+# The edits of the abstracts on hand-written cases, the bad ones expected to be refused
 test-abstract:
-	@echo "== abstract fold on tests/cases/abstract, the grown case expected to be refused"
+	@echo "== abstract edits on tests/cases/abstract, the grown edge and the bad DEFs expected to be refused"
 	@tclsh tests/abstract_fold.tcl $(FLOW_BUILD)/test_abstract
 
 # The floorplan check must fail on a port with a macro turned away from the spine

@@ -202,3 +202,41 @@ test-check-reset-x: check-data
 	@$(CHECK_PYTHON) $(CHECK_CASES)/credit_reset_removed.py $(CHECK_DATA)/mrigal_aff.v $(CHECK_TEST)/reset_x/mrigal_aff.v
 	$(call check_expect_failure,reset simulation without the credit register's reset,$(CHECK_TEST)/reset_x/check.log,^FAIL reset_x/core_alone_from_power_up/core,\
 	  $(call check_reset_command,$(CHECK_TEST)/reset_x/run,$(CHECK_DATA)/aff_port.v $(CHECK_DATA)/aff_release.v $(CHECK_TEST)/reset_x/mrigal_aff.v) --run 1)
+
+# Interface timing of the top's views against flat timing, one session a
+# corner, then the table of both
+CHECK_INTERFACE := $(CHECK_BUILD)/interface
+check_interface_env = env FLOW_ROOT=$(CURDIR) CHECK_DATA=$(CHECK_DATA) CHECK_VIEWS=$(1) CHECK_OUT=$(2)
+
+.PHONY: check-interface-timing test-check-interface-timing
+
+check-interface-timing: check-data views-mrigal_aff
+	@mkdir -p $(CHECK_INTERFACE)
+	@echo "== interface timing of the top's views against flat timing on $(CHECK_STAGE) data, SS and FF"
+	@status=0; jobs=; \
+	for corner in SS FF; do \
+	  $(call check_interface_env,$(FLOW_BUILD)/mrigal_aff,$(CHECK_INTERFACE)) CHECK_CORNER=$$corner \
+	    $(CHECK_TIMER) $(CHECK_SCRIPTS)/interface_timing.tcl > $(CHECK_INTERFACE)/$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for corner in SS FF; do \
+	  echo "== $$corner"; grep -h '^FAIL\|^FIGURE\|^interface_timing' $(CHECK_INTERFACE)/$$corner.log; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	$(call check_interface_env,$(FLOW_BUILD)/mrigal_aff,$(CHECK_INTERFACE)) CHECK_STEP=table \
+	  $(CHECK_TIMER) $(CHECK_SCRIPTS)/interface_timing.tcl > $(CHECK_INTERFACE)/table.log 2>&1; \
+	status=$$?; \
+	grep -h '^FAIL\|^interface_timing' $(CHECK_INTERFACE)/table.log; \
+	[ $$status -eq 0 ] && cat $(CHECK_INTERFACE)/interface_table.txt
+
+# An SS view with a line that the reader can't parse
+test-checks: test-check-interface-timing
+test-check-interface-timing: views-mrigal_aff
+	@mkdir -p $(CHECK_TEST)/interface/views
+	@cp $(FLOW_BUILD)/mrigal_aff/mrigal_aff_ff.lib $(CHECK_TEST)/interface/views/
+	@sed '0,/timing_type : setup_rising;/s//timing_type setup_rising;/' $(FLOW_BUILD)/mrigal_aff/mrigal_aff_ss.lib \
+	  > $(CHECK_TEST)/interface/views/mrigal_aff_ss.lib
+	$(call check_expect_failure,interface timing with a broken line in the SS view,$(CHECK_TEST)/interface/SS.log,^FAIL interface_timing/ss unparsed line,\
+	  $(call check_interface_env,$(CHECK_TEST)/interface/views,$(CHECK_TEST)/interface) CHECK_CORNER=SS \
+	  $(CHECK_TIMER) $(CHECK_SCRIPTS)/interface_timing.tcl)
