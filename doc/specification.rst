@@ -1147,8 +1147,10 @@ variant is a testbench case.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The whole sign-off runs of ``make signoff`` of 05:37 measured 100% line and 100%
-branch coverage at every level. The mutants that they drew were caught as follows.
+The sign-off runs of lock, design, bench, coverage and mutants of 08:18 (port), 08:23
+(release) and 08:26 (top) on 2026-12-26 measured 100% line and 100% branch coverage at
+every level. Their testbench includes the bank clock gate check of the SRAM model
+(Checks in the testbench document). The mutants that they drew were caught as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1166,34 +1168,46 @@ branch coverage at every level. The mutants that they drew were caught as follow
      - 20 of 20
      - none
    * - ``mrigal_aff``
-     - 29 of 30
+     - 30 of 30
      - 19 of 20
-     - 17, 98
+     - 98 (equivalent at the pins, see below)
 
-Every survivor was compared with the RTL output by output and cycle by cycle over all
-twelve testbench runs. Only top 98 changed a pin of ``mrigal_aff``, and only in a way
-that the interface allows:
+The SRAM model's check caught top 17, which holds the test enable of one bank's clock
+gate at 1 and so gives the macro clock edges while its chip enable is low. Every
+survivor was compared with the RTL output by output and cycle by cycle over all twelve
+testbench runs. Only top 98 changed a pin of ``mrigal_aff``, and only in a way that the
+interface allows:
 
 * Port 13, 90, 93, 97, 98, 99 and 101 leave the port's root clock gate open when the
-  port is idle or disabled. The registers that the clock then reloads are read only
-  together with their own valid bit, so the extra edges change nothing that the release
-  uses. The port's notice fields do change while their valid is low, which is why the
-  command does not prove these equivalent at the port's own pins, but the interface does
-  not define those fields while they are invalid.
-* Port 31 turns the chip enable of bank 3 on in every idle cycle. The extra read reaches
-  an output only when a read and a write meet on one bank in one SRAM cycle, which the
-  release never issues.
-* Top 17 holds the test enable of one bank's clock gate at 1, which gives the macro edges
-  while its chip enable is low.
+  port is idle and its link disabled. The registers that the clock then reloads are read
+  only together with their own valid bit, so the extra edges change nothing that the
+  release uses. The port's notice fields do change while their valid is low, which is
+  why the command does not prove these equivalent at the port's own pins, but the
+  interface does not define those fields while they are invalid.
+* Port 31 turns the chip enable of bank 3 on in every idle cycle. The macro sees its
+  chip enable high at every such edge, so the SRAM model's check passes. The extra read
+  reaches an output only when a read and a write meet on one bank in one SRAM cycle,
+  which the release never issues.
 * Top 98 takes the status snapshot in every cycle, not once per request, so a status
-  read can be fresher (``ERROR`` read 0xf000 where the RTL still gave 0). The interface bounds only the snapshot's age, so no test written from
-  it can fail this mutant. The hazard that it brings, a snapshot that changes while the
-  APB side samples it, is one of clock-domain crossing, which a zero-delay simulation
-  cannot show.
+  read can be fresher (``ERROR`` read 0xf000 where the RTL still gave 0). APB registers
+  in the Mrigal-AFF interface allows this: "The read-only status (``ERROR``,
+  ``CORE_STATE``, ``LINK_STATUSN``, ``LAST_TAGN``) is a snapshot taken in the core and
+  copied into the APB domain by a second handshake that runs continuously, so a read
+  shows the core as it was at most about eight ``pclk`` cycles earlier." The sentence
+  bounds only the snapshot's age, so the mutant is listed as equivalent at the pins, and
+  no test written from the interface can fail it. The hazard that it brings, a snapshot
+  that changes while the APB side samples it, is one of clock-domain crossing, which a
+  zero-delay simulation cannot show.
 
-The port's control draw stands at the bar (14 of 20), since six of its twenty are such
-clock-enable terms. The checks that catch the others stand in the ``control``,
-``errors`` and ``resets`` runs of the testbench.
+The own clock gate checks (``make sim-gates``, Clock gate checks in the testbench
+document) bind a checker onto every port and every clock gate, and hold the gates to the
+rules of `Root clock gate`_ and `Bank clock gates`_. On copies of the RTL with each
+survivor's change applied by hand, they fail all twelve runs for port 13, 31, 90, 93,
+97, 98, 99 and 101 and for top 17. They look inside the design, which the sign-off bench
+must not, so they are not part of the sign-off runs and the counts above do not include
+them. The port's control draw therefore stays at the bar (14 of 20), since six of its
+twenty are such clock-enable terms. The checks that catch the others stand in the
+``control``, ``errors`` and ``resets`` runs of the testbench.
 
 Requirements and runs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1219,7 +1233,8 @@ Requirements and runs
    * - Stage-core back-pressure
      - ``stalls``, ``shuffle``, the pipeline model
    * - Enables and clock gates
-     - ``control``, ``review``, ``resets``
+     - ``control``, ``review``, ``resets``, the SRAM model's bank gate check in every
+       run, ``make sim-gates``
    * - Each reset alone, minimum length, access after reset
      - ``resets``, ``random_start``, the four-state reset check
    * - Fixed latencies
