@@ -19,20 +19,23 @@ include tb/tb.mk
 include scripts/checks/checks.mk
 include tools/sim.mk
 include model/murphi/model.mk
+include scripts/handoff/handoff.mk
 
 .PHONY: help lint bench-rtl early ci signoff handoff
 
-CI_STEPS := bench-rtl ci-flow early
+CI_STEPS := bench-rtl ci-flow early sim-gates test-sim-gates
 
 help:
 	@echo "make ci            what continuous integration runs"
 	@echo "make sim           every testbench run on the RTL"
+	@echo "make sim-gates     the testbench runs with the clock-gate checkers bound into the RTL"
 	@echo "make model         the protocol models"
 	@echo "make ci-flow       the port partition through placement, its checks and its proof"
 	@echo "make place-LEVEL   one level through placement (LEVEL: $(LEVELS))"
 	@echo "make gds-LEVEL     one level through routing to its GDS"
 	@echo "make signoff       every level to GDS, the sign-off command and the own figure scripts"
 	@echo "make handoff       the hand-off views of every level, in build/handoff"
+	@echo "make handoff-sdc   plain SDC of every level, mode and corner, in build/handoff_sdc"
 
 # Lint the whole RTL
 lint:
@@ -74,7 +77,9 @@ signoff: gds-aff_port gds-aff_release gds-mrigal_aff
 	  echo "== signoff: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level.full || status=1; \
 	done; \
-	for check in check-flat-timing check-clocks check-cells check-scan check-reset-x check-reset-x-4state-netlists \
+	for check in check-flat-timing check-clocks check-clocks-aff_port check-clocks-aff_release check-interface-timing \
+	  check-handoff-sdc test-check-handoff-sdc check-cells check-scan sim-gates test-sim-gates \
+	  check-reset-x check-reset-x-4state-netlists \
 	  test-checks test-check-reset-x-4state test-check-floorplan test-abstract; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
@@ -83,8 +88,8 @@ signoff: gds-aff_port gds-aff_release gds-mrigal_aff
 
 # Hand-off views of every level in one folder, with their checksums
 HANDOFF := build/handoff
-handoff: gds-aff_port gds-aff_release gds-mrigal_aff views-aff_port views-aff_release check-data \
-  check-clocks check-clocks-aff_port check-clocks-aff_release
+handoff: gds-aff_port gds-aff_release gds-mrigal_aff views-aff_port views-aff_release views-mrigal_aff check-data \
+  check-clocks check-clocks-aff_port check-clocks-aff_release check-interface-timing check-handoff-sdc
 	@rm -rf $(HANDOFF)
 	@for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level/clocks; \
@@ -92,14 +97,17 @@ handoff: gds-aff_port gds-aff_release gds-mrigal_aff views-aff_port views-aff_re
 	  cp $(FLOW_BUILD)/$$level/final.def $(HANDOFF)/$$level/$$level.def && \
 	  cp $(FLOW_BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
 	  cp $(CHECK_BUILD)/data/final/$$level.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ && \
+	  cp $(call handoff_sdc_files,$$level) $(HANDOFF)/$$level/ && \
 	  cp $(FLOW_BUILD)/$$level/final_clock_*.rpt $(HANDOFF)/$$level/clocks/ || exit 1; \
 	done
-	@for level in aff_port aff_release; do \
+	@for level in $(LEVELS); do \
 	  cp $(FLOW_BUILD)/$$level/$$level.lef $(foreach corner,ss tt ff,$(FLOW_BUILD)/$$level/$${level}_$(corner).lib) \
-	    $(HANDOFF)/$$level/ && \
+	    $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@for level in aff_port aff_release; do \
 	  cp $(CHECK_BUILD)/clocks_$$level/clock_$${level}_*.txt $(HANDOFF)/$$level/clocks/ || exit 1; \
 	done
 	@cp $(CHECK_BUILD)/clocks/clock_mrigal_aff_*.txt $(HANDOFF)/mrigal_aff/clocks/
+	@cp $(CHECK_BUILD)/interface/interface_table.txt $(HANDOFF)/mrigal_aff/
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "== hand-off views of $(LEVELS) in $(HANDOFF), checksums in $(HANDOFF)/SHA256SUMS"

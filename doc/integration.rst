@@ -48,15 +48,22 @@ named after the level, with their checksums in ``build/handoff/SHA256SUMS``.
      - ``build/checks/data/final/LEVEL.spef``
      - Parasitics extracted from the routed database
    * - SDC
-     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
-     - Clocks, port budgets and exceptions with their reasons. The partitions' SDCs
-       carry the budgets of Mrigal-AFF partition budgets
+     - ``build/handoff_sdc/LEVEL.MODE.CORNER.sdc`` of ``make handoff-sdc``
+     - Plain SDC of each mode and corner: clocks, port budgets and exceptions with
+       their reasons, every budget resolved against the routed tree (see `Hand-off
+       constraints`_). The partitions' files carry the budgets of Mrigal-AFF partition
+       budgets. The sources in ``constraints/`` need the sign-off installation
    * - Clock report
      - ``build/flow/LEVEL/final_clock_clk.rpt``, and ``clock_LEVEL_MODE_CORNER.txt``
        of ``make check-clocks-LEVEL`` (partitions alone) and ``make check-clocks``
        (top, across all levels)
      - Insertion delay and skew of the level's own tree, and per mode and corner the
-       insertion, skew, tree depth, SRAM against flop arrival and clock-pin slew
+       insertion, skew, tree depth, SRAM against flop arrival and clock-pin slew. A
+       partition's report adds its clock pin as placed against its latency budget (see
+       `Partition clock reports`_)
+   * - Interface timing
+     - ``interface_table.txt`` of ``make check-interface-timing`` (top)
+     - The top's Liberty arcs beside flat timing (see `Interface timing`_)
 
 The Liberty views leave out the source latency, driving cells, uncertainty, case
 analysis and derates of the SDC, so the top's tree is counted once. The SRAM figures in
@@ -250,6 +257,74 @@ writes each corner's figures and path reports to ``build/checks/interface``, and
 table to ``interface_table.txt`` there. It fails on a missing file, a view pin that is
 not a port of the netlist, an input without arcs that flat timing still times, and any
 line of a view or a path report that it can't read.
+
+Hand-off constraints
+--------------------
+
+The SDC files in ``constraints/`` count every port budget from the mean clock arrival
+at the level's own registers. They source a helper of the sign-off installation, which
+measures the routed tree in the session that reads them, so your timer can't read them
+as they are. ``make handoff-sdc`` reads each of them on its routed layout with the
+parasitics of ``make check-data``, one corner a session, and writes a plain SDC for
+every level, mode and corner to ``build/handoff_sdc/LEVEL.MODE.CORNER.sdc`` (MODE is
+``func`` or ``shift``, CORNER ``ss``, ``tt`` or ``ff``). The top is read as its
+sign-off reads it, with the partitions' Liberty views of the same corner.
+
+Each file keeps the source's order and comments. It holds the clocks and their
+uncertainty, the partitions' source latency at the clock port (240 ps at ``aff_port``,
+260 ps at ``aff_release``), the derates, the case analysis, the driving cell and load,
+and the top's exceptions with their reasons, all as written in the source. Each port
+budget becomes one ``set_input_delay`` or ``set_output_delay`` for each port bit and
+side, under the comment of its interface.
+
+A budget counts from the clock arrival at the clock pin of one register, given by
+``-reference_pin``. That register is the one nearest the mean arrival of the clock at
+the file's corner, and the header of each file names it. It differs from corner to
+corner, so time each corner with its own file. The files of one level and mode differ
+in that pin alone. Timing the release at FF with its SS file moved port slacks by up to
+1.1 ps. The reference pins lie inside the level, so a partition's file serves timing of
+its netlist, not of its Liberty view, and the clocks must be propagated, as the files
+set them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Use
+   * - ``current_design``
+     - The level
+   * - ``create_clock``, ``set_clock_uncertainty``, ``set_propagated_clock``
+     - ``clk`` and, at the top, ``pclk``
+   * - ``set_clock_latency -source``
+     - The top's tree up to a partition's clock port
+   * - ``set_timing_derate``
+     - 5% on cells and nets, and 10% on the SRAM at the port
+   * - ``set_case_analysis``
+     - ``scan_en`` in both modes, and both resets in the top's shift mode
+   * - ``set_driving_cell``, ``set_load``
+     - ``BUFx4_ASAP7_75t_L`` on every input, 4 fF on every output
+   * - ``set_input_delay``, ``set_output_delay``
+     - Port budgets, with ``-clock``, ``-max`` or ``-min``, ``-add_delay`` and
+       ``-reference_pin``. The top's ``rst_n`` and ``presetn`` count from the clock
+       edge and have no reference pin
+   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - The top's resets and clock crossings
+
+Besides these commands the files use only the object queries ``get_ports``,
+``get_pins``, ``get_clocks``, ``get_lib_cells``, ``all_inputs``, ``all_outputs`` and
+``all_clocks``, and no Tcl variables, loops or sourced files. The reference pins'
+names hold ``$`` and brackets, so they stand in braces.
+
+The partitions' shift files hold ``scan_en`` at 1 on the port. If your timer passes no
+clock edge through a clock gate whose test enable is held at 1, as OpenSTA does, hold
+the scan flops' ``SE`` pins at 1 instead, or every register behind the port's root
+gate goes untimed. ``make check-handoff-sdc`` does that in both of its sessions.
+
+``make check-handoff-sdc`` writes the files again and times every level with each
+plain file and with its source. It fails unless setup WNS and TNS, the worst hold slack
+and every port's worst setup and hold slack are equal, unless the timer holds the same
+constraints after both, and unless each file holds plain SDC alone. The run record
+Plain constraints for the hand-off gives its figures.
 
 Clock
 -----
