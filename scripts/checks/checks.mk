@@ -240,3 +240,13 @@ test-check-interface-timing: views-mrigal_aff
 	$(call check_expect_failure,interface timing with a broken line in the SS view,$(CHECK_TEST)/interface/SS.log,^FAIL interface_timing/ss unparsed line,\
 	  $(call check_interface_env,$(CHECK_TEST)/interface/views,$(CHECK_TEST)/interface) CHECK_CORNER=SS \
 	  $(CHECK_TIMER) $(CHECK_SCRIPTS)/interface_timing.tcl)
+
+# Windows of the top that the DRC deck read over several draws of sign-off's drc
+# (DRC_DRAWS: the drc folders of the top's runs)
+DRC_DRAWS ?= $(wildcard build/signoff/mrigal_aff.*/drc)
+DRC_WINDOWS := 1786
+
+.PHONY: check-drc-windows
+check-drc-windows:
+	@echo "== DRC windows read by $(words $(DRC_DRAWS)) draws of the top"
+	@$(or $(PYTHON_EXE),python3) $(CHECK_SCRIPTS)/drc_windows.py --windows $(DRC_WINDOWS) $(DRC_DRAWS)
