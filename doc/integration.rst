@@ -527,9 +527,10 @@ its cause.
 Status
 ------
 
-Every level is signed off. In ``make signoff`` of 05:37, which rebuilt every level
-from a clean checkout of the frozen RTL, the whole sign-off run of each level ends in
-SIGNOFF PASS, and the project's figure scripts pass. The top's GDS holds the partitions'
+Every level is signed off for release 1.0. In ``make signoff`` of 05:37, which rebuilt
+every level from a clean checkout of the frozen RTL, and again in that of 08:54 with
+the outline goals, the whole sign-off run of each level ends in SIGNOFF PASS, and the
+project's figure scripts pass. The top's GDS holds the partitions'
 GDS on which their own runs passed. The deck ran on a sample of the top's windows, as
 noted in Sign-off of the Mrigal-AFF specification.
 
@@ -537,19 +538,19 @@ noted in Sign-off of the Mrigal-AFF specification.
    :header-rows: 1
 
    * - Level
-     - Sign-off verdict (``make signoff`` of 05:37)
+     - Sign-off verdict (``make signoff`` of 08:54)
      - Setup at SS
      - Hold at FF
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
      - +17.5 ps
      - +10.1 ps
      - 48.9 mW
      - 0.68%
    * - ``aff_release``
-     - SIGNOFF PASS, 26 checks
+     - SIGNOFF PASS, 27 checks
      - +50.6 ps
      - +9.0 ps
      - 33.7 mW

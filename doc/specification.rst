@@ -1258,15 +1258,23 @@ partition budget in each of the four placed port contexts.
      - Planned
      - Measured
      - Result
+   * - Outline
+     - Die area at most 27,232 um2 (port), 15,212 um2 (release) and 174,920 um2 (top)
+     - The outlines of `RTL freeze`_
+     - 27,231.5, 15,211.7 and 174,919 um2 (sign-off ``goals`` of each level, run record
+       Outline goals at RTL freeze)
+     - Met
    * - Port utilization
      - 52%
      - 52%
-     - 53.72% (run C)
+     - Sized at 51.98%, routed 53.72%, of which hold cells take 0.72 points, repair
+       buffers 0.57, the clock tree 0.10 and taps 0.32 (run C)
      - Met
    * - Release utilization
      - 50%
-     - 50%
-     - 52.18% (run C)
+     - 50% (sized at 49%)
+     - Sized at 48.88%, routed 52.18%, of which hold cells take 0.37 points, repair
+       buffers 2.54, the clock tree 0.52 and taps 0.31 (run C)
      - Met
    * - Channels between partitions
      - At most 12 um
@@ -1349,10 +1357,14 @@ Sign-off
 ``make signoff SIGNOFF_FLAGS=--record`` of 05:37 rebuilt every level from a clean
 checkout of the frozen RTL and ran the sign-off command at every level, partitions
 first, then the project's figure scripts (run C) and their failing cases. Every level
-ends in SIGNOFF PASS, and every figure script passes. Excerpts are in the run record
+ended in SIGNOFF PASS, and every figure script passed. ``make signoff
+SIGNOFF_FLAGS=--record`` of 08:54 on 2026-12-26 ran them again on the same layouts,
+with the outline goals of the limits and the testbench's clock-gate check, and every
+level again ends in SIGNOFF PASS with the same figures. Excerpts are in the run record
 Sign-off runs, and the figures in ``runs/signoff.csv``. The DRC deck reads a sample of
 358 of the top's 1,786 windows in each run. Four draws of it (the default and
-``--seed`` 2 to 4) found no marker, and at least 354 windows lie in none of them.
+``--seed`` 2 to 4) found no marker and read 836 windows together, so 950 windows have
+not been checked by the deck.
 
 .. list-table::
    :header-rows: 1
@@ -1364,13 +1376,13 @@ Sign-off runs, and the figures in ``runs/signoff.csv``. The DRC deck reads a sam
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
      - +17.5 ps
      - +10.1 ps
      - 48.9 mW
      - 0.68%
    * - ``aff_release``
-     - SIGNOFF PASS, 26 checks
+     - SIGNOFF PASS, 27 checks
      - +50.6 ps
      - +9.0 ps
      - 33.7 mW

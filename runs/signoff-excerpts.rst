@@ -4,6 +4,39 @@ Sign-off runs
 Excerpts of the whole sign-off runs of each level. Each run read the level's layout as
 it stood at its start.
 
+make signoff of 08:54, with the outline goals
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on 2026-12-26 at commit fd6ff0c, in the working
+build, whose layouts are those of run C. It is the first run with the outline goals of
+the limits (``die_area_um2`` at every level) and with the SRAM model's bank clock gate
+check in the testbench. Each level's run wrote its figures to ``runs/signoff.csv``,
+which came out unchanged.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 505 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS aff_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 678 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS aff_release: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  slack        39 of 39 items passed, 41 s
+   PASS  mutants      2 of 2 items passed, 660 s
+         note: survivor 98 (control): rtl/aff_top_control.sv:193: 'sts_req_sync && !sts_ack_q' stuck at 1 as the condition of 'if (sts_req_sync && !sts_ack_q) begin', in the logic of u_control.sts_last_tag
+   PASS  drc          3 of 3 items passed, 1485 s
+         note: the deck ran on 358 of the die's 1786 windows; --seed draws others
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS mrigal_aff: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The goals read ``die_area_um2 27231 (at most 27232)`` at the port, ``15212 (at most
+15212)`` at the release, and ``1.7492e+05 (at most 1.7492e+05)`` with
+``bench_release_flits_per_cycle 2 (at least 2)`` at the top. Mutants: port 28 of 30 and
+14 of 20, release 30 and 20, top 30 of 30 and 19 of 20. The top's mutant 17, a survivor
+in every earlier run, now fails on the SRAM model's check. Setup, hold, power and IR
+drop equal those of the run of 05:37 below.
+
 make signoff of 05:37, from a clean checkout
 --------------------------------------------
 
