@@ -527,10 +527,11 @@ its cause.
 Status
 ------
 
-Every level is signed off for release 1.0. In ``make signoff`` of 05:37, which rebuilt
-every level from a clean checkout of the frozen RTL, and again in that of 08:54 with
-the outline goals, the whole sign-off run of each level ends in SIGNOFF PASS, and the
-project's figure scripts pass. The top's GDS holds the partitions'
+Every level is signed off for release 1.0 (commit 9c70756). In its release run of 09:56,
+which rebuilt every level from a clean checkout with an empty build folder and ran the
+sign-off command with its release bars, the whole sign-off run of each level ends in
+SIGNOFF PASS, the project's figure scripts pass, and ``make handoff`` wrote the views
+of this document. The top's GDS holds the partitions'
 GDS on which their own runs passed. The deck ran on a sample of the top's windows, as
 noted in Sign-off of the Mrigal-AFF specification.
 
@@ -538,25 +539,25 @@ noted in Sign-off of the Mrigal-AFF specification.
    :header-rows: 1
 
    * - Level
-     - Sign-off verdict (``make signoff`` of 08:54)
+     - Sign-off verdict (release run of 09:56)
      - Setup at SS
      - Hold at FF
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks (release run)
      - +17.5 ps
      - +10.1 ps
      - 48.9 mW
      - 0.68%
    * - ``aff_release``
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks (release run)
      - +50.6 ps
      - +9.0 ps
      - 33.7 mW
      - 0.47%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks (release run)
      - +122.3 ps
      - +9.5 ps
      - 238.8 mW, whole chip

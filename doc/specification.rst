@@ -1361,10 +1361,13 @@ ended in SIGNOFF PASS, and every figure script passed. ``make signoff
 SIGNOFF_FLAGS=--record`` of 08:54 on 2026-12-26 ran them again on the same layouts,
 with the outline goals of the limits and the testbench's clock-gate check, and every
 level again ends in SIGNOFF PASS with the same figures. Excerpts are in the run record
-Sign-off runs, and the figures in ``runs/signoff.csv``. The DRC deck reads a sample of
-358 of the top's 1,786 windows in each run. Four draws of it (the default and
-``--seed`` 2 to 4) found no marker and read 836 windows together, so 950 windows have
-not been checked by the deck.
+Sign-off runs, and the figures in ``runs/signoff.csv``. The release run of 09:56, from
+a clean checkout of commit 9c70756 with the release bars and ``make handoff`` after it,
+rebuilt every layout bit for bit, passed at every level (port 29 checks, release 28,
+top 30, each record agreeing with ``runs/signoff.csv``) and passed every figure script
+(run record Release 1.0). The DRC deck reads a sample of 358 of the top's 1,786 windows
+in each run. Eight draws of it (the default and ``--seed`` 2 to 8) found no marker and
+read 1,163 windows together, so 623 windows have not been checked by the deck.
 
 .. list-table::
    :header-rows: 1
@@ -1376,19 +1379,19 @@ not been checked by the deck.
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks (release run)
      - +17.5 ps
      - +10.1 ps
      - 48.9 mW
      - 0.68%
    * - ``aff_release``
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks (release run)
      - +50.6 ps
      - +9.0 ps
      - 33.7 mW
      - 0.47%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks (release run)
      - +122.3 ps
      - +9.5 ps
      - 238.8 mW, whole chip

@@ -2,7 +2,8 @@ Sign-off runs
 =============
 
 Excerpts of the whole sign-off runs of each level. Each run read the level's layout as
-it stood at its start.
+it stood at its start. The release run of 09:56 on 2026-12-26 is in the run record
+Release 1.0.
 
 make signoff of 08:54, with the outline goals
 ---------------------------------------------
