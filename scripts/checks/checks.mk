@@ -250,3 +250,47 @@ DRC_WINDOWS := 1786
 check-drc-windows:
 	@echo "== DRC windows read by $(words $(DRC_DRAWS)) draws of the top"
 	@$(or $(PYTHON_EXE),python3) $(CHECK_SCRIPTS)/drc_windows.py --windows $(DRC_WINDOWS) $(DRC_DRAWS)
+
+# Where the port's hold cells sit, by endpoint group: the port alone with its
+# own SDC, then each placed port in flat timing, at FF in both modes; and the
+# pins that the hold cells of the port and the top drive. A report, not a
+# verdict; the cell figures judge the hold-cell share.
+CHECK_HOLD_GROUPS := $(CHECK_BUILD)/hold_groups
+hold_groups_session = env FLOW_ROOT=$(CURDIR) CHECK_CONTEXT=$(1) CHECK_MODE=$(2) CHECK_CORNER=FF \
+  CHECK_DATA=$(CHECK_DATA) CHECK_OUT=$(3) $(CHECK_TIMER) $(CHECK_SCRIPTS)/hold_groups.tcl
+
+check-hold-groups: check-data
+	@rm -rf $(CHECK_HOLD_GROUPS)
+	@mkdir -p $(CHECK_HOLD_GROUPS)
+	@echo "== port hold cells by endpoint group on $(CHECK_STAGE) data, at FF"
+	@status=0; \
+	for context in alone flat; do \
+	  jobs=; \
+	  for mode in $(CHECK_MODES); do \
+	    $(call hold_groups_session,$$context,$$mode,$(CHECK_HOLD_GROUPS)) \
+	      > $(CHECK_HOLD_GROUPS)/$${context}_$$mode.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || status=1; done; \
+	done; \
+	for level in aff_port mrigal_aff; do \
+	  $(call check_env,$$level) CHECK_OUT=$(CHECK_HOLD_GROUPS) CHECK_STAGE=$(CHECK_STAGE) \
+	    $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/hold_cell_ends.tcl > $(CHECK_HOLD_GROUPS)/ends_$$level.log 2>&1 || status=1; \
+	done; \
+	for context in alone flat; do \
+	  for mode in $(CHECK_MODES); do \
+	    grep -h '^FAIL\|^note\|^alone\|^flat\|^  ' $(CHECK_HOLD_GROUPS)/$${context}_$$mode.log; \
+	  done; \
+	done; \
+	grep -h '^FAIL\|^hold_cell_ends' $(CHECK_HOLD_GROUPS)/ends_*.log; \
+	exit $$status
+
+# Flat timing without the groups of the port alone must stop
+test-check-hold-groups: check-data
+	@rm -rf $(CHECK_TEST)/hold_groups
+	@mkdir -p $(CHECK_TEST)/hold_groups
+	$(call check_expect_failure,port hold groups in flat timing before the port alone,$(CHECK_TEST)/hold_groups/flat.log,^FAIL hold_groups/flat/func/ff .*groups_func.txt is missing,\
+	  $(call hold_groups_session,flat,func,$(CHECK_TEST)/hold_groups))
+
+test-checks: test-check-hold-groups
+.PHONY: check-hold-groups test-check-hold-groups
