@@ -128,9 +128,18 @@ layout:
      - 11:13 to 12:05
      - 0
      - 62
+   * - ``--seed 9``
+     - 15:14 to 15:45, after the release
+     - 0
+     - 73
+   * - ``--seed 10``
+     - 15:14 to 15:45, after the release
+     - 0
+     - 58
 
-``make check-drc-windows`` counts the distinct windows of these eight draws: 1,163 of
-the die's 1,786 have been read, and 623 have not. The draws overlap more than
+``make check-drc-windows`` counts the distinct windows of these draws: after the eight
+draws of the release, 1,163 of the die's 1,786 had been read; with ``--seed`` 9 and 10,
+run on the same layout after the release, 1,294 have been read and 492 have not. The draws overlap more than
 independent ones would, and each new seed adds fewer windows, so the deck has never read
 the rest of the die. Two draws held a window whose shapes equal those of another, which
 is counted once.
@@ -138,7 +147,8 @@ is counted once.
 Unchecked
 ---------
 
-* 623 of the top's 1,786 DRC windows have not been read by the deck.
+* 623 of the top's 1,786 DRC windows had not been read by the deck at the release; 492 after
+  the two later draws.
 * The port's control mutants stand at the 70% bar, with eight survivors that change no
   pin of the design. The own clock-gate checks catch them on mutated copies but are not
   part of sign-off (Coverage and mutants in the specification).
