@@ -6,7 +6,7 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Count the top's tree as source latency. It reaches this partition's clock pin
-# 232 to 247 ps after the die pin at SS, and the partition's own tree adds about
+# 227 to 235 ps after the die pin at SS, and the partition's own tree adds about
 # 220 ps.
 set_clock_latency -source 240 [get_clocks clk]
 
@@ -33,14 +33,16 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Link, through the north band. The flits may arrive up to 40 ps before the
-# mean, because the top's registers are clocked ahead of the port's.
+# Link, through the north band. The top clocks the port's registers with its
+# own, so the flits arrive at most about 10 ps before the mean
+# (partition budgets, port delays).
 set_input_delay {*}$outside -max 570 [get_ports lnk_*]
-set_input_delay {*}$outside -min -40 [get_ports lnk_*]
+set_input_delay {*}$outside -min -20 [get_ports lnk_*]
 
-# Credit, to the north-band register
+# Credit, to the north-band register, which may be clocked after the port's
+# mean
 set_output_delay {*}$outside -max 400 [get_ports crd_*]
-set_output_delay {*}$outside -min 0 [get_ports crd_*]
+set_output_delay {*}$outside -min -30 [get_ports crd_*]
 
 # Write notice, to the release
 set_output_delay {*}$outside -max 550 [get_ports wn_*]
@@ -50,19 +52,22 @@ set_output_delay {*}$outside -min 0 [get_ports wn_*]
 set_input_delay {*}$outside -max 470 [get_ports rd_*]
 set_input_delay {*}$outside -min 0 [get_ports rd_*]
 
-# Read data, to the top's station, whose clock arrives up to 40 ps after the
+# Read data, to the top's station, whose clock arrives up to 55 ps after the
 # port's mean (partition budgets, port delays)
 set_output_delay {*}$outside -max 400 [get_ports rdd_*]
-set_output_delay {*}$outside -min -40 [get_ports rdd_*]
+set_output_delay {*}$outside -min -55 [get_ports rdd_*]
 
-# Control and reset, from the top's control block
+# Control and reset, from the top's control block at the west edge and the
+# reset pipeline
 set control [get_ports {rst_n link_en init_* err_clear}]
-set_input_delay {*}$outside -max 540 $control
-set_input_delay {*}$outside -min -15 $control
+set_input_delay {*}$outside -max 540 [get_ports rst_n]
+set_input_delay {*}$outside -max 600 [get_ports {link_en init_* err_clear}]
+set_input_delay {*}$outside -min 0 $control
 
-# Status, to the top's control block
+# Status, to the top's control block, which may be clocked after the port's
+# mean
 set_output_delay {*}$outside -max 660 [get_ports st_*]
-set_output_delay {*}$outside -min 0 [get_ports st_*]
+set_output_delay {*}$outside -min -30 [get_ports st_*]
 
 # Scan
 set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in*}]

@@ -6,7 +6,7 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Count the top's tree as source latency. It reaches this partition's clock pin
-# 232 to 247 ps after the die pin at SS, and the partition's own tree adds about
+# 227 to 235 ps after the die pin at SS, and the partition's own tree adds about
 # 220 ps.
 set_clock_latency -source 240 [get_clocks clk]
 
@@ -40,10 +40,12 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5485 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# Links and control, which may change early as in the functional mode
-set_input_delay {*}$outside -min -40 [get_ports lnk_*]
-set_input_delay {*}$outside -min -15 [get_ports {rst_n link_en init_* err_clear}]
+# Links, which may change early as in the functional mode, and control,
+# which may not
+set_input_delay {*}$outside -min -20 [get_ports lnk_*]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n link_en init_* err_clear}]
 
-# Read data, whose station is clocked after the port's mean as in the
-# functional mode
-set_output_delay {*}$outside -min -40 [get_ports rdd_*]
+# Read data, credit and status, whose registers in the top are clocked after
+# the port's mean as in the functional mode
+set_output_delay {*}$outside -min -55 [get_ports rdd_*]
+set_output_delay {*}$outside -min -30 [get_ports {crd_* st_*}]

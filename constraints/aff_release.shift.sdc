@@ -6,9 +6,10 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Count the top's tree as source latency. It reaches this partition's clock pin
-# about 262 ps after the die pin at SS, and the partition's own tree adds about
+# about 300 ps after the die pin at SS, since the top holds its tree back to
+# clock its registers with the ports', and the partition's own tree adds about
 # 180 ps.
-set_clock_latency -source 260 [get_clocks clk]
+set_clock_latency -source 300 [get_clocks clk]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -37,4 +38,4 @@ set_output_delay {*}$outside -max 5485 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Stage-core ready, which may change early as in the functional mode
-set_input_delay {*}$outside -min -20 [get_ports sc_ready]
+set_input_delay {*}$outside -min -30 [get_ports sc_ready]

@@ -177,7 +177,7 @@ FLOW_BLOCK_VIEWS := $(foreach block,aff_port aff_release,$(FLOW_BUILD)/$(block)/
   $(foreach corner,ss tt ff,$(FLOW_BUILD)/$(block)/$(block)_$(corner).lib))
 FLOW_FLOORPLAN_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
 FLOW_PLACE_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
-FLOW_CTS_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
+FLOW_CTS_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS) $(FLOW_BUILD)/aff_port/figures_final.txt
 FLOW_ROUTE_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
 
 # The top's timing views read the partitions' views of each corner, and its

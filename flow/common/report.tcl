@@ -149,3 +149,31 @@ proc design_cells {} {
   }
   return [list $count $area]
 }
+
+# Mean late arrival of a clock at its rising-edge registers, SRAMs and other
+# macros left out, counted from the first cell after the clock's port, so that
+# the port's driver and its wire count to whatever drives the port. With SS
+# and FF loaded the late arrival is the SS one.
+proc register_clock_mean {clock} {
+  set source 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"] {
+    set source [expr {max($source, [get_property $load arrival_max_rise])}]
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late]} {
+      continue
+    }
+    set sum [expr {$sum + $late}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no rising-edge register of $clock is clocked"
+  }
+  return [expr {$sum / $count - $source}]
+}

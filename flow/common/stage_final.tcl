@@ -45,6 +45,15 @@ foreach clock $tree_clocks {
   report_clock_figures final $clock ff
 }
 
+# A partition's own tree: the mean late arrival at its rising-edge registers at
+# SS, SRAMs left out, from its clock port. The top clocks the partition's
+# clock pin by it.
+if {![info exists block_levels]} {
+  foreach clock $tree_clocks {
+    record_figure final clock_${clock}_ss_register_mean_ps [format %.1f [register_clock_mean $clock]]
+  }
+}
+
 # Count the partitions' own insertion too, for every register of the chip
 if {[info exists block_levels]} {
   report_clock_figures final clk ss chip

@@ -64,3 +64,18 @@ set route_setup_limit 20
 # Hold on extracted wires: the global routes read hold up to 14 ps better, so
 # the ends under this margin are repaired once more after detailed routing
 set eco_hold_margin 5
+
+# The ports' clock branches (clock.tcl): a chain of BUFx12f from the tap to
+# each port's pin, one buffer every 80 um at most, and BUFx6f beside the pins
+# of the nearer ports, each about 10 ps at SS, until the pin is within half of
+# that of the latest. The root of the top's tree is held back by BUFx12f at the
+# tap, about 20 ps at SS each, until its registers meet the ports' within half
+# of that. The limits stop a run whose estimate goes astray.
+set port_instances {u_port0 u_port1 u_port2 u_port3}
+set port_branch_buffer BUFx12f_ASAP7_75t_SL
+set port_branch_step 20
+set port_branch_span 80
+set port_trim_buffer BUFx6f_ASAP7_75t_SL
+set port_trim_step 10
+set port_branch_most 8
+set root_delay_most 12
