@@ -18,7 +18,8 @@ you time a partition alone, that part is a source latency on ``clk``
 clock port. The registers then land in the same window as in the whole chip, and the
 partition's clock latency figure counts from the die pin. The figures below are the
 routed chip's at SS with derates, from ``make check-clocks`` and the partitions' own
-clock reports of 08:10 on 2026-12-26, run on the final layouts.
+clock reports on the layouts of release 1.1 (run record Port hold cells at their
+cause).
 
 .. list-table::
    :header-rows: 1
@@ -28,17 +29,28 @@ clock reports of 08:10 on 2026-12-26, run on the final layouts.
      - Own tree (ps)
      - Registers and SRAM clock pins (ps)
    * - ``aff_port``
-     - 240 (228.9 to 242.2 measured)
-     - 224.9 to 246.7
-     - 454.5 to 488.3
+     - 240 (226.8 to 234.8 measured)
+     - 215.0 to 240.0
+     - 434.8 to 468.5
    * - ``aff_release``
-     - 260 (268.4 measured)
-     - 175.8 to 183.8
-     - 444.2 to 452.2
+     - 300 (287.7 measured)
+     - 180.2 to 192.6
+     - 462.6 to 475.0
    * - ``mrigal_aff``
      - 0 (the die pin)
-     - 428.2 to 440.0
-     - 428.2 to 440.0
+     - 454.9 to 480.9
+     - 454.9 to 480.9
+
+The top's tree clocks the ports from branches of their own: the ports' clock pins
+leave the tap while the tree builder balances the top's own registers and the
+release, then each port gets a chain of clock buffers from the tap, and the root of
+the top's tree is held back by buffers until the top's registers meet the ports'
+(``flow/mrigal_aff/clock.tcl``). In release 1.0 the tree balanced the ports against
+their timing views and clocked their registers 17 to 30 ps after the top's at FF,
+which the link budget then carried into every port as early flits (run record Port
+hold cells by endpoint group). Holding the top's root back moved the top's own
+registers about 40 ps later at SS than in release 1.0 (mean 406.7 to 446.0 ps), and
+the release's clock pin with them, so the release's source latency is now 300 ps.
 
 The top's tree must reach every placed partition's clock pin within 20 ps of that
 partition's source latency at SS. An offset moves every sink of the partition, and
@@ -111,7 +123,11 @@ derate on its own cells and wires.
      - 458.8, port
      - 400, wire and band register
      - 
-   * - Control and reset: top control block or reset pipeline to a port
+   * - Control: top control block to a port
+     - 600, top
+     - 
+     - 258.8, port
+   * - Reset: top reset pipeline to a port
      - 540, top
      - 
      - 318.8, port
@@ -183,7 +199,11 @@ each partition still meets setup with it.
   613.9 ps once the top was rebuilt around the new release abstract (flat timing of
   the layouts of 22:06), so the top's share of status is now 660 ps. The port's status
   registers sit beside its pins and use under 100 ps of the 198.8 that it keeps. The
-  release's control and status keep 400 ps each way.
+  release's control and status keep 400 ps each way. With the ports clocked with the
+  top's registers (release 1.1), the control block's paths to port 3 measured
+  575.7 ps at SS on the first such layouts, so the top's share of the control inputs
+  other than the reset is now 600 ps and the port keeps 258.8 ps; the reset stays at
+  540 ps.
 * ``sc_ready`` measured 386 ps at the release, 66 ps of it in the top from the south
   pin to the release's pin, so the top's share is 90 ps.
 * The scan ports carry nothing in functional mode, but the first and last flop of each
@@ -200,19 +220,29 @@ Port delays, functional mode
 ----------------------------
 
 Data at a port may change at the mean clock arrival, and each side closes its own hold
-against that, except where the minimum below is negative. The flit inputs, the port's
-control inputs and ``sc_ready`` reached their partitions up to 24, 14 and 4 ps before
-the partition's mean in flat timing, so their minimums hold that with some margin. The
-flits later reached ports 0 and 3 up to 33.2 ps early in shift mode at FF (flat timing
-of the layouts of 22:06), so their minimum is now -40 ps.
+against that, except where the minimum below is negative. Each minimum below is the
+earliest arrival (inputs) or the latest hold requirement (outputs) that flat timing
+measured against the partition's mean, at SS and FF in both modes and in all four port
+contexts, with some margin (4.2 to 12.7 ps in release 1.1).
+
+Release 1.1 re-derived the minimums from flat timing of the chip whose top clocks the
+ports with its own registers (run record Port hold cells at their cause). The budgets
+were set on the first layouts so built and checked again on the final ones, whose
+figures follow. The flits reach the ports at most 8.9 ps before their mean (FF),
+against 28.9 ps in release 1.0, so their minimum rises from -40 to -20 ps. The port's
+control inputs arrive 28.2 ps or more after its mean, so their minimum rises from -15
+to 0 ps. ``sc_ready`` reached the release up to 25.9 ps early at SS on the first
+layouts (17.3 ps on the final ones), so its minimum falls from -20 to -30 ps.
 
 An output's negative minimum works the other way: the capturing register is clocked
 after the launching partition's mean, so the partition must hold its output that much
-longer. The register stations sit on the top's tree beside the ports, and flat timing
-of the final layouts of 20:00 put their hold requirement up to 23.5 ps (SS) and 16.7 ps
-(FF) after the port's mean, against a budget of 0. Hold was met there with over 100 ps
-to spare, since the port's read-data register, its inverter and its output buffer take
-about 160 ps at SS; the port's minimum is now -40 ps, which it meets without padding.
+longer. With the ports clocked with the top's registers, the north-band credit
+registers, the control block and the register stations are clocked after the port's
+mean: their hold requirements lie up to 25.8 ps (status, SS), 11.0 ps (credit, FF) and
+47.0 ps (read data, SS) after it on the final layouts, so the port's credit and status
+minimums fall from 0 to -30 ps and its read data's from -40 to -55 ps. The port pads
+some of its read-data and status outputs for them (run record Port hold cells at their
+cause).
 
 .. list-table:: ``aff_port``
    :header-rows: 1
@@ -230,13 +260,13 @@ about 160 ps at SS; the port's minimum is now -40 ps, which it meets without pad
    * - ``lnk_valid``, ``lnk_tag``, ``lnk_data``
      - in
      - 570
-     - -40
+     - -20
      - 400 outside the die + 170 north band and derate
    * - ``crd_valid``, ``crd_mb``
      - out
      - 400
-     - 0
-     - Top to the north-band register
+     - -30
+     - Top to the north-band register, clocked after the port's mean
    * - ``wn_valid``, ``wn_mb``, ``wn_slot``, ``wn_last``
      - out
      - 550
@@ -250,18 +280,23 @@ about 160 ps at SS; the port's minimum is now -40 ps, which it meets without pad
    * - ``rdd_valid``, ``rdd_data``
      - out
      - 400
-     - -40
+     - -55
      - Top to the register station, clocked after the port's mean
-   * - ``rst_n``, ``link_en``, ``init_valid``, ``init_mb``, ``init_count``, ``err_clear``
+   * - ``rst_n``
      - in
      - 540
-     - -15
-     - Top control block or reset pipeline
+     - 0
+     - Top reset pipeline
+   * - ``link_en``, ``init_valid``, ``init_mb``, ``init_count``, ``err_clear``
+     - in
+     - 600
+     - 0
+     - Top control block
    * - ``st_held``, ``st_owed``, ``st_last_tag``, ``st_init_ready``, ``st_err_drop``
      - out
      - 660
-     - 0
-     - Top control block
+     - -30
+     - Top control block, clocked after the port's mean
    * - ``scan_en``, ``scan_in``
      - in
      - 600
@@ -283,9 +318,9 @@ about 160 ps at SS; the port's minimum is now -40 ps, which it meets without pad
      - Derivation
    * - ``clk``
      - in
-     - 260 source latency
+     - 300 source latency
      - 
-     - Top's tree to the north-edge centre
+     - Top's tree to the north-edge centre, held back with the top's registers
    * - ``wnN_valid``, ``wnN_mb``, ``wnN_slot``, ``wnN_last``
      - in
      - 428.8
@@ -304,7 +339,7 @@ about 160 ps at SS; the port's minimum is now -40 ps, which it meets without pad
    * - ``sc_ready``
      - in
      - 410
-     - -20
+     - -30
      - 320 outside the die + 90 top
    * - ``sc_valid``, ``sc_data``, ``sc_lane_valid``, ``sc_lane_mb``, ``sc_lane_slot``, ``sc_lane_last``
      - out
@@ -388,9 +423,10 @@ reason in the SDC.
 Limits not in the budgets
 -------------------------
 
-The mean arrivals of two levels differ by up to 51 ps at SS (the top's registers at
-417 ps, port 0's at 468 ps). Only the flit budget holds part of that difference, so
-the rest shows only in flat timing across the levels.
+The mean arrivals of two levels differ by up to 31 ps at SS in release 1.1 (the top's
+registers at 446.0 ps midway, port 3's at 414.8 ps) and by up to 14 ps at FF (the top's
+at 299.1 ps, the release's at 285.1 ps). The budgets hold these differences only through
+their minimums, so the rest shows only in flat timing across the levels.
 
 The SDCs set no ``set_max_transition``, so Liberty's slew and capacitance limits hold
 everywhere. Sign-off holds the SRAM clock pins to the 60 ps clock-pin slew limit of

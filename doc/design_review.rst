@@ -4,7 +4,11 @@ Mrigal-AFF design review
 Before any design work the plan was reviewed by reviewers who had no part in it and
 were given only the requirements and the plan. Their findings are R1 to R14, and a
 second review of the revised plan added S1 to S5. F1 to F5 were found later, by the
-protocol models, the testbench and the project's figure scripts. The table keeps each
+protocol models, the testbench and the project's figure scripts. T1 to T8 come from a
+review of the plan for release 1.1's clock and budget change (run record Port hold
+cells at their cause) by one reviewer who was given the requirements, the
+specification and that plan alone; run D is the figure scripts on release 1.1's
+layouts. The table keeps each
 failing case with its fix, as the Mrigal-AFF specification and the Mrigal-AFF
 interface now state it, and the runs that cover it with their result.
 
@@ -264,3 +268,83 @@ frozen RTL.
        insertion).
      - Clock figures and flat timing (run C: insertion 488.3 ps, skew 60.1 ps, flat
        hold +9.3 ps at FF). Passed
+   * - T1
+     - With the ports clocked with the top's registers, the read data that each port
+       launches reaches its register station, a few microns away, with the margin
+       that the ports' late clock gave gone: 4 x 513 ends that could need padding as
+       the link's 4 x 546 stop needing it, in the port or in the top, where the targets
+       would not show it.
+     - Serious
+     - The hold cells of the port and of the top are counted by the pin that each
+       drives (``make check-hold-groups``) for release 1.0 and 1.1 side by side, and
+       the read-data minimum is set from flat timing (-55 ps).
+     - Run D: the port pads 181 read-data outputs (from 3) and the top 199 station
+       inputs (from 90), and the top now pads the stage-core outputs with 805 cells
+       (from 1), since the release sits 14 ps before the top's registers at FF; the
+       port's share falls from 9.31% to 7.87% and the top's from 5.78% to 3.23% (run
+       record Port hold cells at their cause). Passed
+   * - T2
+     - The balance is estimated at SS with late arrivals while hold fails at FF, and the
+       held-back root is cell delay against the ports' wire-heavy branches and trees,
+       so a chip balanced at SS can leave the ports late at FF, the release 1.0 fault.
+     - Serious
+     - Flat timing reports each level's mean arrival at SS and FF, and every budget is
+       derived at both corners in both modes.
+     - Run D: the ports sit 12.6 to 14.3 ps before the top's registers at FF and 23.0
+       to 31.2 ps before them at SS, never after; flat hold +7.6 ps at FF. Passed
+   * - T3
+     - The die's budgets count from the top's own registers, which the held-back root
+       moves later; the link then looks later against a reference that moved, and the
+       die's outputs leave later against the clock pin.
+     - Moderate
+     - The record states the shift (top mean 406.7 to 446.0 ps at SS) and how much of
+       the link's gain it gives; the integration notes' interface timing gives every
+       arc against the die's clock pin for the chip.
+     - ``make check-interface-timing`` on release 1.1 and the interface table in the
+       integration notes. Passed
+   * - T4
+     - The plan's own figures put the port near 6% at the derived link minimum: the
+       derated reference, the uncertainty and the flop's hold time still ask about
+       56 ps of each link end, two delay cells, so the 5.0% target does not follow.
+     - Moderate
+     - The expected share is stated before the rebuild, and a missed target stands in
+       ``signoff/pending`` under a project key with its best figure and what limits it.
+     - Cell figures, run D: 7.87%, listed as ``port_hold_cells`` in
+       ``signoff/pending``. Open
+   * - T5
+     - The tolerances (half a buffer at the tap, 20 ps in the clock report) are wider
+       than the link budget's margin, so a port clocked 15 ps late passes its own
+       checks while its flits break the budget or the top pads into it again.
+     - Moderate
+     - The ports' pins are evened out with small buffers to within 5 ps, and flat
+       timing holds every budget in every context after each build.
+     - Run D: ports' clock pins at 226.8 to 234.8 ps (SS), flat timing passes every
+       item at SS and FF in both modes, the top pads no link path. Passed
+   * - T6
+     - The held-back root also delays the release, whose clock pin then misses its
+       source latency (260 ps) by more than the 20 ps tolerance, and whose read
+       requests to the ports lose setup.
+     - Moderate
+     - The release's source latency is derived again (300 ps), its ``sc_ready`` minimum
+       too, the release is rebuilt and signed off, and flat timing checks its paths to
+       the ports.
+     - Run D: the release's pin at 287.7 ps against 300; flat timing of the request
+       and notice paths passes in every context. Passed
+   * - T7
+     - The branches and the held-back root are built after the tree builder, so timing
+       and hold repair can size or buffer them and the router can move them, and each
+       port's arrival drifts after the balance was set.
+     - Moderate
+     - The branch and root buffers are placed firm and kept from repair with their
+       nets, which are clock nets; the tree's slew is checked at every stage.
+     - Sign-off ``clocks`` at every level and the clock figures of run D (worst slew on
+       the tree 55.5 ps against 60). Passed
+   * - T8
+     - The budgets come from a chip that the new port does not yet stand in, and
+       nothing requires the final flat timing to give back the budgets that were built
+       in.
+     - Minor
+     - The order is the top first with release 1.0's port, then the budgets, then the
+       port and the release, then the top; the final flat timing checks every budget
+       again.
+     - Run D, flat timing of the final layouts: every item passed. Passed

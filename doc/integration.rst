@@ -154,7 +154,7 @@ out, as the views do. Most of the difference between the two is that derate, whi
 views leave to you. Each pin is chosen at the corner that binds its check, SS for setup
 and the latest output, FF for hold and the earliest output.
 
-.. list-table:: Worst pins, in ps (``make check-interface-timing`` of 08:31 on the views of 08:28)
+.. list-table:: Worst pins, in ps (``make check-interface-timing`` of run D, release 1.1)
    :header-rows: 1
 
    * - Interface
@@ -166,91 +166,98 @@ and the latest output, FF for hold and the earliest output.
      - Flat, FF
    * - Links
      - setup
-     - ``lnk0_data[464]``
-     - -144.2
-     - -94.7
-     - -156.1
-     - -121.5
+     - ``lnk3_tag[0]``
+     - -187.7
+     - -138.3
+     - -167.3
+     - -132.0
    * - Links
      - hold
-     - ``lnk1_data[386]``
-     - 265.8
-     - 281.7
-     - 208.4
-     - 214.3
+     - ``lnk2_tag[10]``
+     - 294.1
+     - 299.7
+     - 223.8
+     - 223.9
    * - Credits
      - latest output
-     - ``lnk3_crd_mb[2]``
-     - 593.1
-     - 631.2
-     - 370.6
-     - 391.9
+     - ``lnk3_crd_valid``
+     - 612.7
+     - 651.5
+     - 391.6
+     - 414.1
    * - Credits
      - earliest output
-     - ``lnk1_crd_mb[0]``
-     - 484.6
-     - 458.7
-     - 310.4
-     - 293.0
+     - ``lnk0_crd_mb[1]``
+     - 515.0
+     - 487.7
+     - 338.3
+     - 319.6
    * - Stage-core port
      - setup
      - ``sc_ready``
-     - -43.4
-     - 3.2
-     - -62.9
-     - -33.8
+     - -73.3
+     - -28.0
+     - -75.4
+     - -45.0
    * - Stage-core port
      - hold
      - ``sc_ready``
-     - 285.6
-     - 298.8
-     - 196.7
-     - 205.1
+     - 279.2
+     - 296.3
+     - 203.0
+     - 212.1
    * - Stage-core port
      - latest output
-     - ``sc_data[417]``
-     - 739.0
-     - 763.0
-     - 431.5
-     - 444.3
+     - ``sc_data[137]``
+     - 747.7
+     - 773.5
+     - 445.1
+     - 457.8
    * - Stage-core port
      - earliest output
-     - ``sc_data[835]``
-     - 535.2
-     - 496.0
-     - 332.7
-     - 308.0
+     - ``sc_data[66]``
+     - 613.0
+     - 571.9
+     - 375.7
+     - 348.6
    * - APB
      - setup
      - ``apb_paddr[2]``
-     - 730.2
-     - 781.1
-     - 375.4
-     - 404.1
+     - 710.0
+     - 759.1
+     - 363.3
+     - 391.0
    * - APB
      - hold
-     - ``apb_pwdata[7]``
-     - -16.8
-     - 0.1
-     - 16.8
-     - 27.2
+     - ``apb_pwdata[4]``
+     - -33.3
+     - -16.2
+     - 9.1
+     - 19.7
    * - APB
      - latest output
-     - ``apb_prdata[9]``
-     - 553.6
-     - 582.4
-     - 314.8
-     - 330.8
+     - ``apb_prdata[3]``
+     - 567.6
+     - 597.2
+     - 323.5
+     - 340.4
    * - APB
      - earliest output
-     - ``apb_prdata[15]``
-     - 408.0
-     - 388.8
-     - 244.6
-     - 233.0
+     - ``apb_prdata[22]``
+     - 391.4
+     - 373.3
+     - 232.7
+     - 221.8
 
 No path in the table passes through an SRAM, on its data or its clock side, so none of
 these figures rests on the SRAM's typical-only view.
+
+Release 1.1 holds the root of the top's tree back so that the top's registers meet the
+ports' (Clock, below). Against the ``clk`` pin the top's registers therefore capture and
+launch later than in release 1.0, about 40 ps at SS: the links' largest hold arc grew
+from 265.8 to 294.1 ps at SS and from 208.4 to 223.8 ps at FF, and the stage-core
+outputs' earliest clock-to-output from 535.2 to 613.0 ps at SS. Balance the link blocks'
+and the stage core's clocks against these arcs, not against release 1.0's.
 
 ``make check-interface-timing`` reruns the table from the routed data and the views. It
 writes each corner's figures and path reports to ``build/checks/interface``, and the
@@ -272,7 +279,7 @@ sign-off reads it, with the partitions' Liberty views of the same corner.
 
 Each file keeps the source's order and comments. It holds the clocks and their
 uncertainty, the partitions' source latency at the clock port (240 ps at ``aff_port``,
-260 ps at ``aff_release``), the derates, the case analysis, the driving cell and load,
+300 ps at ``aff_release``), the derates, the case analysis, the driving cell and load,
 and the top's exceptions with their reasons, all as written in the source. Each port
 budget becomes one ``set_input_delay`` or ``set_output_delay`` for each port bit and
 side, under the comment of its interface.
@@ -331,12 +338,14 @@ Clock
 
 ``clk`` enters at the southwest corner, next to the stage core's own tree. Inside, an
 unloaded trunk of four SLVT ``BUFx24`` on M6 and M7 runs to a tap above the release, and
-balanced branches reach every sink. Balance your tap of the chip spine against the
-insertion delay from the ``clk`` pin to the sinks. The flat clock figures of run C
-(the final layouts of 01:20) put every flop and SRAM clock pin 428.2 to 488.3 ps from
-the pin at SS with 5% late derate, and up to 333.1 ps at FF, against the specification's
-600 ps. The skew across all levels is 60.1 ps at SS and 50.5 ps at FF. Take later
-figures from Targets of the Mrigal-AFF specification.
+balanced branches reach the top's registers and the release. Each port's clock pin has
+a branch of its own from the tap, and the root of the top's tree is held back at the
+tap until the top's registers meet the ports' (release 1.1). Balance your tap of the
+chip spine against the insertion delay from the ``clk`` pin to the sinks. The flat
+clock figures of run D (release 1.1) put every flop and SRAM clock pin 434.8 to
+480.9 ps from the pin at SS with 5% late derate, and up to 323.0 ps at FF, against the
+specification's 600 ps. The skew across all levels is 46.1 ps at SS and 27.5 ps at FF.
+Take later figures from Targets of the Mrigal-AFF specification.
 
 ``pclk`` enters on the west edge and is asynchronous to ``clk``. Its tree took 138.5 to
 173.4 ps at SS (layout of 01:20). In scan shift mode both clocks run at 100 MHz.
@@ -365,8 +374,8 @@ derate:
 
 The script fails where one of these figures is missing, where the top's arrivals are
 missing or have a line it can't read, and where a limit is missed. The clock figure
-runs of 08:10 on the final layouts (port of 22:14, release of 01:18, top of 03:21) gave
-the figures below, the same in both modes, in ps.
+runs of run D on release 1.1's layouts gave the figures below, the same in both modes,
+in ps.
 
 .. list-table::
    :header-rows: 1
@@ -375,33 +384,32 @@ the figures below, the same in both modes, in ps.
      - ``aff_port``
      - ``aff_release``
    * - Clock pin as placed, SS (budget)
-     - 228.9 to 242.2 (240), every instance passes
-     - 268.4 (260), passes
+     - 226.8 to 234.8 (240), every instance passes
+     - 287.7 (300), passes
    * - Clock pin as placed, FF
-     - 157.9 to 171.7
-     - 184.5
+     - 160.8 to 162.5
+     - 199.3
    * - Own tree alone, SS
-     - 231.8 to 252.8, skew 21.1
-     - 180.4 to 188.4, skew 8.0
+     - 215.0 to 240.0, skew 25.1
+     - 180.2 to 192.6, skew 12.4
    * - Own tree alone, FF
-     - 145.9 to 164.8, skew 18.9
-     - 101.4 to 111.5, skew 10.0
+     - 138.1 to 161.5, skew 23.4
+     - 101.6 to 112.8, skew 11.2
    * - Own tree as placed, SS
-     - 224.9 to 246.7
-     - 175.8 to 183.8
+     - 208.0 to 233.7
+     - 174.9 to 187.3
    * - SRAM clock pins from the flops' mean, SS and FF
-     - +7.4 to +14.3 and +0.5 to +7.4
+     - +5.9 to +11.7 and -2.4 to +1.8
      - no SRAM
    * - Widest gap between an SRAM and a flop, SS and FF
-     - 21.1 and 14.8, limit 40
+     - 22.1 and 17.2, limit 40
      - 
 
 Note that a partition timed alone reaches its first clock cell later than the top
-does, because the SDC's input driver adds its delay after the source latency (19.9 ps
-at the port and 9.2 ps at the release, at SS). At FF the SDC still gives 240 ps and
-260 ps of source latency where the top needs 157.9 to 184.5 ps, so the insertion of a
-partition alone at FF is about 80 ps later than in the chip. The latest SRAM clock pin
-of the port lies 1.9 ps after its latest flop at SS (512.7 against 510.9 ps alone).
+does, because the SDC's input driver adds its delay after the source latency (21.2 ps
+at the port and 10.5 ps at the release, at SS). At FF the SDC still gives 240 ps and
+300 ps of source latency where the top needs 160.8 to 199.3 ps, so the insertion of a
+partition alone at FF is about 80 to 100 ps later than in the chip.
 
 Power
 -----
@@ -527,43 +535,44 @@ its cause.
 Status
 ------
 
-Every level is signed off for release 1.0 (commit 9c70756). In its release run of 09:56,
-which rebuilt every level from a clean checkout with an empty build folder and ran the
-sign-off command with its release bars, the whole sign-off run of each level ends in
-SIGNOFF PASS, the project's figure scripts pass, and ``make handoff`` wrote the views
-of this document. The top's GDS holds the partitions'
-GDS on which their own runs passed. The deck ran on a sample of the top's windows, as
-noted in Sign-off of the Mrigal-AFF specification.
+Every level is signed off for release 1.1 (the layouts of commit 5c20440). ``make
+signoff SIGNOFF_FLAGS=--record`` of 16:53 on 2026-12-26 ended in SIGNOFF PASS at every
+level and the project's figure scripts pass (run D); the release run of release 1.1,
+from a clean checkout with the release bars and ``make handoff`` after it, is recorded
+in the run record Release 1.1. The top's GDS holds the partitions' GDS on which their
+own runs passed. The deck ran on a sample of the top's windows, as noted in Sign-off of
+the Mrigal-AFF specification. Release 1.0 (commit 9c70756) stays signed off by its own
+release run.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Sign-off verdict (release run of 09:56)
+     - Sign-off verdict (release 1.1)
      - Setup at SS
      - Hold at FF
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 29 checks (release run)
-     - +17.5 ps
-     - +10.1 ps
-     - 48.9 mW
-     - 0.68%
+     - SIGNOFF PASS, 28 checks (``make signoff`` of 16:53)
+     - +35.5 ps
+     - +9.3 ps
+     - 48.5 mW
+     - 0.61%
    * - ``aff_release``
-     - SIGNOFF PASS, 28 checks (release run)
-     - +50.6 ps
-     - +9.0 ps
-     - 33.7 mW
-     - 0.47%
+     - SIGNOFF PASS, 27 checks (``make signoff`` of 16:53)
+     - +50.4 ps
+     - +7.4 ps
+     - 33.9 mW
+     - 0.53%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 30 checks (release run)
-     - +122.3 ps
-     - +9.5 ps
-     - 238.8 mW, whole chip
+     - SIGNOFF PASS, 29 checks (``make signoff`` of 16:53)
+     - +117.7 ps
+     - +9.1 ps
+     - 237.7 mW, whole chip
      - 1.25%
 
-Flat timing across both levels with extracted parasitics meets setup (+44.7 ps at SS)
-and hold (+28.3 ps at SS, +9.3 ps at FF) in both modes, and every partition budget in
-all four port contexts (run C of the Mrigal-AFF specification). The SRAM figures rest
+Flat timing across both levels with extracted parasitics meets setup (+36.3 ps at SS)
+and hold (+27.5 ps at SS, +7.6 ps at FF) in both modes, and every partition budget in
+all four port contexts (run D of the Mrigal-AFF specification, release 1.1). The SRAM figures rest
 on a typical-only macro model and are estimates; the macro's own layout is not merged.

@@ -62,7 +62,8 @@ Size
 
 The plan estimated 53,000 unique cells and about 113,000 as placed. The first
 synthesis of the complete RTL (run record First synthesis of every level) and the
-cell figures of run C (the final layouts) measured the following. Routed registers are the scan flops
+cell figures of run D (the figure scripts on release 1.1's layouts, run record Port
+hold cells at their cause) measured the following; run C gave release 1.0's. Routed registers are the scan flops
 on the chains, plus the six reset synchronizer flops in the top.
 
 .. list-table::
@@ -75,25 +76,29 @@ on the chains, plus the six reset synchronizer flops in the top.
    * - ``aff_port``
      - 20,000
      - 8,549, 3,375, 1,056 um2
-     - 13,399, 3,380, 2,094.2 um2
+     - 12,288, 3,380, 1,979.8 um2
    * - ``aff_release``
      - 21,000
      - 49,559, 10,067, 6,555 um2
-     - 54,240, 10,105, 7,890.4 um2
+     - 54,688, 10,105, 7,940.6 um2
    * - ``mrigal_aff``, own logic
      - 12,000
      - 6,252, 2,680, 1,002 um2
-     - 14,948, 2,680, 1,878.9 um2
+     - 15,837, 2,680, 1,967.1 um2
    * - Whole chip, as placed
      - 113,000
      - 90,007
-     - 122,784
+     - 119,677 (122,784 in run C)
 
-The routed counts include the port buffers, repair buffers and hold cells. The hold
-cells alone are 2,368 in each port (9.31% of its cell area), 948 in the release
-(0.71%) and 1,714 in the top (5.78%). The port's share is high because it closes hold
-against flits that may arrive 40 ps before its mean clock (Mrigal-AFF partition
-budgets, port delays).
+The routed counts include the port buffers, repair buffers and hold cells. In release
+1.0 the hold cells alone were 2,368 in each port (9.31% of its cell area), 948 in the
+release (0.71%) and 1,714 in the top (5.78%). The port's share was high because it
+closed hold against flits that may arrive 40 ps before its mean clock, and the top
+padded the same paths into ports 0 and 1 again (run record Port hold cells by endpoint
+group). Release 1.1 clocks the ports with the top's registers and derives the budgets
+again (Insertion budget, below, and Mrigal-AFF partition budgets, port delays): in run
+D the hold cells are 1,956 in each port (7.87%), 987 in the release (0.74%) and 1,080
+in the top (3.23%), 4.18% in all.
 
 The port is a pipeline of 512-bit registers in front of its SRAMs and holds little
 logic, so it is well under its estimate. About one inverter stands beside each of its
@@ -676,7 +681,23 @@ port clock pins at 243 to 256 ps. The partitions' SDCs now take 240 ps (port) an
      - 488.3 (333.1 at FF)
 
 Insertion, skew and the clock-pin slew (41.7 ps at SS against 60 ps in run C) meet
-the specification. The same change cleared the flat hold misses at the ports' link
+the specification.
+
+Release 1.1 changes how the top's tree reaches the ports. Balanced against the ports'
+timing views, the tree of run C clocked the ports' registers 23 to 35 ps after the
+top's own at SS (17 to 30 ps at FF), so flits reached the link input registers that
+much early. The ports' clock pins now leave the tap while the tree builder balances the
+top's own registers and the release; each port then gets a chain of clock buffers
+from the tap, the nearer ports small buffers beside their pins until every pin is
+within 5 ps of the latest, and the root of the top's tree is held back at the tap
+until the top's registers meet the ports' (``flow/mrigal_aff/clock.tcl``; the port's
+final stage records its own tree for it). In run D, the figure scripts on release
+1.1's layouts, the ports' clock pins lie at 226.8 to 234.8 ps and the release's at
+287.7 ps (its source latency is now 300 ps), every flop and SRAM clock pin at 434.8 to
+480.9 ps (323.0 ps at most at FF), with a skew of 46.1 ps (27.5 ps at FF). The ports'
+registers sit 23.0 to 31.2 ps before the top's at SS and 12.6 to 14.3 ps before them
+at FF, and the top's own registers about 40 ps later than in run C (mean 446.0 against
+406.7 ps at SS), since the ports' own trees of about 230 ps cannot be shortened. The same change cleared the flat hold misses at the ports' link
 inputs (-53.2 ps in run B; flat hold over the whole chip is +28.3 ps at SS and +9.3 ps
 at FF in run C), together with port buffers placed beside their pins so that flat
 timing annotates the partitions' long input wires. The top's hold cells fell from
@@ -761,6 +782,15 @@ of -40 ps the port ends with 2,368 hold cells (9.31%) in run C, the release with
 (0.71%). The port's figure is under the specification's 10%, with little room: a
 further move of the link budget would have to come with a change in the clock
 arrival of the north band rather than more padding in the port.
+
+Release 1.1 made that change (Insertion budget, above). With the ports clocked with
+the top's registers the flits reach them at most 8.9 ps early at FF, the link minimum
+is -20 ps, and the port ends with 1,956 hold cells (7.87%) in run D. Each link end
+still takes two delay cells: against the budget's reference register, taken early,
+and the capturing register, taken late (about 24 ps apart at FF), with the 10 ps hold
+uncertainty and the flop's hold time, the -20 ps minimum leaves about 56 ps to pad.
+The job's own target of 5.0% is missed and listed in ``signoff/pending`` (run record
+Port hold cells at their cause).
 
 Scan shift mode
 ~~~~~~~~~~~~~~~
@@ -1305,35 +1335,37 @@ partition budget in each of the four placed port contexts.
    * - Insertion delay
      - At most 600 ps
      - 480 to 520 ps
-     - 428.2 to 488.3 ps at SS, up to 333.1 ps at FF (run C)
+     - 434.8 to 480.9 ps at SS, up to 323.0 ps at FF (run D; 428.2 to 488.3 ps in
+       run C)
      - Met
    * - Skew
      - At most 100 ps
      - About 78 ps
-     - 60.1 ps at SS, 50.5 ps at FF (run C)
+     - 46.1 ps at SS, 27.5 ps at FF (run D; 60.1 and 50.5 ps in run C)
      - Met
    * - Setup and hold
      - Met at SS and FF
      - Falling-edge SRAM inputs
-     - Flat setup +44.7 ps at SS, flat hold +28.3 ps at SS and +9.3 ps at FF, every
-       partition budget met in both modes (run C); the sign-off runs of each level
-       are in Sign-off below
+     - Flat setup +36.3 ps at SS, flat hold +27.5 ps at SS and +7.6 ps at FF, every
+       partition budget met in both modes (run D; +44.7, +28.3 and +9.3 ps in run C);
+       the sign-off runs of each level are in Sign-off below
      - Met
    * - Hold buffers
      - Under 10% of cell area
      - No delay cells on SRAM inputs
-     - 5.20% over all levels; port 9.31%, release 0.71%, top 5.78% (run C)
+     - 4.18% over all levels; port 7.87%, release 0.74%, top 3.23% (run D; 5.20%,
+       9.31%, 0.71% and 5.78% in run C)
      - Met
    * - SLVT cells
      - At most 35%
      - LVT first
-     - 10.79% of 122,784 cells (run C)
+     - 7.12% of 119,677 cells (run D; 10.79% of 122,784 in run C)
      - Met
    * - Static IR drop
      - Under 3% per rail
      - 1.0% per partition, 1.95% at the top
-     - Port 0.68%, release 0.47%, top 1.25% (sign-off runs of ``make signoff``
-       of 05:37)
+     - Port 0.61%, release 0.53%, top 1.25% (``make signoff`` of 16:53, release
+       1.1; 0.68%, 0.47% and 1.25% in release 1.0)
      - Met
    * - Read loop
      - At most 7 cycles
@@ -1354,20 +1386,15 @@ partition budget in each of the four placed port contexts.
 Sign-off
 ~~~~~~~~
 
-``make signoff SIGNOFF_FLAGS=--record`` of 05:37 rebuilt every level from a clean
-checkout of the frozen RTL and ran the sign-off command at every level, partitions
-first, then the project's figure scripts (run C) and their failing cases. Every level
-ended in SIGNOFF PASS, and every figure script passed. ``make signoff
-SIGNOFF_FLAGS=--record`` of 08:54 on 2026-12-26 ran them again on the same layouts,
-with the outline goals of the limits and the testbench's clock-gate check, and every
-level again ends in SIGNOFF PASS with the same figures. Excerpts are in the run record
-Sign-off runs, and the figures in ``runs/signoff.csv``. The release run of 09:56, from
-a clean checkout of commit 9c70756 with the release bars and ``make handoff`` after it,
-rebuilt every layout bit for bit, passed at every level (port 29 checks, release 28,
-top 30, each record agreeing with ``runs/signoff.csv``) and passed every figure script
-(run record Release 1.0). The DRC deck reads a sample of 358 of the top's 1,786 windows
-in each run. Eight draws of it (the default and ``--seed`` 2 to 8) found no marker and
-read 1,163 windows together, so 623 windows have not been checked by the deck.
+Release 1.0 was signed off by ``make signoff SIGNOFF_FLAGS=--record`` of 05:37 and
+08:54 on 2026-12-26 (run C) and by its release run of 09:56 from a clean checkout
+of commit 9c70756 (run record Release 1.0), whose ten DRC draws read 1,294 of the top's
+1,786 windows with no marker. Release 1.1's layouts (commit 5c20440) were signed off by
+``make signoff SIGNOFF_FLAGS=--record`` of 16:53 on 2026-12-26: every level ends in
+SIGNOFF PASS, with its figures in ``runs/signoff.csv``, and every figure script passed
+beside it (run D). Its release run is recorded in the run record Release 1.1. The DRC
+deck reads a sample of 358 of the top's 1,786 windows in each run; on release 1.1's top
+only the sign-off run's default draw has read it, with no marker.
 
 .. list-table::
    :header-rows: 1
@@ -1379,20 +1406,20 @@ read 1,163 windows together, so 623 windows have not been checked by the deck.
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 29 checks (release run)
-     - +17.5 ps
-     - +10.1 ps
-     - 48.9 mW
-     - 0.68%
+     - SIGNOFF PASS, 28 checks (``make signoff`` of 16:53)
+     - +35.5 ps
+     - +9.3 ps
+     - 48.5 mW
+     - 0.61%
    * - ``aff_release``
-     - SIGNOFF PASS, 28 checks (release run)
-     - +50.6 ps
-     - +9.0 ps
-     - 33.7 mW
-     - 0.47%
+     - SIGNOFF PASS, 27 checks (``make signoff`` of 16:53)
+     - +50.4 ps
+     - +7.4 ps
+     - 33.9 mW
+     - 0.53%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 30 checks (release run)
-     - +122.3 ps
-     - +9.5 ps
-     - 238.8 mW, whole chip
+     - SIGNOFF PASS, 29 checks (``make signoff`` of 16:53)
+     - +117.7 ps
+     - +9.1 ps
+     - 237.7 mW, whole chip
      - 1.25%

@@ -252,3 +252,33 @@ that decided something are beside this table.
      - 0
      - 1,878.9
      - Top cut spacing at the release's edges
+   * - 16:40 (2026-12-26)
+     - ``aff_port``
+     - final, release 1.1
+     - +29.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 1,979.8
+     - Port hold cells at their cause
+   * - 16:40 (2026-12-26)
+     - ``aff_release``
+     - final, release 1.1
+     - +45.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 7,940.6
+     - Port hold cells at their cause
+   * - 16:40 (2026-12-26)
+     - ``mrigal_aff``
+     - final, release 1.1
+     - +123.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,967.1
+     - Port hold cells at their cause

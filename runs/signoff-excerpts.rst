@@ -5,6 +5,41 @@ Excerpts of the whole sign-off runs of each level. Each run read the level's lay
 it stood at its start. The release run of 09:56 on 2026-12-26 is in the run record
 Release 1.0.
 
+make signoff of 16:53, release 1.1's layouts
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on 2026-12-26 at commit 5c20440, in the working
+build, on the layouts that the figure scripts of run D read (run record Port hold cells
+at their cause). Its loop of figure scripts was stopped once the three sign-off runs had
+ended, since the same scripts had already passed beside them in run D. Each level's run
+wrote its figures to ``runs/signoff.csv``.
+
+::
+
+   PASS  slack        36 of 36 items passed, 57 s
+   PASS  drc          3 of 3 items passed, 447 s
+   PASS  mutants      2 of 2 items passed, 449 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS aff_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        30 of 30 items passed, 342 s
+   PASS  drc          3 of 3 items passed, 721 s
+   PASS  mutants      2 of 2 items passed, 749 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS aff_release: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  slack        39 of 39 items passed, 60 s
+   PASS  mutants      2 of 2 items passed, 897 s
+         note: survivor 98 (control): rtl/aff_top_control.sv:193: 'sts_req_sync && !sts_ack_q' stuck at 1 as the condition of 'if (sts_req_sync && !sts_ack_q) begin', in the logic of u_control.sts_last_tag
+   PASS  drc          3 of 3 items passed, 1987 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS mrigal_aff: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Recorded figures against release 1.0's: port setup +35.5 ps (+17.5), hold +9.3 ps
+(+10.1), power 48.5 mW (48.9), IR drop 0.61% (0.68%); release setup +50.4 ps (+50.6),
+hold +7.4 ps (+9.0), IR drop 0.53% (0.47%); top setup +117.7 ps (+122.3), hold +9.1 ps
+(+9.5), power 237.7 mW (238.8), IR drop 1.25%. Mutants as in release 1.0: port 28 of 30
+and 14 of 20 with the same eight survivors, release 30 and 20, top 30 and 19 of 20.
+
 make signoff of 08:54, with the outline goals
 ---------------------------------------------
 
