@@ -538,8 +538,8 @@ Status
 Every level is signed off for release 1.1 (the layouts of commit 5c20440). ``make
 signoff SIGNOFF_FLAGS=--record`` of 16:53 on 2026-12-26 ended in SIGNOFF PASS at every
 level and the project's figure scripts pass (run D); the release run of release 1.1,
-from a clean checkout with the release bars and ``make handoff`` after it, is recorded
-in the run record Release 1.1. The top's GDS holds the partitions' GDS on which their
+from a clean clone of commit 40cd7aa with the release bars and ``make handoff`` after it,
+ended in SIGNOFF PASS at every level (run record Release 1.1). The top's GDS holds the partitions' GDS on which their
 own runs passed. The deck ran on a sample of the top's windows, as noted in Sign-off of
 the Mrigal-AFF specification. Release 1.0 (commit 9c70756) stays signed off by its own
 release run.

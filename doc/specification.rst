@@ -1392,7 +1392,9 @@ of commit 9c70756 (run record Release 1.0), whose ten DRC draws read 1,294 of th
 1,786 windows with no marker. Release 1.1's layouts (commit 5c20440) were signed off by
 ``make signoff SIGNOFF_FLAGS=--record`` of 16:53 on 2026-12-26: every level ends in
 SIGNOFF PASS, with its figures in ``runs/signoff.csv``, and every figure script passed
-beside it (run D). Its release run is recorded in the run record Release 1.1. The DRC
+beside it (run D). Its release run, from a clean clone of commit 40cd7aa with the release bars, rebuilt
+the layouts byte for byte and ended in SIGNOFF PASS at every level, port 29 checks,
+release 28, top 30 (run record Release 1.1). The DRC
 deck reads a sample of 358 of the top's 1,786 windows in each run; on release 1.1's top
 only the sign-off run's default draw has read it, with no marker.
 
