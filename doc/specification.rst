@@ -1000,6 +1000,15 @@ flops. Chains are stitched per level by location after global placement and brou
 out to the top's pins without joining, as listed in Scan chains of the Mrigal-AFF
 interface. A chain never mixes clock domains, and no chain exceeds 2,000 flops.
 
+Once the clock tree is built, each chain is ordered again branch by branch: within each
+run of flops on one clock edge, the first and last flop keep their place, and the flops
+between them follow the tree, the subtrees of each clock buffer in the order in which
+the location path met them, so that neighbouring flops share a leaf buffer wherever the
+run allows. A scan link between flops on different branches is a hold path across the
+branches' skew and the derates of every clock buffer that the two do not share; on
+release 1.1's first layouts 894 of the release's 987 hold cells sat on scan inputs
+(run record Scan order on the clock tree). Each chain keeps its flops and its length.
+
 .. list-table::
    :header-rows: 1
 

@@ -312,3 +312,279 @@ proc rehome_scan_enables {} {
   puts "rehome_scan_enables: $moved enables moved behind [$buffered getName]"
 }
 
+
+# Reorder the chains by clock branch once the tree is built
+#
+# The chains are stitched by location before the tree exists, so neighbouring
+# flops of a chain often hang on different leaf buffers, and on different
+# branches from high up the tree. Each such link is then a hold path whose
+# launch and capture clocks differ by the branches' skew and by the derates on
+# every buffer that the two do not share, and hold repair pads it: in release
+# 1.1, 894 of the release's 987 hold cells sat on scan inputs. Within a run of
+# flops that share a clock edge, the first and last flop stay where they are,
+# so that the scan ports, the lockup latch and the chain's last flop keep their
+# links, and the flops between them are ordered branch by branch: the subtrees
+# of each clock buffer follow each other in the order in which the location
+# path met them, and the flops of one leaf keep their order along that path.
+# Each chain keeps its flops, so its length is unchanged.
+
+# The scan flops, lockup latches and scan_out port that a net reaches through
+# buffers and inverters only, with the number of inverters on the way
+proc scan_loads {net depth} {
+  global lockup_master
+  set found {}
+  if {$depth > 16} {
+    error "scan_loads: [$net getName] passes more than 16 buffers"
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName] 0]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_scan_flop $inst] && $pin eq "SI"} {
+      lappend found [list flop $inst 0]
+    } elseif {$master eq $lockup_master && $pin eq "D"} {
+      lappend found [list latch $inst 0]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set inverts [regexp {^(INV|CKINV)} $master]
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      foreach entry [scan_loads [$output getNet] [expr {$depth + 1}]] {
+        lassign $entry kind object count
+        lappend found [list $kind $object [expr {$count + $inverts}]]
+      }
+    }
+  }
+  return $found
+}
+
+# The one chain element that an output net leads to
+proc scan_next {net from} {
+  set loads [scan_loads $net 0]
+  if {[llength $loads] != 1} {
+    error "scan_next: $from leads to [llength $loads] chain elements"
+  }
+  lassign [lindex $loads 0] kind object inverts
+  if {$inverts % 2} {
+    error "scan_next: $from reaches its next chain element through an odd number of inverters"
+  }
+  return [list $kind $object]
+}
+
+# The chain from scan_in[index], as a list of {kind object}
+proc scan_chain_elements {index} {
+  set bterm [[block] findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "scan_chain_elements: no net on scan_in\[$index\]"
+  }
+  set elements {}
+  set next [scan_next [$bterm getNet] "scan_in\[$index\]"]
+  while {[lindex $next 0] ne "port"} {
+    lappend elements $next
+    if {[llength $elements] > 100000} {
+      error "scan_chain_elements: chain $index does not end"
+    }
+    set inst [lindex $next 1]
+    set pin [expr {[lindex $next 0] eq "latch" ? "Q" : "QN"}]
+    set next [scan_next [[$inst findITerm $pin] getNet] [$inst getName]]
+  }
+  if {[lindex $next 1] ne "scan_out\[$index\]"} {
+    error "scan_chain_elements: chain $index ends on [lindex $next 1]"
+  }
+  return $elements
+}
+
+# The clock buffers and gates above a flop, from the root down to its leaf
+proc clock_ancestors {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [is_macro $driver]} break
+    set path [linsert $path 0 [$driver getName]]
+    set next "NULL"
+    foreach pin {CLK A} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return $path
+}
+
+# Order items {position ancestors inst} subtree by subtree, from the given depth
+proc branch_order {items depth} {
+  set groups [dict create]
+  foreach item $items {
+    set ancestors [lindex $item 1]
+    set key [expr {$depth < [llength $ancestors] ? [lindex $ancestors $depth] : ""}]
+    dict lappend groups $key $item
+  }
+  if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] eq ""} {
+    return [lsort -integer -index 0 $items]
+  }
+  set ranked {}
+  dict for {key members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend ranked [list [expr {double($sum) / [llength $members]}] $key $members]
+  }
+  set result {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lassign $entry mean key members
+    if {$key eq ""} {
+      set result [concat $result [lsort -integer -index 0 $members]]
+    } else {
+      set result [concat $result [branch_order $members [expr {$depth + 1}]]]
+    }
+  }
+  return $result
+}
+
+# Leaf nets that neighbouring flops of the given order share
+proc shared_leaf_links {flops} {
+  set shared 0
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    set a [[[lindex $flops [expr {$i - 1}]] findITerm CLK] getNet]
+    set b [[[lindex $flops $i] findITerm CLK] getNet]
+    if {$a eq $b} {
+      incr shared
+    }
+  }
+  return $shared
+}
+
+# Remove buffers and inverters whose output no longer drives anything, and the
+# nets that are left without a pin
+proc remove_dead_drivers {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {[llength [$net getBTerms]] > 0} continue
+      set loads 0
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        } else {
+          lappend drivers [$iterm getInst]
+        }
+      }
+      if {$loads > 0} continue
+      foreach driver $drivers {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} continue
+        if {[$driver isDoNotTouch]} continue
+        set input [$driver findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+        odb::dbInst_destroy $driver
+        incr removed
+      }
+      if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return $removed
+}
+
+proc scan_reorder_by_clock {first_index chain_count} {
+  set total_links 0
+  set before 0
+  set after 0
+  set released {}
+  for {set index $first_index} {$index < $first_index + $chain_count} {incr index} {
+    set elements [scan_chain_elements $index]
+
+    # Cut the chain into runs of flops on one clock edge, with no latch between
+    set runs {}
+    set run {}
+    set edge ""
+    foreach element $elements {
+      lassign $element kind inst
+      if {$kind eq "latch"} {
+        if {[llength $run] > 0} { lappend runs $run }
+        set run {}
+        set edge ""
+        continue
+      }
+      set this [expr {[is_falling_flop $inst] ? "fall" : "rise"}]
+      if {$this ne $edge && [llength $run] > 0} {
+        lappend runs $run
+        set run {}
+      }
+      set edge $this
+      lappend run $inst
+    }
+    if {[llength $run] > 0} { lappend runs $run }
+
+    set flops_before 0
+    set flops_after 0
+    foreach run $runs {
+      incr total_links [expr {[llength $run] - 1}]
+      incr before [shared_leaf_links $run]
+      incr flops_before [llength $run]
+      if {[llength $run] < 4} {
+        incr after [shared_leaf_links $run]
+        incr flops_after [llength $run]
+        continue
+      }
+      set items {}
+      set position 0
+      foreach inst [lrange $run 1 end-1] {
+        lappend items [list [incr position] [clock_ancestors $inst] $inst]
+      }
+      set order [concat [list [lindex $run 0]] \
+        [lmap item [branch_order $items 0] {lindex $item 2}] [list [lindex $run end]]]
+      incr after [shared_leaf_links $order]
+      incr flops_after [llength $order]
+
+      # Join each flop's scan input to the output of the flop before it
+      for {set i 1} {$i < [llength $order]} {incr i} {
+        set source [[lindex $order [expr {$i - 1}]] findITerm QN]
+        set sink [[lindex $order $i] findITerm SI]
+        set old [$sink getNet]
+        if {$old eq [$source getNet]} continue
+        $sink disconnect
+        $sink connect [pin_net [lindex $order [expr {$i - 1}]] QN]
+        if {$old ne "NULL"} {
+          lappend released $old
+        }
+      }
+    }
+    if {$flops_after != $flops_before} {
+      error "scan_reorder_by_clock: chain $index has $flops_after flops, it had $flops_before"
+    }
+    set check [llength [lmap element [scan_chain_elements $index] {
+      if {[lindex $element 0] eq "flop"} { set element } else { continue }
+    }]]
+    if {$check != $flops_before} {
+      error "scan_reorder_by_clock: chain $index reads back with $check flops, it had $flops_before"
+    }
+  }
+  set removed [remove_dead_drivers [lsort -unique $released]]
+  puts [format "scan_reorder_by_clock: chains %d to %d, %d links, %d (%.1f%%) on a shared leaf before and %d (%.1f%%) after; %d buffers left without load removed" \
+    $first_index [expr {$first_index + $chain_count - 1}] $total_links \
+    $before [expr {100.0 * $before / max(1, $total_links)}] \
+    $after [expr {100.0 * $after / max(1, $total_links)}] $removed]
+  return [list $total_links $before $after $removed]
+}

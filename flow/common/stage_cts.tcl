@@ -2,7 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/common/platform.tcl
 source $::env(FLOW_ROOT)/flow/common/load.tcl
-foreach part {grid report} {
+foreach part {grid report scan} {
   source $flow_root/flow/common/$part.tcl
 }
 source $flow_root/flow/$level/setup.tcl
@@ -17,6 +17,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Build the level's trees
 source $flow_root/flow/$level/clock.tcl
+
+# Order each chain branch by branch on the built tree (flow/common/scan.tcl)
+foreach domain $scan_domains {
+  lassign $domain clock count chain_index
+  lassign [scan_reorder_by_clock $chain_index $count] links before after removed
+  record_figure cts scan_links_$clock $links
+  record_figure cts scan_links_shared_leaf_before_$clock $before
+  record_figure cts scan_links_shared_leaf_$clock $after
+}
 
 # Read the SDC again, so that the port delays count from the registers' mean
 # arrival on the built tree
