@@ -253,7 +253,7 @@ check-drc-windows:
 
 # Where the port's hold cells sit, by endpoint group: the port alone with its
 # own SDC, then each placed port in flat timing, at FF in both modes; and the
-# pins that the hold cells of the port and the top drive. A report, not a
+# pins that the hold cells of every level drive. A report, not a
 # verdict; the cell figures judge the hold-cell share.
 CHECK_HOLD_GROUPS := $(CHECK_BUILD)/hold_groups
 hold_groups_session = env FLOW_ROOT=$(CURDIR) CHECK_CONTEXT=$(1) CHECK_MODE=$(2) CHECK_CORNER=FF \
@@ -273,7 +273,7 @@ check-hold-groups: check-data
 	  done; \
 	  for job in $$jobs; do wait $$job || status=1; done; \
 	done; \
-	for level in aff_port mrigal_aff; do \
+	for level in $(LEVELS); do \
 	  $(call check_env,$$level) CHECK_OUT=$(CHECK_HOLD_GROUPS) CHECK_STAGE=$(CHECK_STAGE) \
 	    $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/hold_cell_ends.tcl > $(CHECK_HOLD_GROUPS)/ends_$$level.log 2>&1 || status=1; \
 	done; \
