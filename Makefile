@@ -80,7 +80,7 @@ signoff: gds-aff_port gds-aff_release gds-mrigal_aff
 	for check in check-flat-timing check-clocks check-clocks-aff_port check-clocks-aff_release check-interface-timing \
 	  check-handoff-sdc test-check-handoff-sdc check-cells check-scan sim-gates test-sim-gates \
 	  check-reset-x check-reset-x-4state-netlists \
-	  test-checks test-check-reset-x-4state test-check-floorplan test-abstract; do \
+	  test-checks test-check-reset-x-4state test-check-floorplan test-abstract check-chains test-check-chains; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

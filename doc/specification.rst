@@ -1000,14 +1000,18 @@ flops. Chains are stitched per level by location after global placement and brou
 out to the top's pins without joining, as listed in Scan chains of the Mrigal-AFF
 interface. A chain never mixes clock domains, and no chain exceeds 2,000 flops.
 
-Once the clock tree is built, each chain is ordered again branch by branch: within each
-run of flops on one clock edge, the first and last flop keep their place, and the flops
-between them follow the tree, the subtrees of each clock buffer in the order in which
-the location path met them, so that neighbouring flops share a leaf buffer wherever the
-run allows. A scan link between flops on different branches is a hold path across the
-branches' skew and the derates of every clock buffer that the two do not share; on
-release 1.1's first layouts 894 of the release's 987 hold cells sat on scan inputs
-(run record Scan order on the clock tree). Each chain keeps its flops and its length.
+Once the clock tree is built, each chain is ordered again branch by branch
+(``flow/common/scan.tcl``). Each run of flops on one clock edge is cut along the
+location path into pieces of at most 200 flops; in each piece the first and last flop
+keep their place, so that the scan ports, the lockup latches and the chain's last flop
+keep their links, and the flops between them follow the tree: the subtrees of each
+clock buffer in the order in which the location path first met them, the flops of one
+leaf in their order along that path. A scan link between flops on different branches
+is a hold path across the branches' skew and the derates of every clock buffer that
+the two do not share; on release 1.1's first layouts 894 of the release's 987 hold
+cells sat on scan inputs (run record Scan order on the clock tree). Each chain keeps
+its flops and its length, and no new link runs further than its piece. The chain
+rules above are checked again on every routed level (``make check-chains``).
 
 .. list-table::
    :header-rows: 1

@@ -192,6 +192,33 @@ test-abstract:
 	@echo "== abstract edits on tests/cases/abstract, the grown edge and the bad DEFs expected to be refused"
 	@tclsh tests/abstract_fold.tcl $(FLOW_BUILD)/test_abstract
 
+# The chain rules of the floorplan check again on every routed level, since
+# the clock tree stage orders the chains again (flow/common/scan.tcl)
+check-chains: final-aff_port final-aff_release final-mrigal_aff
+	@status=0; \
+	for level in $(FLOW_LEVELS); do \
+	  echo "== check_floorplan on the routed $$level"; \
+	  $(call flow_env,$$level) FLOW_DB=$(FLOW_BUILD)/$$level/final.odb FLOW_ROUTED=1 $(PNR_RUN) \
+	    scripts/check_floorplan.tcl > $(FLOW_BUILD)/$$level/logs/check_chains.log 2>&1 || status=1; \
+	  grep "^PASS\|^FAIL\|^NOTE\|^  \|chain .* flops" $(FLOW_BUILD)/$$level/logs/check_chains.log; \
+	done; \
+	exit $$status
+
+# The same check must fail on the routed port with a chain cut in the middle
+test-check-chains: final-aff_port
+	@echo "== check_floorplan on the routed port with tests/cases/chain_cut.tcl, expected to fail"
+	@if $(call flow_env,aff_port) FLOW_DB=$(FLOW_BUILD)/aff_port/final.odb FLOW_ROUTED=1 \
+	    FLOW_EDIT=tests/cases/chain_cut.tcl $(PNR_RUN) scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/aff_port/logs/test_check_chains.log 2>&1; then \
+	  echo "== check_floorplan passed a cut chain: FAILED"; exit 1; \
+	fi
+	@grep "^FAIL\|chain_cut" $(FLOW_BUILD)/aff_port/logs/test_check_chains.log
+	@if grep -q "^FAIL scan_chains" $(FLOW_BUILD)/aff_port/logs/test_check_chains.log; then \
+	  echo "== check_floorplan failed on the cut chain, as expected"; \
+	else \
+	  echo "== check_floorplan failed, but not on the cut chain: FAILED"; exit 1; \
+	fi
+
 # The floorplan check must fail on a port with a macro turned away from the spine
 test-check-floorplan: place-aff_port
 	@echo "== check_floorplan on tests/cases/port_macro_turned.tcl, expected to fail"
@@ -207,4 +234,4 @@ test-check-floorplan: place-aff_port
 	  echo "== check_floorplan failed, but not on the macro orientation: FAILED"; exit 1; \
 	fi
 
-.PHONY: ci-flow test-check-floorplan test-abstract
+.PHONY: ci-flow test-check-floorplan test-abstract check-chains test-check-chains

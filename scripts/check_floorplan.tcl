@@ -48,7 +48,10 @@ proc verdict {name problems} {
   }
 }
 
-# Utilization of the outline, cells and macros over the core, and the flow's own setting
+# Utilization of the outline, cells and macros over the core, and the flow's own setting.
+# On a routed database (FLOW_ROUTED=1) the fill covers every free site, so the
+# utilization is not judged there; the rest is.
+set routed [expr {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)}]
 set messages {}
 set measured [expr {100.0 * ([macro_area] + [std_cell_area]) / [core_area]}]
 set wanted [dict get $target utilization]
@@ -61,7 +64,11 @@ if {$wanted ne ""} {
   }
 }
 puts [format "check_floorplan: utilization %.2f%%" $measured]
-verdict utilization $messages
+if {$routed} {
+  puts "NOTE utilization: not judged on a routed database, whose fill covers every free site"
+} else {
+  verdict utilization $messages
+}
 
 # Every macro has a halo, and no row or cell reaches into it
 set messages {}
@@ -177,8 +184,9 @@ foreach macro $macros {
 verdict macro_orientation $messages
 
 # Trace each chain from scan_in to scan_out. The next link is the scan input
-# or lockup latch on the net, or behind the buffers and inverter pairs that
-# repair put on it.
+# or lockup latch on the net, or behind the buffers, inverters and clock
+# inverters that repair put on it (timing repair has used a clock inverter on a
+# chain link of the release).
 proc chain_next {net index} {
   set nets [list $net]
   for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
@@ -205,7 +213,7 @@ proc chain_next {net index} {
         if {[string match DLLx* $master] && $pin eq "D"} {
           return [list $inst latch]
         }
-        if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
           lappend buffers [output_net $inst]
         }
       }
@@ -228,7 +236,7 @@ proc chain_driver {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       return $driver
     }
     set net [[$inst findITerm A] getNet]

@@ -33,6 +33,9 @@ set port_buffer_inset 1.0
 # Scan: six chains on clk, numbered from 0
 set scan_domains {{clk 6 0}}
 set scan_max_length 2000
+# Order the chains on the built tree in pieces of this many flops along the
+# location path (flow/common/scan.tcl)
+set scan_reorder_piece 200
 set scan_avoid_last {}
 
 # Clock tree: clock wires estimated on M5, which carries the trunks, rather than

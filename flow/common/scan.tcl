@@ -319,19 +319,23 @@ proc rehome_scan_enables {} {
 # flops of a chain often hang on different leaf buffers, and on different
 # branches from high up the tree. Each such link is then a hold path whose
 # launch and capture clocks differ by the branches' skew and by the derates on
-# every buffer that the two do not share, and hold repair pads it: in release
-# 1.1, 894 of the release's 987 hold cells sat on scan inputs. Within a run of
-# flops that share a clock edge, the first and last flop stay where they are,
-# so that the scan ports, the lockup latch and the chain's last flop keep their
-# links, and the flops between them are ordered branch by branch: the subtrees
-# of each clock buffer follow each other in the order in which the location
-# path met them, and the flops of one leaf keep their order along that path.
-# Each chain keeps its flops, so its length is unchanged.
+# every buffer that the two do not share, and hold repair pads it: on release
+# 1.1's first layouts, 894 of the release's 987 hold cells sat on scan inputs.
+#
+# Each run of flops on one clock edge, with no latch inside, is cut along the
+# location path into pieces of at most piece_length flops. In each piece the
+# first and last flop stay where they are, so that the scan ports, the lockup
+# latches, the chain's last flop and the pieces keep their links, and the flops
+# between them are ordered branch by branch: the subtrees of each clock buffer
+# in the order in which the location path first met them, and the flops of one
+# leaf in their order along that path. A piece spans a small stretch of the
+# path, so that no new link runs further than the piece. Each chain keeps its
+# flops, so its length is unchanged; a link whose two flops were already
+# neighbours keeps its wiring and any buffers that repair put on it.
 
 # The scan flops, lockup latches and scan_out port that a net reaches through
 # buffers and inverters only, with the number of inverters on the way
 proc scan_loads {net depth} {
-  global lockup_master
   set found {}
   if {$depth > 16} {
     error "scan_loads: [$net getName] passes more than 16 buffers"
@@ -348,7 +352,8 @@ proc scan_loads {net depth} {
     set pin [[$iterm getMTerm] getName]
     if {[is_scan_flop $inst] && $pin eq "SI"} {
       lappend found [list flop $inst 0]
-    } elseif {$master eq $lockup_master && $pin eq "D"} {
+    } elseif {[regexp {^DLLx} $master] && $pin eq "D"} {
+      # A lockup latch, at any drive strength that repair gave it
       lappend found [list latch $inst 0]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set inverts [regexp {^(INV|CKINV)} $master]
@@ -426,7 +431,9 @@ proc clock_ancestors {inst} {
   return $path
 }
 
-# Order items {position ancestors inst} subtree by subtree, from the given depth
+# Order items {position ancestors inst} subtree by subtree, from the given
+# depth: subtrees by the first position at which the path meets them, the
+# flops of one leaf by position
 proc branch_order {items depth} {
   set groups [dict create]
   foreach item $items {
@@ -439,15 +446,12 @@ proc branch_order {items depth} {
   }
   set ranked {}
   dict for {key members} $groups {
-    set sum 0
-    foreach member $members {
-      incr sum [lindex $member 0]
-    }
-    lappend ranked [list [expr {double($sum) / [llength $members]}] $key $members]
+    set first [tcl::mathfunc::min {*}[lmap member $members {lindex $member 0}]]
+    lappend ranked [list $first $key $members]
   }
   set result {}
-  foreach entry [lsort -real -index 0 $ranked] {
-    lassign $entry mean key members
+  foreach entry [lsort -integer -index 0 $ranked] {
+    lassign $entry first key members
     if {$key eq ""} {
       set result [concat $result [lsort -integer -index 0 $members]]
     } else {
@@ -457,17 +461,25 @@ proc branch_order {items depth} {
   return $result
 }
 
-# Leaf nets that neighbouring flops of the given order share
-proc shared_leaf_links {flops} {
+# Links of the given order whose two flops share a leaf net, and the links'
+# length in um from cell centre to cell centre, in all and the longest
+proc link_figures {flops} {
   set shared 0
+  set length 0.0
+  set longest 0.0
   for {set i 1} {$i < [llength $flops]} {incr i} {
-    set a [[[lindex $flops [expr {$i - 1}]] findITerm CLK] getNet]
-    set b [[[lindex $flops $i] findITerm CLK] getNet]
-    if {$a eq $b} {
+    set a [lindex $flops [expr {$i - 1}]]
+    set b [lindex $flops $i]
+    if {[[$a findITerm CLK] getNet] eq [[$b findITerm CLK] getNet]} {
       incr shared
     }
+    lassign [inst_center $a] ax ay
+    lassign [inst_center $b] bx by
+    set step [expr {abs($ax - $bx) + abs($ay - $by)}]
+    set length [expr {$length + $step}]
+    set longest [expr {max($longest, $step)}]
   }
-  return $shared
+  return [list $shared $length $longest]
 }
 
 # Remove buffers and inverters whose output no longer drives anything, and the
@@ -507,10 +519,28 @@ proc remove_dead_drivers {nets} {
   return $removed
 }
 
-proc scan_reorder_by_clock {first_index chain_count} {
-  set total_links 0
-  set before 0
-  set after 0
+# Cut a run into pieces of at most piece_length flops that share their end flops
+proc run_pieces {run piece_length} {
+  set count [llength $run]
+  if {$count <= $piece_length} {
+    return [list $run]
+  }
+  set pieces [expr {int(ceil(double($count - 1) / ($piece_length - 1)))}]
+  set result {}
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    set first [expr {$piece * ($count - 1) / $pieces}]
+    set last [expr {($piece + 1) * ($count - 1) / $pieces}]
+    lappend result [lrange $run $first $last]
+  }
+  return $result
+}
+
+proc scan_reorder_by_clock {first_index chain_count piece_length} {
+  if {$piece_length < 4} {
+    error "scan_reorder_by_clock: pieces of $piece_length flops leave nothing to order"
+  }
+  set figures [dict create links 0 shared_before 0 shared_after 0 \
+    wire_before 0.0 wire_after 0.0 longest_before 0.0 longest_after 0.0 relinked 0]
   set released {}
   for {set index $first_index} {$index < $first_index + $chain_count} {incr index} {
     set elements [scan_chain_elements $index]
@@ -537,54 +567,67 @@ proc scan_reorder_by_clock {first_index chain_count} {
     }
     if {[llength $run] > 0} { lappend runs $run }
 
-    set flops_before 0
-    set flops_after 0
+    set flops_before [llength [lsearch -all -index 0 $elements flop]]
     foreach run $runs {
-      incr total_links [expr {[llength $run] - 1}]
-      incr before [shared_leaf_links $run]
-      incr flops_before [llength $run]
-      if {[llength $run] < 4} {
-        incr after [shared_leaf_links $run]
-        incr flops_after [llength $run]
-        continue
-      }
-      set items {}
-      set position 0
-      foreach inst [lrange $run 1 end-1] {
-        lappend items [list [incr position] [clock_ancestors $inst] $inst]
-      }
-      set order [concat [list [lindex $run 0]] \
-        [lmap item [branch_order $items 0] {lindex $item 2}] [list [lindex $run end]]]
-      incr after [shared_leaf_links $order]
-      incr flops_after [llength $order]
+      dict incr figures links [expr {[llength $run] - 1}]
+      lassign [link_figures $run] shared length longest
+      dict incr figures shared_before $shared
+      dict set figures wire_before [expr {[dict get $figures wire_before] + $length}]
+      dict set figures longest_before [expr {max([dict get $figures longest_before], $longest)}]
 
-      # Join each flop's scan input to the output of the flop before it
+      # The flop that follows each flop on the location path
+      set follows [dict create]
+      for {set i 1} {$i < [llength $run]} {incr i} {
+        dict set follows [lindex $run [expr {$i - 1}]] [lindex $run $i]
+      }
+
+      set order [list [lindex $run 0]]
+      foreach piece [run_pieces $run $piece_length] {
+        set items {}
+        set position 0
+        foreach inst [lrange $piece 1 end-1] {
+          lappend items [list [incr position] [clock_ancestors $inst] $inst]
+        }
+        set order [concat $order [lmap item [branch_order $items 0] {lindex $item 2}] \
+          [list [lindex $piece end]]]
+      }
+      if {[lsort $order] ne [lsort $run]} {
+        error "scan_reorder_by_clock: chain $index lost or doubled a flop in a run"
+      }
+      lassign [link_figures $order] shared length longest
+      dict incr figures shared_after $shared
+      dict set figures wire_after [expr {[dict get $figures wire_after] + $length}]
+      dict set figures longest_after [expr {max([dict get $figures longest_after], $longest)}]
+
+      # Join each flop's scan input to the output of the flop before it, where
+      # the two were not neighbours already
       for {set i 1} {$i < [llength $order]} {incr i} {
-        set source [[lindex $order [expr {$i - 1}]] findITerm QN]
-        set sink [[lindex $order $i] findITerm SI]
+        set previous [lindex $order [expr {$i - 1}]]
+        set inst [lindex $order $i]
+        if {[dict exists $follows $previous] && [dict get $follows $previous] eq $inst} continue
+        set sink [$inst findITerm SI]
         set old [$sink getNet]
-        if {$old eq [$source getNet]} continue
         $sink disconnect
-        $sink connect [pin_net [lindex $order [expr {$i - 1}]] QN]
+        $sink connect [pin_net $previous QN]
+        dict incr figures relinked
         if {$old ne "NULL"} {
           lappend released $old
         }
       }
     }
-    if {$flops_after != $flops_before} {
-      error "scan_reorder_by_clock: chain $index has $flops_after flops, it had $flops_before"
-    }
-    set check [llength [lmap element [scan_chain_elements $index] {
-      if {[lindex $element 0] eq "flop"} { set element } else { continue }
-    }]]
+    set check [llength [lsearch -all -index 0 [scan_chain_elements $index] flop]]
     if {$check != $flops_before} {
       error "scan_reorder_by_clock: chain $index reads back with $check flops, it had $flops_before"
     }
   }
   set removed [remove_dead_drivers [lsort -unique $released]]
-  puts [format "scan_reorder_by_clock: chains %d to %d, %d links, %d (%.1f%%) on a shared leaf before and %d (%.1f%%) after; %d buffers left without load removed" \
-    $first_index [expr {$first_index + $chain_count - 1}] $total_links \
-    $before [expr {100.0 * $before / max(1, $total_links)}] \
-    $after [expr {100.0 * $after / max(1, $total_links)}] $removed]
-  return [list $total_links $before $after $removed]
+  dict set figures removed $removed
+  set links [dict get $figures links]
+  puts [format "scan_reorder_by_clock: chains %d to %d in pieces of %d flops, %d links, %d relinked; on a shared leaf %d (%.1f%%) before and %d (%.1f%%) after; links %.0f um (longest %.1f) before and %.0f um (longest %.1f) after; %d buffers left without load removed" \
+    $first_index [expr {$first_index + $chain_count - 1}] $piece_length $links [dict get $figures relinked] \
+    [dict get $figures shared_before] [expr {100.0 * [dict get $figures shared_before] / max(1, $links)}] \
+    [dict get $figures shared_after] [expr {100.0 * [dict get $figures shared_after] / max(1, $links)}] \
+    [dict get $figures wire_before] [dict get $figures longest_before] \
+    [dict get $figures wire_after] [dict get $figures longest_after] $removed]
+  return $figures
 }

@@ -21,10 +21,13 @@ source $flow_root/flow/$level/clock.tcl
 # Order each chain branch by branch on the built tree (flow/common/scan.tcl)
 foreach domain $scan_domains {
   lassign $domain clock count chain_index
-  lassign [scan_reorder_by_clock $chain_index $count] links before after removed
-  record_figure cts scan_links_$clock $links
-  record_figure cts scan_links_shared_leaf_before_$clock $before
-  record_figure cts scan_links_shared_leaf_$clock $after
+  set figures [scan_reorder_by_clock $chain_index $count $scan_reorder_piece]
+  foreach {name key} {scan_links links scan_links_relinked relinked
+      scan_links_shared_leaf_before shared_before scan_links_shared_leaf shared_after} {
+    record_figure cts ${name}_$clock [dict get $figures $key]
+  }
+  record_figure cts scan_link_wire_before_um_$clock [format %.0f [dict get $figures wire_before]]
+  record_figure cts scan_link_wire_um_$clock [format %.0f [dict get $figures wire_after]]
 }
 
 # Read the SDC again, so that the port delays count from the registers' mean
@@ -50,6 +53,10 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_delay_cells]
 lassign [new_cells $before] hold_cells hold_area
+
+# Repair may hang a scan enable on the scan_en port net again, ahead of its
+# buffer, as at placement (one flop of the release on release 1.1's layouts)
+rehome_scan_enables
 detailed_placement
 connect_supplies
 check_placement -verbose

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/common/platform.tcl
 source $::env(FLOW_ROOT)/flow/common/load.tcl
-foreach part {grid report} {
+foreach part {grid report scan} {
   source $flow_root/flow/common/$part.tcl
 }
 source $flow_root/flow/$level/setup.tcl
@@ -34,6 +34,9 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_delay_cells]
 lassign [new_cells $before] hold_cells hold_area
+
+# Keep every scan enable behind the scan_en port's buffer (flow/common/scan.tcl)
+rehome_scan_enables
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $out/route_congestion.rpt

@@ -37,6 +37,9 @@ set place_density 0.65
 # ends on the first stage of a synchronizer.
 set scan_domains {{clk 2 14} {pclk 1 16}}
 set scan_max_length 2000
+# Order the chains on the built tree in pieces of this many flops along the
+# location path (flow/common/scan.tcl)
+set scan_reorder_piece 200
 set scan_avoid_last {*_sync.sample_q*}
 
 # Clock trees: clock wires estimated on M5, which carries the branches, and the
