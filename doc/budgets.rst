@@ -18,8 +18,8 @@ you time a partition alone, that part is a source latency on ``clk``
 clock port. The registers then land in the same window as in the whole chip, and the
 partition's clock latency figure counts from the die pin. The figures below are the
 routed chip's at SS with derates, from ``make check-clocks`` and the partitions' own
-clock reports on the layouts of release 1.1 (run record Port hold cells at their
-cause).
+clock reports on release 1.1's layouts (run E, run record Scan order on the clock
+tree).
 
 .. list-table::
    :header-rows: 1
@@ -29,17 +29,17 @@ cause).
      - Own tree (ps)
      - Registers and SRAM clock pins (ps)
    * - ``aff_port``
-     - 240 (226.8 to 234.8 measured)
-     - 215.0 to 240.0
-     - 434.8 to 468.5
+     - 240 (226.9 to 235.5 measured)
+     - 215.8 to 237.6
+     - 436.0 to 467.0
    * - ``aff_release``
-     - 300 (287.7 measured)
-     - 180.2 to 192.6
-     - 462.6 to 475.0
+     - 300 (311.9 measured)
+     - 179.6 to 192.6
+     - 486.0 to 499.0
    * - ``mrigal_aff``
      - 0 (the die pin)
-     - 454.9 to 480.9
-     - 454.9 to 480.9
+     - 471.2 to 484.8
+     - 471.2 to 484.8
 
 The top's tree clocks the ports from branches of their own: the ports' clock pins
 leave the tap while the tree builder balances the top's own registers and the
@@ -50,7 +50,11 @@ their timing views and clocked their registers 17 to 30 ps after the top's at FF
 which the link budget then carried into every port as early flits (run record Port
 hold cells by endpoint group). Holding the top's root back moved the top's own
 registers about 40 ps later at SS than in release 1.0 (mean 406.7 to 446.0 ps), and
-the release's clock pin with them, so the release's source latency is now 300 ps.
+the release's clock pin with them, so the release's source latency is now 300 ps. The
+tree builder balances the release's pin by the insertion that its timing view gives,
+and put it at 287.7 ps on release 1.1's first layouts and at 311.9 ps once the top's
+placement moved with the partitions' new views (run E): the release's registers then
+sit 12.3 ps after the top's at SS, within the 20 ps room below.
 
 The top's tree must reach every placed partition's clock pin within 20 ps of that
 partition's source latency at SS. An offset moves every sink of the partition, and
@@ -223,7 +227,8 @@ Data at a port may change at the mean clock arrival, and each side closes its ow
 against that, except where the minimum below is negative. Each minimum below is the
 earliest arrival (inputs) or the latest hold requirement (outputs) that flat timing
 measured against the partition's mean, at SS and FF in both modes and in all four port
-contexts, with some margin (4.2 to 12.7 ps in release 1.1).
+contexts, with some margin (4.2 to 12.7 ps on release 1.1's first layouts, 3.4 to 18.1
+ps on its layouts of run E; the smallest is ``sc_ready``'s, below).
 
 Release 1.1 re-derived the minimums from flat timing of the chip whose top clocks the
 ports with its own registers (run record Port hold cells at their cause). The budgets
@@ -233,6 +238,16 @@ against 28.9 ps in release 1.0, so their minimum rises from -40 to -20 ps. The p
 control inputs arrive 28.2 ps or more after its mean, so their minimum rises from -15
 to 0 ps. ``sc_ready`` reached the release up to 25.9 ps early at SS on the first
 layouts (17.3 ps on the final ones), so its minimum falls from -20 to -30 ps.
+
+On the layouts of run E, with the chains ordered on the tree and the top placed
+around the partitions' new views, the minimums stand unchanged and every item passes
+again. The flits reach the ports at most 1.9 ps before their mean (FF), the port's
+control inputs 27.3 ps or more after it, and ``sc_ready`` reaches the release up to
+26.6 ps early at SS, 3.4 ps inside its minimum, since the tree builder put the
+release's clock pin 24 ps later than on the first layouts. The outputs' hold
+requirements lie up to 23.1 ps (status), 22.9 ps (credit) and 50.2 ps (read data)
+after the port's mean, all at SS. The ``sc_ready`` margin is the smallest of any
+budget item.
 
 An output's negative minimum works the other way: the capturing register is clocked
 after the launching partition's mean, so the partition must hold its output that much

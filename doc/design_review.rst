@@ -8,7 +8,11 @@ protocol models, the testbench and the project's figure scripts. T1 to T8 come f
 review of the plan for release 1.1's clock and budget change (run record Port hold
 cells at their cause) by one reviewer who was given the requirements, the
 specification and that plan alone; run D is the figure scripts on release 1.1's
-layouts. The table keeps each
+first layouts. U1 to U7 come from a reading of the first scan-order change (commit
+d34a77c, run record Scan order on the clock tree) by one reviewer who was given the
+requirements, the plan, this review and the change, and who read the code and the
+placed and clock-tree DEFs of that build; run E is the figure scripts on the layouts of
+commit 2416281. The table keeps each
 failing case with its fix, as the Mrigal-AFF specification and the Mrigal-AFF
 interface now state it, and the runs that cover it with their result.
 
@@ -309,8 +313,8 @@ frozen RTL.
      - Moderate
      - The expected share is stated before the rebuild, and a missed target stands in
        ``signoff/pending`` under a project key with its best figure and what limits it.
-     - Cell figures, run D: 7.87%, listed as ``port_hold_cells`` in
-       ``signoff/pending``. Open
+     - Cell figures, run D: 7.87%; run E, with the chains ordered on the tree: 7.30%,
+       listed as ``port_hold_cells`` in ``signoff/pending``. Open
    * - T5
      - The tolerances (half a buffer at the tap, 20 ps in the clock report) are wider
        than the link budget's margin, so a port clocked 15 ps late passes its own
@@ -348,3 +352,63 @@ frozen RTL.
        port and the release, then the top; the final flat timing checks every budget
        again.
      - Run D, flat timing of the final layouts: every item passed. Passed
+   * - U1
+     - Subtrees ranked by the mean position of their flops: a subtree that spans both
+       strips of an out-and-back chain ranks near the middle wherever it lies, so the
+       release's chain 0 jumped 92 um from ``u_queue.out_data[18]`` to
+       ``u_sched.rd_slot[9]``, and the release's scan links grew from 14.3 to 20.1 mm.
+     - Moderate
+     - Subtrees follow the first position at which the path meets them, and each run
+       is cut along the path into pieces of at most 200 flops with their end flops
+       fixed, so no new link runs further than its piece.
+     - Clock tree stage of commit 2416281: the release's longest link 42.9 um (84.0 um
+       without pieces, 31.5 before the reorder), its links 19.8 mm. Passed
+   * - U2
+     - A link whose flops stayed neighbours was still joined again, straight from
+       ``QN``, because its scan input's net was not the ``QN`` net: the buffers and
+       inverters that placement repair had put on 19, 123 and 86 such links of the
+       port, the release and the top were stripped.
+     - Minor
+     - A link is joined again only where the flop before it changed; the others keep
+       their wiring.
+     - Commit 2416281: 402, 2,581 and 432 links joined again of 3,374, 10,099 and
+       2,671. Passed
+   * - U3
+     - The lockup latch was known by its first master name only, while repair may
+       resize it (``DLLx2`` in the port's clock tree database).
+     - Minor
+     - Any ``DLLx`` master counts as a lockup latch.
+     - Run E: the port's chains pass the chain rules of ``make check-chains``, a
+       lockup latch in front of each falling-edge run. Passed
+   * - U4
+     - The fixed end flops and the lockup latch stay off the tree order: the latch's
+       links in the port keep their hold cells (``HB2xp67`` and ``HB1xp67`` on
+       ``scan_lockup_0``'s).
+     - Minor
+     - Not changed: three or four hold cells a port.
+     - Open
+   * - U5
+     - The chain rules were checked on the placed database only, before the reorder,
+       and the scan shift check predicts a lost bit rather than refusing it, so a
+       reorder that broke a rule would pass.
+     - Serious
+     - The floorplan check's chain rules run on every routed level (``make
+       check-chains``), its tracer follows clock inverters, and ``make
+       test-check-chains`` must see it fail on a cut chain.
+     - Run E: every level passes; the cut chain fails. The check found one release
+       flop's scan enable on the ``scan_en`` port net ahead of its buffer, on release
+       1.1's first layouts too, now moved behind the buffer by the clock tree and
+       routing stages. Passed
+   * - U6
+     - The specification cited a run record that did not exist yet, and the top's
+       figures in the first commit message came from a scratch run, not the layouts.
+     - Minor
+     - The run record Scan order on the clock tree gives the figures of one build, and
+       the second commit message names the layouts' own figures.
+     - Run record Scan order on the clock tree. Passed
+   * - U7
+     - Where two subtrees meet, the order ignores which one is clocked earlier, so a
+       link that launches early and captures late still needs padding.
+     - Minor
+     - Not changed.
+     - Open

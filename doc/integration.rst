@@ -154,7 +154,7 @@ out, as the views do. Most of the difference between the two is that derate, whi
 views leave to you. Each pin is chosen at the corner that binds its check, SS for setup
 and the latest output, FF for hold and the earliest output.
 
-.. list-table:: Worst pins, in ps (``make check-interface-timing`` of run D, release 1.1)
+.. list-table:: Worst pins, in ps (``make check-interface-timing`` of run E, release 1.1)
    :header-rows: 1
 
    * - Interface
@@ -167,87 +167,87 @@ and the latest output, FF for hold and the earliest output.
    * - Links
      - setup
      - ``lnk3_tag[0]``
-     - -187.7
-     - -138.3
-     - -167.3
-     - -132.0
+     - -175.7
+     - -127.1
+     - -162.6
+     - -127.5
    * - Links
      - hold
-     - ``lnk2_tag[10]``
-     - 294.1
-     - 299.7
-     - 223.8
-     - 223.9
+     - ``lnk2_tag[4]``
+     - 305.0
+     - 311.2
+     - 226.2
+     - 226.7
    * - Credits
      - latest output
      - ``lnk3_crd_valid``
-     - 612.7
-     - 651.5
-     - 391.6
-     - 414.1
+     - 635.8
+     - 668.2
+     - 406.1
+     - 425.7
    * - Credits
      - earliest output
-     - ``lnk0_crd_mb[1]``
-     - 515.0
-     - 487.7
-     - 338.3
-     - 319.6
+     - ``lnk1_crd_mb[0]``
+     - 525.8
+     - 498.7
+     - 341.6
+     - 323.2
    * - Stage-core port
      - setup
      - ``sc_ready``
-     - -73.3
-     - -28.0
-     - -75.4
-     - -45.0
+     - -65.5
+     - -17.3
+     - -80.9
+     - -49.5
    * - Stage-core port
      - hold
      - ``sc_ready``
-     - 279.2
-     - 296.3
-     - 203.0
-     - 212.1
+     - 302.6
+     - 325.6
+     - 221.1
+     - 232.8
    * - Stage-core port
      - latest output
-     - ``sc_data[137]``
-     - 747.7
-     - 773.5
-     - 445.1
-     - 457.8
+     - ``sc_data[297]``
+     - 772.1
+     - 799.0
+     - 473.5
+     - 487.8
    * - Stage-core port
      - earliest output
-     - ``sc_data[66]``
-     - 613.0
-     - 571.9
-     - 375.7
-     - 348.6
+     - ``sc_data[625]``
+     - 585.1
+     - 544.0
+     - 366.1
+     - 338.5
    * - APB
      - setup
-     - ``apb_paddr[2]``
-     - 710.0
-     - 759.1
-     - 363.3
-     - 391.0
+     - ``apb_paddr[3]``
+     - 708.0
+     - 754.2
+     - 359.7
+     - 384.4
    * - APB
      - hold
-     - ``apb_pwdata[4]``
-     - -33.3
-     - -16.2
-     - 9.1
-     - 19.7
+     - ``apb_pwdata[1]``
+     - -16.9
+     - -0.7
+     - 16.7
+     - 26.3
    * - APB
      - latest output
-     - ``apb_prdata[3]``
-     - 567.6
-     - 597.2
-     - 323.5
-     - 340.4
+     - ``apb_prdata[29]``
+     - 533.2
+     - 560.6
+     - 304.2
+     - 319.4
    * - APB
      - earliest output
-     - ``apb_prdata[22]``
-     - 391.4
-     - 373.3
-     - 232.7
-     - 221.8
+     - ``apb_pready``
+     - 403.9
+     - 384.9
+     - 238.9
+     - 227.4
 
 No path in the table passes through an SRAM, on its data or its clock side, so none of
 these figures rests on the SRAM's typical-only view.
@@ -255,8 +255,8 @@ these figures rests on the SRAM's typical-only view.
 Release 1.1 holds the root of the top's tree back so that the top's registers meet the
 ports' (Clock, below). Against the ``clk`` pin the top's registers therefore capture and
 launch later than in release 1.0, about 40 ps at SS: the links' largest hold arc grew
-from 265.8 to 294.1 ps at SS and from 208.4 to 223.8 ps at FF, and the stage-core
-outputs' earliest clock-to-output from 535.2 to 613.0 ps at SS. Balance the link blocks'
+from 265.8 to 305.0 ps at SS and from 208.4 to 226.2 ps at FF, and the stage-core
+outputs' earliest clock-to-output from 535.2 to 585.1 ps at SS (run E). Balance the link blocks'
 and the stage core's clocks against these arcs, not against release 1.0's.
 
 ``make check-interface-timing`` reruns the table from the routed data and the views. It
@@ -342,9 +342,9 @@ balanced branches reach the top's registers and the release. Each port's clock p
 a branch of its own from the tap, and the root of the top's tree is held back at the
 tap until the top's registers meet the ports' (release 1.1). Balance your tap of the
 chip spine against the insertion delay from the ``clk`` pin to the sinks. The flat
-clock figures of run D (release 1.1) put every flop and SRAM clock pin 434.8 to
-480.9 ps from the pin at SS with 5% late derate, and up to 323.0 ps at FF, against the
-specification's 600 ps. The skew across all levels is 46.1 ps at SS and 27.5 ps at FF.
+clock figures of run E (release 1.1) put every flop and SRAM clock pin 436.0 to
+499.0 ps from the pin at SS with 5% late derate, and up to 330.3 ps at FF, against the
+specification's 600 ps. The skew across all levels is 63.1 ps at SS and 34.4 ps at FF.
 Take later figures from Targets of the Mrigal-AFF specification.
 
 ``pclk`` enters on the west edge and is asynchronous to ``clk``. Its tree took 138.5 to
@@ -374,7 +374,7 @@ derate:
 
 The script fails where one of these figures is missing, where the top's arrivals are
 missing or have a line it can't read, and where a limit is missed. The clock figure
-runs of run D on release 1.1's layouts gave the figures below, the same in both modes,
+runs of run E on release 1.1's layouts gave the figures below, the same in both modes,
 in ps.
 
 .. list-table::
@@ -384,31 +384,31 @@ in ps.
      - ``aff_port``
      - ``aff_release``
    * - Clock pin as placed, SS (budget)
-     - 226.8 to 234.8 (240), every instance passes
-     - 287.7 (300), passes
+     - 226.9 to 235.5 (240), every instance passes
+     - 311.9 (300), passes
    * - Clock pin as placed, FF
-     - 160.8 to 162.5
-     - 199.3
+     - 160.6 to 163.1
+     - 214.8
    * - Own tree alone, SS
-     - 215.0 to 240.0, skew 25.1
-     - 180.2 to 192.6, skew 12.4
+     - 215.8 to 237.6, skew 21.8
+     - 179.6 to 192.6, skew 13.0
    * - Own tree alone, FF
-     - 138.1 to 161.5, skew 23.4
-     - 101.6 to 112.8, skew 11.2
+     - 138.7 to 162.5, skew 23.8
+     - 101.1 to 112.5, skew 11.3
    * - Own tree as placed, SS
-     - 208.0 to 233.7
-     - 174.9 to 187.3
+     - 209.1 to 231.6
+     - 174.1 to 187.1
    * - SRAM clock pins from the flops' mean, SS and FF
-     - +5.9 to +11.7 and -2.4 to +1.8
+     - +5.2 to +11.6 and -2.8 to +1.8
      - no SRAM
    * - Widest gap between an SRAM and a flop, SS and FF
-     - 22.1 and 17.2, limit 40
+     - 21.8 and 18.0, limit 40
      - 
 
 Note that a partition timed alone reaches its first clock cell later than the top
-does, because the SDC's input driver adds its delay after the source latency (21.2 ps
-at the port and 10.5 ps at the release, at SS). At FF the SDC still gives 240 ps and
-300 ps of source latency where the top needs 160.8 to 199.3 ps, so the insertion of a
+does, because the SDC's input driver adds its delay after the source latency (20.4 ps
+at the port and 10.7 ps at the release, at SS). At FF the SDC still gives 240 ps and
+300 ps of source latency where the top needs 160.6 to 214.8 ps, so the insertion of a
 partition alone at FF is about 80 to 100 ps later than in the chip.
 
 Power
@@ -535,14 +535,13 @@ its cause.
 Status
 ------
 
-Every level is signed off for release 1.1 (the layouts of commit 5c20440). ``make
-signoff SIGNOFF_FLAGS=--record`` of 16:53 on 2026-12-26 ended in SIGNOFF PASS at every
-level and the project's figure scripts pass (run D); the release run of release 1.1,
-from a clean clone of commit 40cd7aa with the release bars and ``make handoff`` after it,
-ended in SIGNOFF PASS at every level (run record Release 1.1). The top's GDS holds the partitions' GDS on which their
-own runs passed. The deck ran on a sample of the top's windows, as noted in Sign-off of
-the Mrigal-AFF specification. Release 1.0 (commit 9c70756) stays signed off by its own
-release run.
+Every level is signed off for release 1.1 (the layouts of commit 2416281). The
+sign-off command with ``--record`` ended in SIGNOFF PASS at every level on 2026-12-26
+(port 21:48, release 21:57, top 22:27) and the project's figure scripts pass (run E);
+the release run of release 1.1 is in the run record Release 1.1. The top's GDS holds
+the partitions' GDS on which their own runs passed. The deck ran on a sample of the
+top's windows, as noted in Sign-off of the Mrigal-AFF specification. Release 1.0
+(commit 9c70756) stays signed off by its own release run.
 
 .. list-table::
    :header-rows: 1
@@ -554,25 +553,25 @@ release run.
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 28 checks (``make signoff`` of 16:53)
-     - +35.5 ps
+     - SIGNOFF PASS, 28 checks (sign-off of 21:48)
+     - +19.7 ps
      - +9.3 ps
      - 48.5 mW
-     - 0.61%
+     - 0.62%
    * - ``aff_release``
-     - SIGNOFF PASS, 27 checks (``make signoff`` of 16:53)
-     - +50.4 ps
-     - +7.4 ps
+     - SIGNOFF PASS, 27 checks (sign-off of 21:57)
+     - +31.8 ps
+     - +9.7 ps
      - 33.9 mW
      - 0.53%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 29 checks (``make signoff`` of 16:53)
-     - +117.7 ps
-     - +9.1 ps
-     - 237.7 mW, whole chip
-     - 1.25%
+     - SIGNOFF PASS, 29 checks (sign-off of 22:27)
+     - +115.1 ps
+     - +8.8 ps
+     - 237.3 mW, whole chip
+     - 1.26%
 
-Flat timing across both levels with extracted parasitics meets setup (+36.3 ps at SS)
-and hold (+27.5 ps at SS, +7.6 ps at FF) in both modes, and every partition budget in
-all four port contexts (run D of the Mrigal-AFF specification, release 1.1). The SRAM figures rest
+Flat timing across both levels with extracted parasitics meets setup (+38.8 ps at SS)
+and hold (+29.2 ps at SS, +9.0 ps at FF) in both modes, and every partition budget in
+all four port contexts (run E of the Mrigal-AFF specification, release 1.1). The SRAM figures rest
 on a typical-only macro model and are estimates; the macro's own layout is not merged.

@@ -62,8 +62,9 @@ Size
 
 The plan estimated 53,000 unique cells and about 113,000 as placed. The first
 synthesis of the complete RTL (run record First synthesis of every level) and the
-cell figures of run D (the figure scripts on release 1.1's layouts, run record Port
-hold cells at their cause) measured the following; run C gave release 1.0's. Routed registers are the scan flops
+cell figures of run E (the figure scripts on release 1.1's layouts, run record Scan
+order on the clock tree) measured the following; run C gave release 1.0's and run D
+those of release 1.1's first layouts. Routed registers are the scan flops
 on the chains, plus the six reset synchronizer flops in the top.
 
 .. list-table::
@@ -76,19 +77,19 @@ on the chains, plus the six reset synchronizer flops in the top.
    * - ``aff_port``
      - 20,000
      - 8,549, 3,375, 1,056 um2
-     - 12,288, 3,380, 1,979.8 um2
+     - 12,184, 3,380, 1,976.3 um2
    * - ``aff_release``
      - 21,000
      - 49,559, 10,067, 6,555 um2
-     - 54,688, 10,105, 7,940.6 um2
+     - 53,875, 10,105, 7,895.3 um2
    * - ``mrigal_aff``, own logic
      - 12,000
      - 6,252, 2,680, 1,002 um2
-     - 15,837, 2,680, 1,967.1 um2
+     - 14,460, 2,680, 1,851.6 um2
    * - Whole chip, as placed
      - 113,000
      - 90,007
-     - 119,677 (122,784 in run C)
+     - 117,071 (122,784 in run C, 119,677 in run D)
 
 The routed counts include the port buffers, repair buffers and hold cells. In release
 1.0 the hold cells alone were 2,368 in each port (9.31% of its cell area), 948 in the
@@ -97,8 +98,11 @@ closed hold against flits that may arrive 40 ps before its mean clock, and the t
 padded the same paths into ports 0 and 1 again (run record Port hold cells by endpoint
 group). Release 1.1 clocks the ports with the top's registers and derives the budgets
 again (Insertion budget, below, and Mrigal-AFF partition budgets, port delays): in run
-D the hold cells are 1,956 in each port (7.87%), 987 in the release (0.74%) and 1,080
-in the top (3.23%), 4.18% in all.
+D the hold cells were 1,956 in each port (7.87%), 987 in the release (0.74%) and 1,080
+in the top (3.23%), 4.18% in all. 894 of the release's and 231 of the top's padded scan
+links between flops on different clock branches, so the chains are now ordered on the
+built tree (DFT, below): in run E the hold cells are 1,758 in each port (7.30%), 189 in
+the release (0.15%) and 236 in the top (0.78%), 3.42% in all.
 
 The port is a pipeline of 512-bit registers in front of its SRAMs and holds little
 logic, so it is well under its estimate. About one inverter stands beside each of its
@@ -697,7 +701,19 @@ final stage records its own tree for it). In run D, the figure scripts on releas
 480.9 ps (323.0 ps at most at FF), with a skew of 46.1 ps (27.5 ps at FF). The ports'
 registers sit 23.0 to 31.2 ps before the top's at SS and 12.6 to 14.3 ps before them
 at FF, and the top's own registers about 40 ps later than in run C (mean 446.0 against
-406.7 ps at SS), since the ports' own trees of about 230 ps cannot be shortened. The same change cleared the flat hold misses at the ports' link
+406.7 ps at SS), since the ports' own trees of about 230 ps cannot be shortened. In run
+E, on the layouts with the chains ordered on the tree (DFT, below), the ports' pins lie
+at 226.9 to 235.5 ps and the release's at 311.9 ps, every flop and SRAM clock pin at
+436.0 to 499.0 ps (330.3 ps at most at FF), with a skew of 63.1 ps (34.4 ps at FF). The
+ports' registers sit 23.2 to 32.0 ps before the top's at SS and 13.8 to 16.2 ps before
+them at FF. The release's registers sit 12.3 ps after the top's at SS and 1.7 ps before
+them at FF: the tree builder, which counts the release's insertion from its timing
+view, put the release's pin 24 ps later than in run D once the top's placement moved
+with the partitions' new views. That spared the top most of its padding on the
+stage-core outputs (805 hold cells in run D, 58 in run E) and brought ``sc_ready`` to
+26.6 ps before the release's mean at SS, 3.4 ps inside its -30 ps minimum; a branch of
+its own that matched the release to the top's registers cost the top 1,934 hold cells
+there and was dropped (run record Scan order on the clock tree). The same change cleared the flat hold misses at the ports' link
 inputs (-53.2 ps in run B; flat hold over the whole chip is +28.3 ps at SS and +9.3 ps
 at FF in run C), together with port buffers placed beside their pins so that flat
 timing annotates the partitions' long input wires. The top's hold cells fell from
@@ -785,7 +801,8 @@ arrival of the north band rather than more padding in the port.
 
 Release 1.1 made that change (Insertion budget, above). With the ports clocked with
 the top's registers the flits reach them at most 8.9 ps early at FF, the link minimum
-is -20 ps, and the port ends with 1,956 hold cells (7.87%) in run D. Each link end
+is -20 ps, and the port ends with 1,956 hold cells (7.87%) in run D and 1,758 (7.30%)
+in run E, where the chains ordered on the tree took 94 from its scan links. Each link end
 still takes two delay cells: against the budget's reference register, taken early,
 and the capturing register, taken late (about 24 ps apart at FF), with the 10 ps hold
 uncertainty and the flop's hold time, the -20 ps minimum leaves about 56 ps to pad.
@@ -1348,36 +1365,39 @@ partition budget in each of the four placed port contexts.
    * - Insertion delay
      - At most 600 ps
      - 480 to 520 ps
-     - 434.8 to 480.9 ps at SS, up to 323.0 ps at FF (run D; 428.2 to 488.3 ps in
-       run C)
+     - 436.0 to 499.0 ps at SS, up to 330.3 ps at FF (run E; 434.8 to 480.9 ps in
+       run D, 428.2 to 488.3 ps in run C)
      - Met
    * - Skew
      - At most 100 ps
      - About 78 ps
-     - 46.1 ps at SS, 27.5 ps at FF (run D; 60.1 and 50.5 ps in run C)
+     - 63.1 ps at SS, 34.4 ps at FF (run E; 46.1 and 27.5 ps in run D, 60.1 and
+       50.5 ps in run C)
      - Met
    * - Setup and hold
      - Met at SS and FF
      - Falling-edge SRAM inputs
-     - Flat setup +36.3 ps at SS, flat hold +27.5 ps at SS and +7.6 ps at FF, every
-       partition budget met in both modes (run D; +44.7, +28.3 and +9.3 ps in run C);
-       the sign-off runs of each level are in Sign-off below
+     - Flat setup +38.8 ps at SS, flat hold +29.2 ps at SS and +9.0 ps at FF, every
+       partition budget met in both modes (run E; +36.3, +27.5 and +7.6 ps in run D,
+       +44.7, +28.3 and +9.3 ps in run C); the sign-off runs of each level are in
+       Sign-off below
      - Met
    * - Hold buffers
      - Under 10% of cell area
      - No delay cells on SRAM inputs
-     - 4.18% over all levels; port 7.87%, release 0.74%, top 3.23% (run D; 5.20%,
-       9.31%, 0.71% and 5.78% in run C)
+     - 3.42% over all levels; port 7.30%, release 0.15%, top 0.78% (run E; 4.18%,
+       7.87%, 0.74% and 3.23% in run D, 5.20%, 9.31%, 0.71% and 5.78% in run C)
      - Met
    * - SLVT cells
      - At most 35%
      - LVT first
-     - 7.12% of 119,677 cells (run D; 10.79% of 122,784 in run C)
+     - 5.72% of 117,071 cells (run E; 7.12% of 119,677 in run D, 10.79% of 122,784
+       in run C)
      - Met
    * - Static IR drop
      - Under 3% per rail
      - 1.0% per partition, 1.95% at the top
-     - Port 0.61%, release 0.53%, top 1.25% (``make signoff`` of 16:53, release
+     - Port 0.62%, release 0.53%, top 1.26% (sign-off of 21:48 to 22:27, release
        1.1; 0.68%, 0.47% and 1.25% in release 1.0)
      - Met
    * - Read loop
@@ -1402,14 +1422,15 @@ Sign-off
 Release 1.0 was signed off by ``make signoff SIGNOFF_FLAGS=--record`` of 05:37 and
 08:54 on 2026-12-26 (run C) and by its release run of 09:56 from a clean checkout
 of commit 9c70756 (run record Release 1.0), whose ten DRC draws read 1,294 of the top's
-1,786 windows with no marker. Release 1.1's layouts (commit 5c20440) were signed off by
-``make signoff SIGNOFF_FLAGS=--record`` of 16:53 on 2026-12-26: every level ends in
+1,786 windows with no marker. Release 1.1's first layouts (commit 5c20440) were signed
+off by ``make signoff SIGNOFF_FLAGS=--record`` of 16:53 (run D) and by a first release
+run from commit 40cd7aa. Release 1.1's layouts (commit 2416281, the chains ordered on
+the clock tree) were signed off by the sign-off command with ``--record`` at every
+level, port 21:48, release 21:57 and top 22:27 on 2026-12-26: every level ends in
 SIGNOFF PASS, with its figures in ``runs/signoff.csv``, and every figure script passed
-beside it (run D). Its release run, from a clean clone of commit 40cd7aa with the release bars, rebuilt
-the layouts byte for byte and ended in SIGNOFF PASS at every level, port 29 checks,
-release 28, top 30 (run record Release 1.1). The DRC
-deck reads a sample of 358 of the top's 1,786 windows in each run; on release 1.1's top
-only the sign-off run's default draw has read it, with no marker.
+beside it (run E). The release run of release 1.1 is in the run record Release 1.1. The
+DRC deck reads a sample of 358 of the top's 1,786 windows in each run; on release 1.1's
+top only the sign-off run's default draw has read it, with no marker.
 
 .. list-table::
    :header-rows: 1
@@ -1421,20 +1442,20 @@ only the sign-off run's default draw has read it, with no marker.
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 28 checks (``make signoff`` of 16:53)
-     - +35.5 ps
+     - SIGNOFF PASS, 28 checks (sign-off of 21:48)
+     - +19.7 ps
      - +9.3 ps
      - 48.5 mW
-     - 0.61%
+     - 0.62%
    * - ``aff_release``
-     - SIGNOFF PASS, 27 checks (``make signoff`` of 16:53)
-     - +50.4 ps
-     - +7.4 ps
+     - SIGNOFF PASS, 27 checks (sign-off of 21:57)
+     - +31.8 ps
+     - +9.7 ps
      - 33.9 mW
      - 0.53%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 29 checks (``make signoff`` of 16:53)
-     - +117.7 ps
-     - +9.1 ps
-     - 237.7 mW, whole chip
-     - 1.25%
+     - SIGNOFF PASS, 29 checks (sign-off of 22:27)
+     - +115.1 ps
+     - +8.8 ps
+     - 237.3 mW, whole chip
+     - 1.26%

@@ -205,3 +205,12 @@ What the figures show:
   sit about 40 ps later at SS than in release 1.0 (mean 446.0 against 406.7 ps). The
   die's budgets are met against it; the interface timing of the integration notes gives
   every arc against the die's clock pin.
+
+Afterwards
+----------
+
+The figures above are those of release 1.1's first layouts, from which a first
+release run was made (run record Release 1.1). The run record Scan order on the clock
+tree then found 894 of the release's 987 hold cells on scan links and ordered the
+chains on the built tree; the release's share fell to 0.15% and its target was met,
+while the port's stands at 7.30% (run E). Release 1.1 is now made from those layouts.

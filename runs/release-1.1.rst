@@ -1,7 +1,23 @@
 Release 1.1
 ===========
 
-Release 1.1 is the change of commit 5c20440 (the top's clock branches for the ports and
+Second release run
+------------------
+
+The second release run starts from a clean clone of the commit that prepares it, with
+an empty build folder, on the layouts of commit 2416281 (run record Scan order on the
+clock tree); its figures are added here once it has ended.
+
+First release run
+-----------------
+
+The first release run of release 1.1 was made from the layouts of commit 5c20440. It
+signed off every level, but two of the job's own targets were missed on those layouts,
+and the release's was met only by the chains ordered on the clock tree (run record Scan
+order on the clock tree); the second release run above replaces it. Its record follows
+as it was written.
+
+Release 1.1's first release run is the change of commit 5c20440 (the top's clock branches for the ports and
 the budgets derived again) with the documents and records of commit 40cd7aa, from which
 the release run started. The run record Port hold cells at their cause gives the change
 and its figures against release 1.0. The sign-off ran from a fresh clone of the
@@ -21,7 +37,7 @@ compared the project's testbench, models and limits with the locked ones.
 and ``release_hold_cells``), which the command does not judge.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -63,7 +79,7 @@ checks and the failing cases of every script) had passed in run D on layouts tha
 byte for byte those of this run; they were not run again on this clone.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` ran its own prerequisites again on this clone: the clock figures, both
 partitions' clock reports (the port's new tree and branches included), the top's
@@ -71,11 +87,11 @@ interface timing, whose table equals that of run D in the integration notes, and
 plain SDC files with their check (every item passed). It wrote 59 files to
 ``build/handoff``: for every level its GDS, DEF, netlist, SPEF, LEF, Liberty at SS, TT
 and FF, plain SDC for both modes at SS, TT and FF and clock reports, and the top's
-interface timing table. Their checksums are in ``runs/release-1.1-handoff.sha256``, a
+interface timing table. Their checksums are in ``runs/release-1.1-first-handoff.sha256``, a
 copy of the ``SHA256SUMS`` that ``make handoff`` wrote.
 
 Unchecked
----------
+~~~~~~~~~
 
 * The port's hold cells take 7.87% of its cell area against this release's own target
   of 5.0%, and the release's 0.74% against 0.71% (``signoff/pending``).

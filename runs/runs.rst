@@ -282,3 +282,43 @@ that decided something are beside this table.
      - 0
      - 1,967.1
      - Port hold cells at their cause
+   * - 21:35 (2026-12-26)
+     - ``aff_port``
+     - final, chains ordered on the tree
+     - +15.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 1,976.3
+     - Scan order on the clock tree
+   * - 21:43 (2026-12-26)
+     - ``aff_release``
+     - final, chains ordered on the tree
+     - +26.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 7,895.3
+     - Scan order on the clock tree
+   * - 22:07 (2026-12-26)
+     - ``mrigal_aff``
+     - final, chains ordered on the tree
+     - +117.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 1,851.6
+     - Scan order on the clock tree
+   * - 22:04 (2026-12-26)
+     - ``mrigal_aff``
+     - final, release on a branch of its own (dropped)
+     - +101.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 
+     - Scan order on the clock tree

@@ -2,8 +2,46 @@ Sign-off runs
 =============
 
 Excerpts of the whole sign-off runs of each level. Each run read the level's layout as
-it stood at its start. The release run of 09:56 on 2026-12-26 is in the run record
-Release 1.0.
+it stood at its start. The release runs are in the run records Release 1.0 and Release
+1.1.
+
+Sign-off with --record, release 1.1's layouts with the chains ordered on the tree
+---------------------------------------------------------------------------------
+
+The sign-off command with ``--record`` at every level on 2026-12-26, level by level as
+``make signoff SIGNOFF_FLAGS=--record`` runs it (``signoff run signoff/LEVEL.toml -j 8
+--record --out build/signoff/LEVEL.full``), in the working build at commit 2416281, on
+the layouts that the figure scripts of run E read (run record Scan order on the clock
+tree): port 21:48, release 21:57, top 22:27 to 22:59. Each level's run wrote its
+figures to ``runs/signoff.csv``.
+
+::
+
+   PASS  slack        36 of 36 items passed, 82 s
+   PASS  power        3 of 3 items passed, 288 s
+   PASS  ir           2 of 2 items passed, 456 s
+   PASS  drc          3 of 3 items passed, 524 s
+   PASS  mutants      2 of 2 items passed, 535 s
+   SIGNOFF PASS aff_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        30 of 30 items passed, 219 s
+   PASS  drc          3 of 3 items passed, 765 s
+         note: the deck ran on 36 of the die's 176 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 785 s
+   PASS  ir           2 of 2 items passed, 997 s
+   SIGNOFF PASS aff_release: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  slack        39 of 39 items passed, 62 s
+   PASS  ir           2 of 2 items passed, 663 s
+   PASS  mutants      2 of 2 items passed, 887 s
+         note: survivor 98 (control): rtl/aff_top_control.sv:193: 'sts_req_sync && !sts_ack_q' stuck at 1 as the condition of 'if (sts_req_sync && !sts_ack_q) begin', in the logic of u_control.sts_last_tag
+   PASS  drc          3 of 3 items passed, 1921 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS mrigal_aff: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Recorded figures against release 1.0's: port setup +19.7 ps (+17.5), hold +9.3 ps
+(+10.1), power 48.5 mW (48.9), IR drop 0.62% (0.68%); release setup +31.8 ps (+50.6),
+hold +9.7 ps (+9.0), IR drop 0.53% (0.47%), routed wire 541,548 um; top setup +115.1 ps
+(+122.3), hold +8.8 ps (+9.5), power 237.3 mW (238.8), IR drop 1.26% (1.25%).
 
 make signoff of 16:53, release 1.1's layouts
 ---------------------------------------------

@@ -16,18 +16,18 @@ aff_port,bench_streams_w24_striped_flits_per_cycle,2
 aff_port,bench_streams_w32_interleaved_flits_per_cycle,2
 aff_port,bench_streams_w32_sequential_flits_per_cycle,2
 aff_port,bench_streams_w32_striped_flits_per_cycle,2
-aff_port,cell_area_um2,1979.79
+aff_port,cell_area_um2,1976.33
 aff_port,core_area_um2,27231.5
 aff_port,die_area_um2,27231.5
 aff_port,excepted_endpoints,0
 aff_port,exceptions,2
-aff_port,hold_slack_ns,0.009341
+aff_port,hold_slack_ns,0.009286
 aff_port,period_ns,0.8888
-aff_port,power_mw,48.5417
-aff_port,setup_slack_ns,0.035464
+aff_port,power_mw,48.5043
+aff_port,setup_slack_ns,0.019736
 aff_port,synth_cells,8510
 aff_port,timed_endpoints,18934
-aff_port,wire_length_um,395082
+aff_port,wire_length_um,395199
 aff_release,bench_cycles,4337
 aff_release,bench_release_flits_per_cycle,2
 aff_release,bench_review_striped_w16_flits_per_cycle,2
@@ -45,18 +45,18 @@ aff_release,bench_streams_w24_striped_flits_per_cycle,2
 aff_release,bench_streams_w32_interleaved_flits_per_cycle,2
 aff_release,bench_streams_w32_sequential_flits_per_cycle,2
 aff_release,bench_streams_w32_striped_flits_per_cycle,2
-aff_release,cell_area_um2,7940.62
+aff_release,cell_area_um2,7895.26
 aff_release,core_area_um2,15211.7
 aff_release,die_area_um2,15211.7
 aff_release,excepted_endpoints,0
 aff_release,exceptions,2
-aff_release,hold_slack_ns,0.00738
+aff_release,hold_slack_ns,0.009734
 aff_release,period_ns,0.8888
-aff_release,power_mw,33.9271
-aff_release,setup_slack_ns,0.050438
+aff_release,power_mw,33.9424
+aff_release,setup_slack_ns,0.03176
 aff_release,synth_cells,45727
 aff_release,timed_endpoints,42608
-aff_release,wire_length_um,535117
+aff_release,wire_length_um,541548
 mrigal_aff,bench_cycles,4337
 mrigal_aff,bench_release_flits_per_cycle,2
 mrigal_aff,bench_review_striped_w16_flits_per_cycle,2
@@ -74,16 +74,16 @@ mrigal_aff,bench_streams_w24_striped_flits_per_cycle,2
 mrigal_aff,bench_streams_w32_interleaved_flits_per_cycle,2
 mrigal_aff,bench_streams_w32_sequential_flits_per_cycle,2
 mrigal_aff,bench_streams_w32_striped_flits_per_cycle,2
-mrigal_aff,cell_area_um2,1967.09
+mrigal_aff,cell_area_um2,1851.6
 mrigal_aff,core_area_um2,174919
 mrigal_aff,die_area_um2,174919
 mrigal_aff,excepted_endpoints,1044
 mrigal_aff,exceptions,13
-mrigal_aff,hold_slack_ns,0.009139
+mrigal_aff,hold_slack_ns,0.008785
 mrigal_aff,max_delays_ns,10.8888
 mrigal_aff,period_ns,0.8888
-mrigal_aff,power_mw,237.736
-mrigal_aff,setup_slack_ns,0.1177
+mrigal_aff,power_mw,237.329
+mrigal_aff,setup_slack_ns,0.115143
 mrigal_aff,synth_cells,6281
 mrigal_aff,timed_endpoints,21710
-mrigal_aff,wire_length_um,247983
+mrigal_aff,wire_length_um,244274
