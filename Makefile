@@ -20,6 +20,7 @@ include scripts/checks/checks.mk
 include tools/sim.mk
 include model/murphi/model.mk
 include scripts/handoff/handoff.mk
+include eco/eco.mk
 
 .PHONY: help lint bench-rtl early ci signoff handoff
 

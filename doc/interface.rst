@@ -606,7 +606,8 @@ in their own domain.
    * - ``rst_n`` alone
      - 40 ns
      - Clears every core-domain register: scoreboard, head pointers (slot 0), output
-       queue, ports' counters and initialized bits, link enables (0), window (``WINDOW``),
+       queue, ports' counters and initialized bits, flit counts (release 1.2), link
+       enables (0), window (``WINDOW``),
        core error bits. The APB domain sees the reset through its own synchronizer: it
        ends any open control transfer with ``apb_pslverr``, sets its copies of
        ``LINK_EN`` and ``WINDOW`` to their reset values, and holds new control writes in
@@ -704,12 +705,43 @@ core reset. Unmapped addresses read as 0.
      - RO
      - 
      - Tag of the last flit accepted on link N
+   * - 0x040 + 4N
+     - ``LINK_FLITSN``
+     - RO
+     - 
+     - ``[31:0]`` flits accepted on link N since the core last left reset, modulo 2^32
+       (release 1.2)
 
-The read-only status (``ERROR``, ``CORE_STATE``, ``LINK_STATUSN``, ``LAST_TAGN``) is a
-snapshot taken in the core and copied into the APB domain by a second handshake that
-runs continuously, so a read shows the core as it was at most about eight ``pclk``
-cycles earlier. A control write updates the APB copy of the status at once, so a read
-that follows a write agrees with it.
+The read-only status (``ERROR``, ``CORE_STATE``, ``LINK_STATUSN``, ``LAST_TAGN``,
+``LINK_FLITSN``) is a snapshot taken in the core and copied into the APB domain by a
+second handshake that runs continuously, so a read shows the core as it was at most
+about eight ``pclk`` cycles earlier. A control write updates the APB copy of the status
+at once, so a read that follows a write agrees with it.
+
+Flit counts
+~~~~~~~~~~~
+
+``LINK_FLITSN`` comes with release 1.2; in releases 1.0 and 1.1 the offsets 0x040 to
+0x04C are unmapped. The count of link N goes up by one for every flit that port N
+accepts (Flits, above), whatever the release then makes of it: a duplicate and a flit
+with s >= W are counted, since both were accepted. A flit dropped on a disabled link
+(``ERROR.drop[N]``) and a flit that arrives while the core is in reset are not counted.
+The count wraps from 2^32 - 1 to 0 and sets no error.
+
+A core reset clears every count in the core, and counting starts again once the core
+has left reset and software has enabled the link. Like the rest of the status, a read
+shows the count as the core held it at most about eight ``pclk`` cycles earlier, so a
+read within that time of the start of a core reset can still return the count from
+before the reset, and a read soon after a short core reset as well. An APB reset alone
+leaves the counts running. After it, reads of ``LINK_FLITSN`` wait for the first
+snapshot like those of the other status registers, and then return the running counts. A write to ``LINK_FLITSN`` gets
+``apb_pslverr`` and changes nothing.
+
+A flit accepted at cycle t is counted in the core at cycle t+2, so a snapshot that is
+taken at cycle t+3 or later includes it. Since the snapshot is at most about eight
+``pclk`` cycles old, software that has stopped its upstream and waited ten ``pclk``
+cycles reads the final count, which then equals the number of flits that the upstream
+sent on an enabled link.
 
 Control writes
 ~~~~~~~~~~~~~~

@@ -41,7 +41,8 @@ Design
      - top
      - APB register block on ``pclk``, control and status handshakes, reset
        synchronizers and reset pipeline, north-band link buffers and credit registers,
-       one register station on each port's read-data bus
+       one register station on each port's read-data bus, and from release 1.2 a flit
+       counter for each link
 
 A flit on link N is captured by the input register of ``u_portN``. The port sends a
 write notice to the release at once and carries the flit through three delay stages
@@ -56,6 +57,18 @@ Every path between two partitions starts and ends at a register. The 512-bit rea
 buses are registered once more in the top, so that their long runs to the release get a
 cycle of their own. Mrigal-AFF partition budgets divides each of these paths between
 the partitions and the top.
+
+Flit counters
+~~~~~~~~~~~~~
+
+Release 1.2 adds ``LINK_FLITSN``, the number of flits that link N has accepted since the
+core last left reset (Mrigal-AFF interface, Flit counts). The top's control block
+registers each port's write notice, which a port raises once for every flit that it
+accepts, and adds it to the link's 32-bit count. The counts join the status snapshot
+and cross into the APB domain with it, so they are read like ``LAST_TAGN``. Release 1.2
+is made as a functional ECO on release 1.1's routed top, and the ports and the release
+are unchanged. The Link flit counters ECO document gives the plan, and the registers
+that release 1.2 adds.
 
 Size
 ----

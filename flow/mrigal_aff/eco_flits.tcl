@@ -1,0 +1,201 @@
+# Link flit counters ECO on the released top
+
+source $::env(FLOW_ROOT)/flow/common/platform.tcl
+source $::env(FLOW_ROOT)/flow/common/load.tcl
+foreach part {grid report scan} {
+  source $flow_root/flow/common/$part.tcl
+}
+source $flow_root/flow/$level/setup.tcl
+source $flow_root/flow/mrigal_aff/eco_procs.tcl
+file delete {*}[glob -nocomplain $out/figures_*.txt]
+
+# Load the released top
+read_views {SS FF}
+read_db $::env(FLOW_START)
+set ::clock_tree_built 1
+read_constraints eco
+set_propagated_clock [all_clocks]
+site_size
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# Note every start cell and the pins of every start net
+set start_cells [dict create]
+foreach inst [[block] getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set start_nets [net_pins]
+puts "eco: [dict size $start_cells] start cells, [dict size $start_nets] start nets"
+
+# Take the fill out, keeping each cell's name and place
+set start_fill {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] in $filler_cells} {
+    lappend start_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# Bring in the patched cones and sweep the gates that they replace
+lassign [apply_edits $::env(FLOW_EDITS)] new_cells new_registers register_clocks old_nets
+set removed [remove_dead_logic $old_nets]
+record_figure eco cones_cells_added [llength $new_cells]
+record_figure eco cones_registers_added [llength $new_registers]
+record_figure eco cones_cells_removed [llength $removed]
+foreach name $removed {
+  puts "eco: removed [lindex $name 0] ([lindex $name 1])"
+}
+
+# Place the new cells where their nets pull them, the notice registers at the
+# release's notice pins
+set anchors [dict create]
+foreach name $new_registers {
+  if {[regexp {^u_control\.accept_q\[(\d)\]} $name -> link]} {
+    set pin [[block] findITerm "u_release/wn${link}_valid"]
+    if {$pin eq "NULL"} {
+      set pin [[[block] findInst u_release] findITerm "wn${link}_valid"]
+    }
+    dict set anchors $name [iterm_center $pin]
+  }
+}
+# Keep the other new cells in a strip along the release's west edge, beside the column
+# of leaf buffers of the top's clk tree that stands there, where the rows are
+# nearly free. Left to their nets alone, the new cells settled in the empty
+# southwest corner, up to 100 um from any leaf of clk. Gates left to their
+# nets in the crowded band under the ports took 333 setup buffers, against 157.
+set release_box [[[block] findInst u_release] getBBox]
+set strip_right [expr {[microns [$release_box xMin]] - 2.0}]
+set strip_left [expr {$strip_right - 28.0}]
+set column {}
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  lassign [inst_center $inst] x y
+  if {$x >= $strip_left && $x <= $strip_right + 10.0} {
+    lappend column $y
+  }
+}
+set window [list $strip_left [tcl::mathfunc::min {*}$column] $strip_right [tcl::mathfunc::max {*}$column]]
+puts "eco: new cells kept within $window, beside [llength $column] leaf buffers"
+set kept [dict create]
+foreach name [concat $new_cells $new_registers] {
+  if {![dict exists $anchors $name]} {
+    dict set kept $name 1
+  }
+}
+set places [spread_cells [concat $new_cells $new_registers] $anchors $window $kept]
+
+# Clock each group of new flops from a copy of the nearest leaf buffer of its
+# clock, on that buffer's input net. A group of 16 loads the copy less than the
+# start's leaves carry (up to 25 flops), and leaves their load unchanged.
+set eco_clock_group 16
+set groups {}
+foreach clock {clk pclk} {
+  set flops {}
+  foreach name $new_registers {
+    if {[dict get $register_clocks $name] eq $clock} {
+      lappend flops $name
+    }
+  }
+  if {[llength $flops] == 0} continue
+  set chain_flops [top_chain_flops $clock]
+  set leaves [leaf_candidates $clock $chain_flops]
+  # Give each notice register a copy of its own, since they stand apart
+  set notice [lsearch -all -inline -glob $flops {u_control.accept_q*}]
+  set rest [lsearch -all -inline -not -glob $flops {u_control.accept_q*}]
+  set index 0
+  foreach group [concat [lmap flop $notice {list $flop}] [bisect_groups $rest $places $eco_clock_group]] {
+    lappend groups [clock_group $clock $index $group $places $leaves $chain_flops]
+    incr index
+  }
+}
+record_figure eco clock_buffers_added [llength $groups]
+
+# Legalize the new cells with every start cell locked
+foreach name [concat $new_cells $new_registers] {
+  set inst [[block] findInst $name]
+  lassign [dict get $places $name] x y
+  $inst setLocation [dbu [snap_down $x $site_width]] [dbu [snap_down $y $row_height]]
+  $inst setPlacementStatus PLACED
+}
+lock_start_cells $start_cells
+detailed_placement -max_displacement {200 100}
+unlock_start_cells $start_cells
+report_moved $start_cells first_legalization
+check_placement -verbose
+
+# Stitch each group into the chain of its leaf's neighbour, with the scan
+# enables of their neighbours
+foreach group $groups {
+  stitch_group $group
+}
+connect_scan_enables $new_registers $start_cells
+
+# Repair slew, setup and hold on what changed, with every start cell untouched
+mark_start_cells $start_cells 1
+lock_start_cells $start_cells
+estimate_parasitics -placement
+repair_design
+report_moved $start_cells repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_buffering
+report_moved $start_cells setup_repair
+set before [dict create]
+foreach inst [[block] getInsts] {
+  dict set before [$inst getName] 1
+}
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -skip_cell_moves
+set_dont_use [get_lib_cells $hold_delay_cells]
+report_moved $start_cells hold_repair
+lassign [new_cells $before] hold_cells hold_area
+record_figure eco hold_cells_added $hold_cells
+record_figure eco hold_cell_area_added_um2 [format %.1f $hold_area]
+detailed_placement -max_displacement {200 100}
+unlock_start_cells $start_cells
+report_moved $start_cells second_legalization
+mark_start_cells $start_cells 0
+report_corner_timing eco_placed
+
+# Route the changed nets again
+set touched [changed_nets $start_nets]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+record_figure eco nets_routed_again [llength $touched]
+connect_supplies
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+estimate_parasitics -global_routing
+report_corner_timing eco_grt
+detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+report_moved $start_cells detailed_route
+
+# Put back the start's fill where it still fits, and fill the gaps anew
+set restored [restore_fill $start_fill]
+filler_placement -prefix ECO_FILL_ $filler_cells
+connect_supplies
+check_placement -verbose
+record_figure eco fill_restored $restored
+record_figure eco fill_displaced [expr {[llength $start_fill] - $restored}]
+
+# Count what changed against the start
+lassign [cell_changes $start_cells] added removed moved resized
+record_figure eco cells_added $added
+record_figure eco cells_removed $removed
+record_figure eco cells_moved $moved
+record_figure eco cells_resized $resized
+save_stage eco
+
+# Count the router's markers
+set markers 0
+if {[file exists $out/eco_drc.rpt]} {
+  set file [open $out/eco_drc.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {[string match {*violation type:*} $line]} {
+      incr markers
+    }
+  }
+  close $file
+}
+record_figure eco router_markers $markers
