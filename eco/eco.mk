@@ -122,3 +122,36 @@ eco-views: eco-final
 	    "$(ECO_FLOW)/mrigal_aff.lef $(ECO_FLOW)/mrigal_aff_`echo $$corner | tr A-Z a-z`.lib" \
 	    $(eco_env) FLOW_CORNER=$$corner $(PNR_RUN) flow/common/stage_views.tcl || exit 1; \
 	done
+
+# The [frozen] table of the ECO's sign-off configuration, from the cells that the stage removed
+eco-frozen-table: eco-flits
+	@python3 scripts/eco_frozen_table.py $(ECO_FLOW)/removed_cells.txt signoff/mrigal_aff_eco.frozen.toml
+	@git diff --quiet -- signoff/mrigal_aff_eco.frozen.toml 2>/dev/null || \
+	  echo "== signoff/mrigal_aff_eco.frozen.toml differs from the committed table"
+
+# The figure scripts of make signoff on the ECO'd top, with the patched RTL and
+# bench, in folders of their own. The bad copies of test-sim-gates edit the
+# frozen port RTL, which the patch leaves as it is.
+ECO_CHECKS := build/checks_eco
+ECO_CHECK_VARS = CHECK_BUILD=$(ECO_CHECKS) CHECK_TOP_FLOW=$(ECO_FLOW) CHECK_TOP_VIEWS=eco-views \
+  HANDOFF_SDC=build/handoff_sdc_eco
+ECO_TB_VARS = TB_BUILD=build/tb_eco TB_GATES_BUILD=build/tb_gates_eco \
+  TB_RTL="$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv))) sim/macros/fakeram7_64x256.sv" \
+  TB_BENCH="$(addprefix $(ECO_SRC)/,$(TB_BENCH))" TB_GATES_CHECKS=$(ECO_SRC)/tb/aff_tb_gates.sv
+ECO_FIGURES := check-flat-timing check-clocks check-clocks-aff_port check-clocks-aff_release check-interface-timing \
+  check-handoff-sdc test-check-handoff-sdc check-cells check-scan sim-gates test-sim-gates \
+  check-reset-x check-reset-x-4state-netlists \
+  test-checks test-check-reset-x-4state test-check-floorplan test-abstract check-chains test-check-chains
+
+.PHONY: eco-figures
+eco-figures: eco-gds eco-views
+	@status=0; \
+	for check in $(ECO_FIGURES); do \
+	  echo "== $$check on the ECO'd top"; \
+	  if [ $$check = test-sim-gates ]; then \
+	    $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || status=1; \
+	  else \
+	    $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_TB_VARS) $$check || status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -197,10 +197,12 @@ test-abstract:
 check-chains: final-aff_port final-aff_release final-mrigal_aff
 	@status=0; \
 	for level in $(FLOW_LEVELS); do \
-	  echo "== check_floorplan on the routed $$level"; \
-	  $(call flow_env,$$level) FLOW_DB=$(FLOW_BUILD)/$$level/final.odb FLOW_ROUTED=1 $(PNR_RUN) \
-	    scripts/check_floorplan.tcl > $(FLOW_BUILD)/$$level/logs/check_chains.log 2>&1 || status=1; \
-	  grep "^PASS\|^FAIL\|^NOTE\|^  \|chain .* flops" $(FLOW_BUILD)/$$level/logs/check_chains.log; \
+	  folder=$(FLOW_BUILD)/$$level; \
+	  if [ $$level = mrigal_aff ]; then folder=$(CHECK_TOP_FLOW); fi; \
+	  echo "== check_floorplan on the routed $$level in $$folder"; \
+	  $(call flow_env,$$level) FLOW_DB=$$folder/final.odb FLOW_ROUTED=1 $(PNR_RUN) \
+	    scripts/check_floorplan.tcl > $$folder/logs/check_chains.log 2>&1 || status=1; \
+	  grep "^PASS\|^FAIL\|^NOTE\|^  \|chain .* flops" $$folder/logs/check_chains.log; \
 	done; \
 	exit $$status
 

@@ -7,7 +7,7 @@ foreach part {grid report scan} {
 }
 source $flow_root/flow/$level/setup.tcl
 source $flow_root/flow/mrigal_aff/eco_procs.tcl
-file delete {*}[glob -nocomplain $out/figures_*.txt]
+file delete {*}[glob -nocomplain $out/figures_eco*.txt]
 
 # Load the released top
 read_views {SS FF}
@@ -43,15 +43,18 @@ set removed [remove_dead_logic $old_nets]
 record_figure eco cones_cells_added [llength $new_cells]
 record_figure eco cones_registers_added [llength $new_registers]
 record_figure eco cones_cells_removed [llength $removed]
-foreach name $removed {
-  puts "eco: removed [lindex $name 0] ([lindex $name 1])"
+set file [open $out/removed_cells.txt w]
+foreach entry $removed {
+  puts "eco: removed [lindex $entry 0] ([lindex $entry 1])"
+  puts $file [lindex $entry 0]
 }
+close $file
 
 # Place the new cells where their nets pull them, the notice registers at the
 # release's notice pins
 set anchors [dict create]
 foreach name $new_registers {
-  if {[regexp {^u_control\.accept_q\[(\d)\]} $name -> link]} {
+  if {[regexp {^u_control\.accept_q\\?\[(\d)\\?\]} $name -> link]} {
     set pin [[block] findITerm "u_release/wn${link}_valid"]
     if {$pin eq "NULL"} {
       set pin [[[block] findInst u_release] findITerm "wn${link}_valid"]
@@ -125,38 +128,39 @@ report_moved $start_cells first_legalization
 check_placement -verbose
 
 # Stitch each group into the chain of its leaf's neighbour, with the scan
-# enables of their neighbours
+# enables through a buffer of its own from that neighbour's enable net
 foreach group $groups {
   stitch_group $group
 }
-connect_scan_enables $new_registers $start_cells
 
-# Repair slew, setup and hold on what changed, with every start cell untouched
+# Repair slew, setup and hold on what changed, with every start cell locked and
+# untouched
 mark_start_cells $start_cells 1
 lock_start_cells $start_cells
-estimate_parasitics -placement
-repair_design
-report_moved $start_cells repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_buffering
-report_moved $start_cells setup_repair
 set before [dict create]
 foreach inst [[block] getInsts] {
   dict set before [$inst getName] 1
 }
+# Keep a fifth of each slew and load limit in hand for the routes, which run
+# longer than the placement's estimate where the new cells' nets reach the
+# crowded band under the ports
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_buffering
+set hold_before [dict create]
+foreach inst [[block] getInsts] {
+  dict set hold_before [$inst getName] 1
+}
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -skip_cell_moves
 set_dont_use [get_lib_cells $hold_delay_cells]
-report_moved $start_cells hold_repair
-lassign [new_cells $before] hold_cells hold_area
-record_figure eco hold_cells_added $hold_cells
-record_figure eco hold_cell_area_added_um2 [format %.1f $hold_area]
 detailed_placement -max_displacement {200 100}
-unlock_start_cells $start_cells
-report_moved $start_cells second_legalization
-mark_start_cells $start_cells 0
+report_moved $start_cells placement_repair
 report_corner_timing eco_placed
 
 # Route the changed nets again
+unlock_start_cells $start_cells
+mark_start_cells $start_cells 0
 set touched [changed_nets $start_nets]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
@@ -168,6 +172,13 @@ connect_supplies
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_timing eco_grt
+lassign [new_cells $before] repair_cells repair_area
+lassign [new_cells $hold_before] hold_cells hold_area
+record_figure eco repair_cells_added $repair_cells
+record_figure eco hold_cells_added $hold_cells
+record_figure eco hold_cell_area_added_um2 [format %.1f $hold_area]
+
+# Route in detail
 detailed_route -output_drc $out/eco_drc.rpt -verbose 1
 report_moved $start_cells detailed_route
 

@@ -40,6 +40,20 @@ proc changed_nets {start_nets} {
   return $changed
 }
 
+# A netlist name as the database keeps it, brackets escaped, since a register's
+# index is part of its name
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "eco: the database has no instance $name"
+  }
+  return $inst
+}
+
 # The database net that an edit list names
 proc edit_net {reference} {
   global tie_high tie_low
@@ -63,11 +77,7 @@ proc edit_net {reference} {
     }
     reg - part {
       regexp {^(.*):([^:]+)$} $rest -> inst_name pin
-      set inst [[block] findInst $inst_name]
-      if {$inst eq "NULL"} {
-        error "eco: the database has no instance $inst_name"
-      }
-      return [pin_net $inst $pin]
+      return [pin_net [find_inst $inst_name] $pin]
     }
     port {
       # Take the port's net behind its input buffer, where it has one
@@ -121,18 +131,17 @@ proc apply_edits {path} {
       register {
         regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $second -> base suffix
         set twin [$db findMaster [dict get $scan_twins $base]_$suffix]
-        odb::dbInst_create [block] $twin $name
-        lappend new_registers $name
+        odb::dbInst_create [block] $twin [db_name $name]
+        lappend new_registers [db_name $name]
       }
       connect {
-        set inst [[block] findInst $name]
-        [$inst findITerm $second] connect [edit_net $third]
+        [[find_inst $name] findITerm $second] connect [edit_net $third]
       }
       clock {
-        dict set clocks $name $third
+        dict set clocks [db_name $name] $third
       }
       rewire {
-        set iterm [[[block] findInst $name] findITerm $second]
+        set iterm [[find_inst $name] findITerm $second]
         lappend old_nets [$iterm getNet]
         $iterm disconnect
         $iterm connect [edit_net $third]
@@ -509,7 +518,7 @@ proc stitch_group {group} {
     set left [lreplace $left $best $best]
   }
 
-  # Splice it in, with each flop's enable on the chained flop's enable net
+  # Splice it in
   set scan_in [$target findITerm SI]
   set net [$scan_in getNet]
   $scan_in disconnect
@@ -518,6 +527,23 @@ proc stitch_group {group} {
     set net [pin_net $inst QN]
   }
   $scan_in connect $net
+
+  # Drive the group's scan enables by a buffer on the chained flop's enable net
+  set index [llength [lsearch -all -glob [lmap inst [[block] getInsts] {$inst getName}] eco_scan_enable_buffer_*]]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_scan_enable_buffer_$index]
+  [$buffer findITerm A] connect [[$target findITerm SE] getNet]
+  set enable [odb::dbNet_create [block] eco_scan_enable_$index]
+  [$buffer findITerm Y] connect $enable
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $order {
+    [$inst findITerm SE] connect $enable
+    lassign [inst_center $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $buffer setLocation [dbu [expr {$sum_x / [llength $order]}]] [dbu [expr {$sum_y / [llength $order]}]]
+  $buffer setPlacementStatus PLACED
   puts "eco: [llength $order] flops spliced into chain [dict get $chain_flops [$target getName]] ahead of [$target getName]"
 }
 

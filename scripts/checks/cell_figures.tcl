@@ -25,7 +25,7 @@ proc figure {name value} {
 
 # Read the stage that every level has reached
 set stage $::env(CHECK_STAGE)
-set database $::env(FLOW_BUILD)/$level/$stage.odb
+set database $::env(FLOW_OUT)/$stage.odb
 if {![file exists $database]} {
   verdict cells/$level 0 "$database is missing"
   exit 1

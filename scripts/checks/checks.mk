@@ -16,7 +16,12 @@ CHECK_ROUTED := $(and $(wildcard $(FLOW_BUILD)/aff_port/final.odb),$(wildcard $(
 CHECK_STAGE ?= $(if $(CHECK_ROUTED),final,place)
 CHECK_DATA = $(CHECK_BUILD)/data/$(CHECK_STAGE)
 
-check_env = env FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1)
+# The top's folder and views, which the ECO's checks point at its own
+CHECK_TOP_FLOW ?= $(FLOW_BUILD)/mrigal_aff
+CHECK_TOP_VIEWS ?= views-mrigal_aff
+check_level_dir = $(if $(filter mrigal_aff,$(1)),$(CHECK_TOP_FLOW),$(FLOW_BUILD)/$(1))
+
+check_env = env FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_LEVEL=$(1) FLOW_OUT=$(call check_level_dir,$(1))
 
 .PHONY: check-data check-flat-timing check-clocks check-cells check-scan check-reset-x test-checks \
   $(addprefix check-clocks-,aff_port aff_release)
@@ -27,6 +32,12 @@ $(CHECK_BUILD)/data/final/%.spef: $(FLOW_BUILD)/%/final.odb $(CHECK_SCRIPTS)/par
 	@echo "== parasitics of $*, extracted from the routed database"
 	@$(call check_env,$*) CHECK_OUT=$(@D) CHECK_STAGE=final $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/parasitics.tcl \
 	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(CHECK_BUILD)/data/final/mrigal_aff.spef: $(CHECK_TOP_FLOW)/final.odb $(CHECK_SCRIPTS)/parasitics.tcl
+	@mkdir -p $(@D)
+	@echo "== parasitics of mrigal_aff, extracted from $(CHECK_TOP_FLOW)/final.odb"
+	@$(call check_env,mrigal_aff) CHECK_OUT=$(@D) CHECK_STAGE=final $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/parasitics.tcl \
+	  > $(@D)/mrigal_aff.log 2>&1 || { tail -20 $(@D)/mrigal_aff.log; exit 1; }
 
 $(CHECK_BUILD)/data/place/%.spef: $(FLOW_BUILD)/%/place.odb $(CHECK_SCRIPTS)/parasitics.tcl
 	@mkdir -p $(@D)
@@ -210,12 +221,12 @@ check_interface_env = env FLOW_ROOT=$(CURDIR) CHECK_DATA=$(CHECK_DATA) CHECK_VIE
 
 .PHONY: check-interface-timing test-check-interface-timing
 
-check-interface-timing: check-data views-mrigal_aff
+check-interface-timing: check-data $(CHECK_TOP_VIEWS)
 	@mkdir -p $(CHECK_INTERFACE)
 	@echo "== interface timing of the top's views against flat timing on $(CHECK_STAGE) data, SS and FF"
 	@status=0; jobs=; \
 	for corner in SS FF; do \
-	  $(call check_interface_env,$(FLOW_BUILD)/mrigal_aff,$(CHECK_INTERFACE)) CHECK_CORNER=$$corner \
+	  $(call check_interface_env,$(CHECK_TOP_FLOW),$(CHECK_INTERFACE)) CHECK_CORNER=$$corner \
 	    $(CHECK_TIMER) $(CHECK_SCRIPTS)/interface_timing.tcl > $(CHECK_INTERFACE)/$$corner.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
@@ -224,7 +235,7 @@ check-interface-timing: check-data views-mrigal_aff
 	  echo "== $$corner"; grep -h '^FAIL\|^FIGURE\|^interface_timing' $(CHECK_INTERFACE)/$$corner.log; \
 	done; \
 	[ $$status -eq 0 ] || exit 1; \
-	$(call check_interface_env,$(FLOW_BUILD)/mrigal_aff,$(CHECK_INTERFACE)) CHECK_STEP=table \
+	$(call check_interface_env,$(CHECK_TOP_FLOW),$(CHECK_INTERFACE)) CHECK_STEP=table \
 	  $(CHECK_TIMER) $(CHECK_SCRIPTS)/interface_timing.tcl > $(CHECK_INTERFACE)/table.log 2>&1; \
 	status=$$?; \
 	grep -h '^FAIL\|^interface_timing' $(CHECK_INTERFACE)/table.log; \
@@ -232,10 +243,10 @@ check-interface-timing: check-data views-mrigal_aff
 
 # An SS view with a line that the reader can't parse
 test-checks: test-check-interface-timing
-test-check-interface-timing: views-mrigal_aff
+test-check-interface-timing: $(CHECK_TOP_VIEWS)
 	@mkdir -p $(CHECK_TEST)/interface/views
-	@cp $(FLOW_BUILD)/mrigal_aff/mrigal_aff_ff.lib $(CHECK_TEST)/interface/views/
-	@sed '0,/timing_type : setup_rising;/s//timing_type setup_rising;/' $(FLOW_BUILD)/mrigal_aff/mrigal_aff_ss.lib \
+	@cp $(CHECK_TOP_FLOW)/mrigal_aff_ff.lib $(CHECK_TEST)/interface/views/
+	@sed '0,/timing_type : setup_rising;/s//timing_type setup_rising;/' $(CHECK_TOP_FLOW)/mrigal_aff_ss.lib \
 	  > $(CHECK_TEST)/interface/views/mrigal_aff_ss.lib
 	$(call check_expect_failure,interface timing with a broken line in the SS view,$(CHECK_TEST)/interface/SS.log,^FAIL interface_timing/ss unparsed line,\
 	  $(call check_interface_env,$(CHECK_TEST)/interface/views,$(CHECK_TEST)/interface) CHECK_CORNER=SS \

@@ -13,7 +13,7 @@ read_views
 set stage $::env(CHECK_STAGE)
 if {$stage eq "final"} {
   puts "parasitics: $level, extracting from the routed database"
-  read_db $::env(FLOW_BUILD)/$level/final.odb
+  read_db $::env(FLOW_OUT)/final.odb
 
   # Extract a layout with shorts all the same, so that its timing can still
   # be read, and leave a note that every timer script repeats.
@@ -28,7 +28,7 @@ if {$stage eq "final"} {
   write_spef $check_out/$level.spef
 } else {
   puts "parasitics: $level, estimating from placement (no routed database yet)"
-  read_db $::env(FLOW_BUILD)/$level/place.odb
+  read_db $::env(FLOW_OUT)/place.odb
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement -spef_file $check_out/$level.spef
 }

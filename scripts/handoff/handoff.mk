@@ -1,6 +1,6 @@
 # Plain constraints for the hand-off
 
-HANDOFF_SDC := build/handoff_sdc
+HANDOFF_SDC ?= build/handoff_sdc
 HANDOFF_SCRIPTS := scripts/handoff
 HANDOFF_LEVELS := aff_port aff_release mrigal_aff
 HANDOFF_MODES := func shift
@@ -25,7 +25,7 @@ HANDOFF_TIMER := openroad -no_init -no_splash -threads 1 -exit
 define handoff_sessions
 	@mkdir -p $(2)
 	@echo $(HANDOFF_CASES) | xargs -n 1 -P $(HANDOFF_JOBS) sh -c '\
-	  if env FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DATA=$(HANDOFF_DATA) HANDOFF_CASE=$$0 \
+	  if env FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) HANDOFF_TOP_FLOW=$(CHECK_TOP_FLOW) HANDOFF_DATA=$(HANDOFF_DATA) HANDOFF_CASE=$$0 \
 	    HANDOFF_OUT=$(2) $(3) $(HANDOFF_TIMER) $(1) > $(2)/$$0.log 2>&1; then \
 	    grep -h "^session .*: setup\|^plain_sdc" $(2)/$$0.log; \
 	  else \
@@ -58,7 +58,7 @@ test-check-handoff-sdc:
 	  { echo "== no link budget of 570 ps to move: FAILED"; exit 1; }
 	@diff $(HANDOFF_SDC)/aff_port.func.ss.sdc $(HANDOFF_TEST)/aff_port.func.ss.sdc | grep '^>' | sed 's/ -clock.* \[get_ports/ ... [get_ports/'
 	$(call check_expect_failure,plain SDC comparison with one link budget moved,$(HANDOFF_TEST)/compare.log,^FAIL handoff_sdc/figures/aff_port/func/ss,\
-	  { env FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DATA=$(HANDOFF_DATA) HANDOFF_CASE=aff_port.func.ss \
+	  { env FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) HANDOFF_TOP_FLOW=$(CHECK_TOP_FLOW) HANDOFF_DATA=$(HANDOFF_DATA) HANDOFF_CASE=aff_port.func.ss \
 	    HANDOFF_OUT=$(HANDOFF_TEST) HANDOFF_SDC=$(HANDOFF_TEST)/CASE.sdc $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/session.tcl \
 	    > $(HANDOFF_TEST)/session.log 2>&1 && \
 	  $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/compare_sdc.py --source $(HANDOFF_SDC)/source \

@@ -21,6 +21,9 @@ source $root/flow/common/platform.tcl
 # Check that the layout and its parasitics are the routed ones, and that the
 # parasitics were extracted after the layout was written
 set def $flow_build/$level/final.def
+if {$level eq "mrigal_aff" && [info exists ::env(HANDOFF_TOP_FLOW)]} {
+  set def $::env(HANDOFF_TOP_FLOW)/final.def
+}
 set spef $data/$level.spef
 foreach file [list $def $spef $data/$level.source $sdc] {
   if {![file exists $file]} {
