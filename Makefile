@@ -34,7 +34,8 @@ help:
 	@echo "make ci-flow       the port partition through placement, its checks and its proof"
 	@echo "make place-LEVEL   one level through placement (LEVEL: $(LEVELS))"
 	@echo "make gds-LEVEL     one level through routing to its GDS"
-	@echo "make signoff       every level to GDS, the sign-off command and the own figure scripts"
+	@echo "make signoff       every level to GDS, the ECO, the sign-off command and the own figure scripts"
+	@echo "make eco-final     release 1.2's top: the ECO on release 1.1's routed top"
 	@echo "make handoff       the hand-off views of every level, in build/handoff"
 	@echo "make handoff-sdc   plain SDC of every level, mode and corner, in build/handoff_sdc"
 
@@ -59,56 +60,69 @@ early: place-aff_port synth-aff_release synth-mrigal_aff
 	  $(SIGNOFF) run signoff/$$level.toml --early build/flow/$$level/synth.v --out build/signoff/$$level.early || exit 1; \
 	done
 
-# Every step of continuous integration, with a count at the end
+# Every step of continuous integration, with a count at the end. The ECO's
+# bench on the patched copy runs beside the other steps, on four jobs.
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build/logs
+	@$(MAKE) --no-print-directory eco-bench ECO_BENCH_JOBS=4 > build/logs/ci_eco_bench.log 2>&1 & eco=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== ci step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== ci step $$step FAILED"; fi; \
 	done; \
+	echo "== ci step eco-bench, run beside the others"; \
+	if wait $$eco; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== ci step eco-bench FAILED"; fi; \
+	cat build/logs/ci_eco_bench.log; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every level from the sources to GDS, then the sign-off command at every level,
-# partitions first, and the project's own figure scripts
-signoff: gds-aff_port gds-aff_release gds-mrigal_aff
+# Every level from the sources to GDS, release 1.1's top and then the ECO that
+# makes release 1.2's, then the sign-off command at every level, partitions
+# first, and the project's own figure scripts on both tops
+signoff: gds-aff_port gds-aff_release gds-mrigal_aff eco-gds eco-views
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) mrigal_aff_eco; do \
 	  echo "== signoff: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level.full || status=1; \
 	done; \
 	for check in check-flat-timing check-clocks check-clocks-aff_port check-clocks-aff_release check-interface-timing \
 	  check-handoff-sdc test-check-handoff-sdc check-cells check-scan sim-gates test-sim-gates \
 	  check-reset-x check-reset-x-4state-netlists \
-	  test-checks test-check-reset-x-4state test-check-floorplan test-abstract check-chains test-check-chains; do \
+	  test-checks test-check-reset-x-4state test-check-floorplan test-abstract check-chains test-check-chains \
+	  eco-figures check-flits-wrap test-check-flits-wrap; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-# Hand-off views of every level in one folder, with their checksums
+# Hand-off views of every level in one folder, with their checksums: release
+# 1.2's top from the ECO, and the partitions as released. The checks and plain
+# SDC come from the ECO's check folders, which time the partitions in it.
 HANDOFF := build/handoff
-handoff: gds-aff_port gds-aff_release gds-mrigal_aff views-aff_port views-aff_release views-mrigal_aff check-data \
-  check-clocks check-clocks-aff_port check-clocks-aff_release check-interface-timing check-handoff-sdc
+handoff: gds-aff_port gds-aff_release views-aff_port views-aff_release eco-gds eco-views
+	@for check in check-data check-clocks check-clocks-aff_port check-clocks-aff_release \
+	  check-interface-timing check-handoff-sdc scan-order; do \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || exit 1; \
+	done
 	@rm -rf $(HANDOFF)
 	@for level in $(LEVELS); do \
+	  case $$level in mrigal_aff) folder=$(ECO_FLOW);; *) folder=$(FLOW_BUILD)/$$level;; esac; \
 	  mkdir -p $(HANDOFF)/$$level/clocks; \
-	  cp $(FLOW_BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp $(FLOW_BUILD)/$$level/final.def $(HANDOFF)/$$level/$$level.def && \
-	  cp $(FLOW_BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp $(CHECK_BUILD)/data/final/$$level.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp $(call handoff_sdc_files,$$level) $(HANDOFF)/$$level/ && \
-	  cp $(FLOW_BUILD)/$$level/final_clock_*.rpt $(HANDOFF)/$$level/clocks/ || exit 1; \
-	done
-	@for level in $(LEVELS); do \
-	  cp $(FLOW_BUILD)/$$level/$$level.lef $(foreach corner,ss tt ff,$(FLOW_BUILD)/$$level/$${level}_$(corner).lib) \
-	    $(HANDOFF)/$$level/ || exit 1; \
+	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $$folder/final.def $(HANDOFF)/$$level/$$level.def && \
+	  cp $$folder/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $(ECO_CHECKS)/data/final/$$level.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),build/handoff_sdc_eco/$$level.$(mode).$(corner).sdc)) \
+	    $(HANDOFF)/$$level/ && \
+	  cp $$folder/final_clock_*.rpt $(HANDOFF)/$$level/clocks/ && \
+	  cp $$folder/$$level.lef $(foreach corner,ss tt ff,$$folder/$${level}_$(corner).lib) $(HANDOFF)/$$level/ && \
+	  cp build/scan_order_eco/$$level.scan_chains.txt $(HANDOFF)/$$level/ || exit 1; \
 	done
 	@for level in aff_port aff_release; do \
-	  cp $(CHECK_BUILD)/clocks_$$level/clock_$${level}_*.txt $(HANDOFF)/$$level/clocks/ || exit 1; \
+	  cp $(ECO_CHECKS)/clocks_$$level/clock_$${level}_*.txt $(HANDOFF)/$$level/clocks/ || exit 1; \
 	done
-	@cp $(CHECK_BUILD)/clocks/clock_mrigal_aff_*.txt $(HANDOFF)/mrigal_aff/clocks/
-	@cp $(CHECK_BUILD)/interface/interface_table.txt $(HANDOFF)/mrigal_aff/
+	@cp $(ECO_CHECKS)/clocks/clock_mrigal_aff_*.txt $(HANDOFF)/mrigal_aff/clocks/
+	@cp $(ECO_CHECKS)/interface/interface_table.txt $(HANDOFF)/mrigal_aff/
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "== hand-off views of $(LEVELS) in $(HANDOFF), checksums in $(HANDOFF)/SHA256SUMS"
+	@echo "== hand-off views of $(LEVELS) in $(HANDOFF), release 1.2's top from $(ECO_FLOW), checksums in $(HANDOFF)/SHA256SUMS"

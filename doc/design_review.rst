@@ -12,7 +12,10 @@ first layouts. U1 to U7 come from a reading of the first scan-order change (comm
 d34a77c, run record Scan order on the clock tree) by one reviewer who was given the
 requirements, the plan, this review and the change, and who read the code and the
 placed and clock-tree DEFs of that build; run E is the figure scripts on the layouts of
-commit 2416281. The table keeps each
+commit 2416281. V1 to V12 come from a reading of the Link flit counters ECO plan for
+release 1.2 by one reviewer who was given the requirements, the specification, the
+Mrigal-AFF interface and that plan alone; V13 and V14 were found by the testbench of the
+patched copy; run F is the figure scripts on the ECO'd top. The table keeps each
 failing case with its fix, as the Mrigal-AFF specification and the Mrigal-AFF
 interface now state it, and the runs that cover it with their result.
 
@@ -412,3 +415,113 @@ frozen RTL.
      - Minor
      - Not changed.
      - Open
+   * - V1
+     - A core reset clears the counts, but the APB copy is loaded only by a snapshot, so
+       a read soon after a core reset began can return the count from before it, while
+       the register table gave a reset value of 0.
+     - Major
+     - The status handshake has no core reset and keeps running, so the copy shows 0
+       within one snapshot. The interface now gives no reset value for the register and
+       states that a read within the snapshot's age of a core reset can show the count
+       from before it, as for the other status registers. The specification's reset
+       table said that both acknowledges fall with the core reset; only the control
+       acknowledge does.
+     - Bench run ``resets`` of the patched copy: a count read starts in the first APB
+       cycle after each of four core resets, four APB resets and both together.
+       Passed
+   * - V2
+     - A new flop hung on the nearest leaf could land on a partition's clock pin net or
+       beside a synchronizer, moving the release's clock pin and ``sc_ready``'s margin.
+     - Major
+     - New flops are clocked from a branch of their own, copied below the tree's second
+       level; a notice register joins a leaf that drives only the top's own chained
+       rising-edge flops and no register station.
+     - Run F: the release's clock pin at 311.9 ps before and after (SS), ``sc_ready``
+       budget in flat timing, in the run record Link flit counters ECO
+   * - V3
+     - Placed by its nets, the notice register could sit far from the notice net and
+       leave a long stub on the port-to-release notice path.
+     - Moderate
+     - Each notice register is anchored at the release's notice pin, and takes its
+       notice through a delay cell for the port's hold budget.
+     - Run F: every port's write-notice budgets in flat timing at SS and FF
+   * - V4
+     - Copying whole cones could push the added cells past 2,000.
+     - Moderate
+     - Setup repair only sizes cells, the gates of the changed read-data cones stand
+       beside the APB block's registers, where they need fewer repair buffers, and the
+       goal counts cells as sign-off's ``frozen`` check does, without fill.
+     - The ECO's sign-off run: ``cells_added`` within its goal
+   * - V5
+     - Fill put back before repair leaves repair no sites, and fill redone afterwards
+       loses the start's names.
+     - Moderate
+     - Fill stays out through repair and routing and is put back by name at the end.
+     - The ECO's sign-off run: ``frozen`` passes with fill left out of its count
+   * - V6
+     - A sweep of every cell that drives nothing would remove taps and fill.
+     - Moderate
+     - The sweep starts only from the nets that the changed registers left.
+     - The ECO stage's list of removed cells, every one a gate of the old read-data,
+       ready or error cones
+   * - V7
+     - A fallback clock buffer would make its flops late and their scan links cross
+       branches.
+     - Moderate
+     - Every group has its own leaf copy on the new branch, and no fallback exists.
+     - Run F: clock insertion and skew
+   * - V8
+     - Eight more sinks on a start leaf would make its start flops later, against the
+       top's hold of +8.8 ps at FF.
+     - Moderate
+     - No start leaf takes more than one new flop (a notice register); the branch adds
+       one buffer input on a second-level net.
+     - Run F: the mean clock arrival of each block of registers before and after
+   * - V9
+     - New flops under new names would not pair with the RTL's registers in the
+       equivalence check.
+     - Moderate
+     - New registers keep the synthesized netlist's names, brackets escaped as in the
+       rest of the database.
+     - The ECO's sign-off run: ``equiv`` and ``rtl``
+   * - V10
+     - A carry into the upper bytes needs 65,536 flits, and the wrap 2^32, beyond any
+       run of the bench.
+     - Moderate
+     - A proof on the patched RTL: each count's next value is the count plus its notice
+       modulo 2^32, the wrap included, and a reset clears it.
+     - ``make check-flits-wrap`` passes; ``make test-check-flits-wrap`` fails it on
+       two broken counters. Passed
+   * - V11
+     - The plan's 68.1 ps for the byte-wise carry did not agree with its own ripple
+       figures.
+     - Minor
+     - Synthesis chains the lower bytes' carry terms into each other, so the counter
+       stays the ECO's longest new path; the run record names it with its slack.
+     - The ECO's sign-off run: ``slack``
+   * - V12
+     - The chains grow, and the checks of chain length and order must hold the new ones.
+     - Moderate
+     - The plan states the new chain lengths, and the chain rules run on the ECO'd top.
+     - Run F: ``make check-chains`` and the scan shift simulation
+   * - V13
+     - The interface gave the status snapshot's age as about eight ``pclk`` cycles. A
+       snapshot dropped after a control write makes it up to fifteen, and two control
+       writes less than twenty cycles apart up to twenty-one; the bench's ten-cycle rule
+       failed on the final netlist.
+     - Moderate
+     - The interface now gives the age exactly: at most nine cycles, six more for each
+       dropped snapshot, and the status wait after an APB reset at most seven cycles.
+       The design is unchanged from release 1.1.
+     - Bench run ``resets`` of the patched copy: 48 ``LINK_EN`` rewrites at random
+       phases, each followed by count reads. Passed; two writes closer than twenty
+       cycles are not exercised
+   * - V14
+     - The cones first reused nets of the frozen synthesized netlist by name, which
+       repair had rebuilt, and then nets that matched on even random patterns only:
+       the final netlist returned wrong status bits in gate simulation.
+     - Serious
+     - Registers are compared against the routed database's own netlist, on patterns
+       whose inputs lean towards one or zero as well, and the cones are copied whole,
+       with no net reused.
+     - The ECO's sign-off run: ``gatesim``, ``equiv`` and ``rtl``

@@ -70,18 +70,23 @@ and a drop or a flit in reset does not.
 
 Each notice net gains one flop input, so the notice paths between the ports and the
 release keep their shares (partition budgets: 120 ps in the top, the port's output
-budget of 550 ps). The notice register sits beside the net, and the path from it to
-the counters has a full cycle. Each count is added byte by byte with the carry into a
-byte taken from all lower bytes at once: with a plain 32-bit adder, synthesis built a
-ripple carry that missed the clock by 16.8 ps on its own estimate, and byte by byte it
-has 68.1 ps to spare there.
+budget of 550 ps). The notice register of link N is placed at the release's
+``wnN_valid`` pin, the end of the notice net, so that the net gains only a stub there,
+and the path from it to the counters has a full cycle. Each count is added byte by byte
+with the carry into a byte taken from all lower bytes: with a plain 32-bit adder,
+synthesis built a ripple carry that missed the clock by 16.8 ps on its own estimate,
+and byte by byte it has 68.1 ps to spare there. Synthesis still chains the carry
+terms of the lower bytes into each other, so the counter is the ECO's longest new
+path.
 
 The new snapshot field crosses into ``pclk`` like the rest of the snapshot. It is
 loaded on the rising synchronized request, held while the acknowledge is high, and
 captured in the APB domain on the synchronized acknowledge (crossing scheme
 ``qualified``, with ``u_control.sts_flits`` added to its list). The status read waits
 after an APB reset exactly as for ``LAST_TAGN``, because the decode marks the new
-offsets as status.
+offsets as status. The status handshake has no core reset and keeps running while the
+core is in reset, so the shadow shows a count of 0 within one snapshot of the start of
+a core reset.
 
 Synthesis of the patched top (``make synth-eco``, the frozen top's script and
 constraints) gives 7,750 cells against 6,286, and 3,062 registers against 2,674. Its
@@ -91,61 +96,101 @@ From netlist to database
 ------------------------
 
 No tool computes a functional patch, so the ECO stage (``flow/mrigal_aff/eco_flits.tcl``,
-``make eco-mrigal_aff``) brings the patched logic into the routed database register by
-register:
+``make eco-flits``) brings the patched logic into the routed database register by
+register. ``scripts/eco_cones.py`` (``make eco-cones``) writes the edits:
 
-1. Every register of the patched netlist is compared with the frozen top's synthesized
-   netlist by the structure of its input cone, traced back to registers, ports and
-   partition pins. A register is new when the frozen netlist lacks it, and changed
-   when its cone differs. The rest keep the gates of the routed database.
-2. The cone of each new or changed register is taken from the patched netlist. Its
-   gates are created in the database under new names, its inputs are joined to the
-   database's nets (a register's output by the register's name, a top input behind the
-   port's input buffer, a partition's output pin on the pin's net), and each changed
-   register's data input is moved to the new cone.
-3. Gates of the database that then drive nothing are removed, repeatedly, and listed.
-4. The new flops become scan flops, with their enable on the scan enable's buffer tree.
+1. Every net of the released top's routed netlist and of the patched synthesized
+   netlist is simulated on 131,072 patterns, with the same pattern on each register
+   output, top input and partition output pin in both. The patterns come in eight
+   blocks whose inputs are one with a probability from 1/32 to 31/32, because a decode
+   or a wide AND differs from its neighbours only where most inputs agree. A register
+   is new when the routed netlist lacks it, and changed when its data input differs on
+   any pattern. This finds the 388 new registers and 34 changed ones:
+   ``u_apb.prdata_q``, ``u_apb.pready_q`` and ``u_apb.pslverr_q``, whose decode now
+   knows the new offsets. The other 2,646 registers keep their gates. The routed
+   netlist is the reference, not the frozen synthesized one, because repair rebuilt
+   some of the synthesized logic under the same net names.
+2. The cones of the new and changed registers are copied whole from the patched
+   netlist, 1,317 gates back to registers, top inputs and partition pins. Reusing the
+   routed netlist's nets that matched a cone's nets on every pattern saved 81 gates,
+   but gave read data that sign-off's equivalence check refused in up to 32 bits, so
+   no net is reused.
+3. The stage creates the gates under new names and the 388 registers under their
+   netlist names, as scan flops. A top input is joined behind its input buffer, and
+   each changed register's data input moves to its new cone.
+4. Gates that then drive nothing are removed, starting from the nets that the changed
+   registers left and going back while a gate's every output is unloaded: 513 gates
+   of the old read-data, ready and error cones.
 
-The proof that this is right is sign-off's own: ``equiv`` proves the ECO'd netlist
-equal to the patched synthesized netlist, and ``rtl`` to the patched RTL.
+A register that changes cell, a removed register or a changed top output or partition
+input stops the script, since the stage does not handle them. The proof that the edits
+are right is sign-off's own: ``equiv`` proves the ECO'd netlist equal to the patched
+synthesized netlist, and ``rtl`` to the patched RTL.
 
 Placement and clock
 -------------------
 
-Every cell of the released top stays where it is. The fill cells are taken out, the
-new cells are placed by global placement with every start cell locked and then
-legalized, and each fill cell whose place is still free is put back under its name.
-Gaps left by a removed fill cell get new fill. The start's fill cells that new cells
-displace are the only start cells removed besides the dead gates, and sign-off's
-``frozen`` check lists them under ``except``.
+Every start cell stays where it is, locked through legalization and repair, and
+marked untouched during repair so that no start cell is resized. The fill cells are
+taken out first. The notice registers are anchored at the release's notice pins. The
+other new cells are placed by repeated averaging over their nets, kept within a strip
+28 um wide along the release's west edge, beside the column of 32 leaf buffers of the
+top's ``clk`` tree that stands there, and spread evenly over that strip in the order
+that the averaging gave them. Left to their nets alone, they settled in the empty
+southwest corner, up to 100 um from any leaf of ``clk``. Detailed placement then
+legalizes them.
 
-Each new flop is clocked from a leaf net of the existing tree of its own clock: the
-leaf whose sinks lie nearest to the flop, so that the flop gets the arrival of its
-neighbours. A leaf takes at most eight new sinks, so that no leaf buffer's load grows
-by more than a few flop pins. No clock buffer moves or is resized. Should a flop find
-no leaf with room within reach, a clock buffer is added beside it on the nearest leaf's
-driver, and listed under ``except`` in the ``frozen`` table.
+Every register of the released top is clocked within a few ps of 448 ps at SS
+(midway between early and late), so that is the arrival that the new flops must get,
+and no start flop's arrival may move. The stage builds a branch for each clock: it
+copies the clock buffers between the tree's second level and the leaf buffer nearest
+to the new flops, each copy driving the next, and hangs the first copy on the second
+level's net beside its original, so that the start tree gains one buffer input and no
+wire there. The other copies stand at the new flops' centre, and each group of at most
+16 new flops, cut by location, gets a copy of the leaf buffer at its centre. Clock
+nets keep the tree's layers and rule. The ``clk`` branch is four copies and 16 leaves,
+the ``pclk`` branch one copy and 8 leaves. Each notice register, alone at a release
+pin, is one more sink of the nearest leaf that drives no register station, since the
+stations' hold against the ports' read data has the least room in the top.
+
+Three other ways were tried and measured in flat timing. Copies of the nearest leaf
+buffers on the leaves' own input nets put seven more loads on one net and clocked
+``u_station0`` 11.5 ps later. Copies of the whole branch placed beside their originals
+ran their nets alongside the originals' and clocked ``u_station0`` 4.7 ps later. Routed
+on M4 and M5 alone, the copied branch reached its flops 45 ps late.
+
+A notice register clocked at its leaf's arrival needs the notice about 22 ps later
+than port 0's budget gives it at SS, so each takes its notice through one delay cell.
 
 Scan
 ----
 
-The new ``clk`` flops join the top's chains 14 and 15, and the ``pclk`` flops chain 16,
-as their own flops do now. Each group of new flops on one leaf net is spliced into a
-chain after a flop of the same chain on that leaf, ordered along the location path, so
-that every new link joins two flops of one leaf and only one existing link per group is
-broken. The chains stay under 2,000 flops, no new scan port is added, and no chain ends
-on a synchronizer. The scan shift simulation flushes a pattern through every chain of
-the ECO'd top.
+The new flops of a branch are spliced into the chain of a chained flop on the leaf
+whose branch was copied, ahead of that flop: the flop's scan input net feeds the first
+new flop, and the last new flop feeds the chained flop. The new flops run group by
+group along a nearest-neighbour path that ends beside that leaf, and their scan
+enables come from the chained flop's enable net through a buffer for every 16 flops.
+Each notice register is spliced in the same way ahead of a chained flop of its own
+leaf. The ``clk`` flops join chains 14 and 15 and the ``pclk`` flops chain 16, every
+chain stays under 2,000 flops, no scan port is added and no chain ends on a
+synchronizer. The scan shift simulation flushes a pattern through every chain of the
+ECO'd top, and ``make check-chains`` holds the chains to the rules of the rest.
 
 Repair and routing
 ------------------
 
-Start cells are marked don't-touch during repair, so that setup, slew and hold repair
-size only new cells and add only new buffers. Repair runs at both corners on the
-placed estimate, then on the incremental global route, then on extracted wires after
-detailed routing, like the frozen flow's last stage. Only nets that are new, lost a
-pin or gained one are routed again. Fill and the supply connections are redone, and
-the stage writes its database, DEF, netlist, GDS and views beside the frozen top's, in
+Repair runs on the placement's estimate at both corners: design rules with a fifth of
+each slew and load limit kept in hand for the routes, setup by sizing only, then hold.
+A second round of design repair on the global routes added 2,733 cells and missed setup
+by 20.4 ps, because the global router holds no routes for the start nets, so it was
+dropped in favour of the margin. The nets that are new or whose pins changed lose their
+wires and are routed again, globally and in detail, the signal nets on M2 to M5 only:
+routed up to M7 as well, they ran beside the clock trunk on M6 and M7 and made it
+3.1 ps slower, and every partition's clock pin with it. The router still moves some
+wires of unchanged nets aside, clock nets among them, and sign-off's ``frozen`` check
+counts them (``nets_rerouted``). The start's fill is put back under its own names
+wherever its sites are still free, and the gaps get new fill. The stage writes
+``eco.odb``, and the frozen flow's final stage, views and GDS scripts write the rest in
 ``build/flow/mrigal_aff_eco``.
 
 Targets
@@ -176,11 +221,11 @@ no cell on the path to it, and the run record gives its arrival before and after
 Risks
 -----
 
-* The counters' carries are the longest new paths. Synthesis's estimate puts them
-  68 ps inside the clock, so the top's setup slack can fall from +115.1 ps.
-* The top's hold cells may take at most 1.0% of its cell area (0.78% in release 1.1,
-  about 4 um2 of room). New scan links join flops of one leaf, and the new crossing
-  paths are bounded by the crossing scheme, not by hold padding.
-* The status read decode changes the cones of ``u_apb.prdata_q``, ``u_apb.pslverr_q``
-  and ``u_apb.pready_q``. These are copied whole, so their old gates go dead and are
-  removed.
+* The counters' carries are the longest new paths, so the top's setup slack falls from
+  +115.1 ps at sign-off.
+* The top's hold cells may take at most 1.0% of its cell area (0.78% in release 1.1).
+  New scan links join flops of one branch, and the new crossing paths are bounded by the
+  crossing scheme, not by hold padding.
+* The ``pclk`` groups stand up to 71 um from the nearest ``pclk`` leaf, whose copies
+  drive them over that wire, so the new ``pclk`` flops are clocked later than their
+  neighbours. At 10 ns this costs no setup, and hold at their inputs is repaired.

@@ -647,7 +647,8 @@ APB registers
 
 APB3, 32-bit data, 12-bit byte address. Reads have no wait states, except that reads
 of the status registers wait after an APB reset until the first status snapshot has
-arrived (about five ``pclk`` cycles). Writes to the
+arrived. Such a read takes its data at most seven ``pclk`` cycles after ``presetn``
+rises, and ends at the next edge. Writes to the
 control registers (``WINDOW``, ``LINK_EN``, ``CREDIT_INIT``, ``ERROR``) cross into the
 core through a request/acknowledge handshake and end when the core has applied or
 refused them, after about four ``pclk`` cycles; a following write waits until the
@@ -714,9 +715,15 @@ core reset. Unmapped addresses read as 0.
 
 The read-only status (``ERROR``, ``CORE_STATE``, ``LINK_STATUSN``, ``LAST_TAGN``,
 ``LINK_FLITSN``) is a snapshot taken in the core and copied into the APB domain by a
-second handshake that runs continuously, so a read shows the core as it was at most
-about eight ``pclk`` cycles earlier. A control write updates the APB copy of the status
-at once, so a read that follows a write agrees with it.
+second handshake that runs continuously. The core takes a snapshot every six ``pclk``
+cycles, and the APB block holds each for six cycles from three cycles after it was
+taken. A read takes its data at the ``pclk`` edge before the one that ends it, and
+shows the core as it was at most nine ``pclk`` cycles before that edge. A snapshot that
+may predate a control write that ends while it is on its way is dropped, and each
+dropped snapshot adds six cycles to that age: after one control write a read can show
+the core as it was up to fifteen ``pclk`` cycles earlier, and control writes that end
+less than twenty cycles apart can drop two snapshots in a row. A control write updates
+the APB copy of the status at once, so a read that follows a write agrees with it.
 
 Flit counts
 ~~~~~~~~~~~
@@ -730,17 +737,18 @@ The count wraps from 2^32 - 1 to 0 and sets no error.
 
 A core reset clears every count in the core, and counting starts again once the core
 has left reset and software has enabled the link. Like the rest of the status, a read
-shows the count as the core held it at most about eight ``pclk`` cycles earlier, so a
-read within that time of the start of a core reset can still return the count from
-before the reset, and a read soon after a short core reset as well. An APB reset alone
+shows the count as the core held it up to nine ``pclk`` cycles earlier (fifteen after
+a control write), so a read within that time of the start of a core reset can still
+return the count from before the reset, and a read soon after a short core reset as
+well. An APB reset alone
 leaves the counts running. After it, reads of ``LINK_FLITSN`` wait for the first
 snapshot like those of the other status registers, and then return the running counts. A write to ``LINK_FLITSN`` gets
 ``apb_pslverr`` and changes nothing.
 
 A flit accepted at cycle t is counted in the core at cycle t+2, so a snapshot that is
-taken at cycle t+3 or later includes it. Since the snapshot is at most about eight
-``pclk`` cycles old, software that has stopped its upstream and waited ten ``pclk``
-cycles reads the final count, which then equals the number of flits that the upstream
+taken at cycle t+3 or later includes it. Software that has stopped its upstream and
+then waited sixteen ``pclk`` cycles, with no more than one control write ending in
+that time, reads the final count, which equals the number of flits that the upstream
 sent on an enabled link.
 
 Control writes

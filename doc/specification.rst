@@ -611,8 +611,8 @@ The clock periods are 0.889 ns (``clk``) and 10 ns (``pclk``).
        the core's request synchronizer (3 ``clk``)
      - 22.7 ns
    * - ``rst_n``
-     - The core's acknowledges fall with the reset (3.6 ns), and the APB side sees them
-       low through its synchronizers after two ``pclk`` edges (20 ns)
+     - The core's control acknowledge falls with the reset (3.6 ns), and the APB side sees it
+       low through its synchronizer after two ``pclk`` edges (20 ns)
      - 23.6 ns
    * - ``presetn``
      - The APB side clears its request at the next ``pclk`` edge (10 ns), the core's

@@ -4,24 +4,31 @@ ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SIGNOFF := signoff/mrigal_aff_eco.toml
+ECO_BENCH_JOBS ?= $(CI_JOBS)
 
 .PHONY: eco-sources eco-bench
 
 # Copy the frozen sources and apply every patch of eco/ to the copy, so that the
-# frozen RTL, bench and model stay as the lock holds them
+# frozen RTL, bench and model stay as the lock holds them. The copy is replaced
+# only when its content changes, so that runs reading it are not disturbed.
 eco-sources:
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb model sim $(ECO_SRC)/
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	@cp -r rtl tb model sim $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "== applying $$patch to $(ECO_SRC)"; \
-	  patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; \
+	  patch -s -d $(ECO_SRC).new -p1 < $$patch || exit 1; \
 	done
+	@if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then \
+	  rm -rf $(ECO_SRC).new; \
+	else \
+	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); \
+	fi
 
 # Sign-off groups that need only the sources, on the patched copy
 eco-bench: eco-sources
 	@echo "== signoff lock, design, bench: patched copy"
-	$(SIGNOFF) run $(ECO_SIGNOFF) --only lock,design,bench -j $(CI_JOBS) --out build/signoff/mrigal_aff_eco.bench
+	$(SIGNOFF) run $(ECO_SIGNOFF) --only lock,design,bench -j $(ECO_BENCH_JOBS) --out build/signoff/mrigal_aff_eco.bench
 
 # The ECO's build folder beside the frozen top's
 ECO_FLOW := $(FLOW_BUILD)/mrigal_aff_eco
@@ -48,12 +55,12 @@ ECO_TCL := $(FLOW_COMMON_TCL) flow/common/grid.tcl flow/common/report.tcl flow/c
 
 .PHONY: eco-cones eco-flits gds-eco views-eco
 
-# The cones of new and changed registers, against the frozen top's netlists
+# The cones of new and changed registers, against the released top's netlist
 eco-cones: synth-eco final-mrigal_aff
 	@$(FLOW_STAGE) mrigal_aff_eco/cones $(ECO_FLOW)/cones.stamp $(ECO_FLOW)/logs/cones.log \
-	  "scripts/eco_cones.py $(FLOW_BUILD)/mrigal_aff/synth.v $(ECO_FLOW)/synth.v $(FLOW_BUILD)/mrigal_aff/final.v" \
+	  "scripts/eco_cones.py $(ECO_FLOW)/synth.v $(FLOW_BUILD)/mrigal_aff/final.v" \
 	  "$(ECO_FLOW)/edits.txt" \
-	  python3 scripts/eco_cones.py --frozen $(FLOW_BUILD)/mrigal_aff/synth.v --patched $(ECO_FLOW)/synth.v \
+	  python3 scripts/eco_cones.py --patched $(ECO_FLOW)/synth.v \
 	  --database-netlist $(FLOW_BUILD)/mrigal_aff/final.v --lef $(ECO_CELL_LEFS) \
 	  --partition-lef $(FLOW_BLOCK_LEFS_mrigal_aff) --lib $(ECO_CELL_LIBS) --out $(ECO_FLOW)/edits.txt
 	@grep "^eco_cones: [0-9]" $(ECO_FLOW)/logs/cones.log
@@ -134,7 +141,7 @@ eco-frozen-table: eco-flits
 # frozen port RTL, which the patch leaves as it is.
 ECO_CHECKS := build/checks_eco
 ECO_CHECK_VARS = CHECK_BUILD=$(ECO_CHECKS) CHECK_TOP_FLOW=$(ECO_FLOW) CHECK_TOP_VIEWS=eco-views \
-  HANDOFF_SDC=build/handoff_sdc_eco
+  HANDOFF_SDC=build/handoff_sdc_eco SCAN_ORDER=build/scan_order_eco
 ECO_TB_VARS = TB_BUILD=build/tb_eco TB_GATES_BUILD=build/tb_gates_eco \
   TB_RTL="$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv))) sim/macros/fakeram7_64x256.sv" \
   TB_BENCH="$(addprefix $(ECO_SRC)/,$(TB_BENCH))" TB_GATES_CHECKS=$(ECO_SRC)/tb/aff_tb_gates.sv

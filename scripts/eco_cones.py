@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Functional patch of a netlist: the cones of new and changed registers.
 
-Reads the synthesized netlist of the frozen design and that of the patched design,
-finds every register that is new or whose input cone differs, and writes the cells
-and connections that bring those cones into the routed database. Leaves of a cone are
-named by what the database keeps: a register by its name, a port, a partition pin.
+Reads the netlist of the routed database and the synthesized netlist of the patched
+design, finds every register that is new or whose input cone differs, and writes the
+cells and connections that bring those cones into the routed database. Leaves of a
+cone are named by what the database keeps: a register by its name, a port or a
+partition pin.
 """
 
 import argparse
@@ -15,7 +16,12 @@ import sys
 from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
-WORD_BITS = 65536
+SEGMENT_BITS = 16384
+# Share of ones in each segment of a leaf's word, as the number of random words
+# combined by AND (above 0) or OR (below 0). Decodes and wide ANDs differ from
+# their neighbours only where most inputs agree, which even words rarely reach.
+SEGMENTS = [1, 2, -2, 3, -3, 4, -4, 5]
+WORD_BITS = SEGMENT_BITS * len(SEGMENTS)
 MASK = (1 << WORD_BITS) - 1
 
 
@@ -200,7 +206,6 @@ def register_base(name):
 def main():
     sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser()
-    parser.add_argument("--frozen", required=True)
     parser.add_argument("--patched", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--partition-lef", nargs="*", default=[])
@@ -213,8 +218,10 @@ def main():
     functions = read_functions(args.lib)
     partition_outputs = read_lef_outputs(args.partition_lef)
     partitions = {name: pins for name, pins in partition_outputs.items()}
-    print("eco_cones: reading %s and %s" % (args.frozen, args.patched))
-    frozen = Netlist(args.frozen, outputs, partitions)
+    # Compare with the routed database's own netlist, since repair rebuilt some of
+    # the synthesized logic under the same net names
+    print("eco_cones: reading %s and %s" % (args.database_netlist, args.patched))
+    frozen = Netlist(args.database_netlist, outputs, partitions)
     patched = Netlist(args.patched, outputs, partitions)
 
     def is_sequential(netlist, cell):
@@ -226,7 +233,15 @@ def main():
         memo = {}
 
         def leaf_word(key):
-            return random.Random(key).getrandbits(WORD_BITS)
+            generator = random.Random(key)
+            word = 0
+            for index, count in enumerate(SEGMENTS):
+                part = generator.getrandbits(SEGMENT_BITS)
+                for _ in range(abs(count) - 1):
+                    other = generator.getrandbits(SEGMENT_BITS)
+                    part = part & other if count > 0 else part | other
+                word |= part << (index * SEGMENT_BITS)
+            return word
 
         def value(bit):
             if bit in memo:
@@ -272,8 +287,6 @@ def main():
             new.append(name)
             continue
         frozen_master, frozen_connections = frozen.cells[frozen_registers[base]]
-        if frozen_master != master:
-            sys.exit("eco_cones: register %s changes cell from %s to %s" % (base, frozen_master, master))
         for pin, bits in connections.items():
             if pin in outputs[master]:
                 continue
@@ -283,18 +296,19 @@ def main():
     print("eco_cones: %d registers new, %d changed, %d unchanged"
           % (len(new), len(changed), len(patched_registers) - len(new) - len(changed)))
 
-    # Every other sink must keep its cone
+    # Every other sink must keep its cone, the scan pins aside, which the
+    # database joins into chains
     sinks = []
     for name, (master, connections) in patched.cells.items():
         if master in partitions:
             for pin, bits in connections.items():
-                if pin in partitions[master]:
+                if pin in partitions[master] or pin.startswith("scan_"):
                     continue
                 frozen_bits = frozen.cells[name][1][pin]
                 for bit, frozen_bit in zip(bits, frozen_bits):
                     sinks.append(("%s/%s" % (name, pin), patched_signature(bit), frozen_signature(frozen_bit)))
     for name, kind in patched.ports.items():
-        if kind == "output":
+        if kind == "output" and not name.startswith("scan_"):
             for bit in expand(name, patched.widths):
                 driver_bit = bit
                 sinks.append((bit, patched_signature(driver_bit), frozen_signature(driver_bit)))
@@ -303,38 +317,12 @@ def main():
         sys.exit("eco_cones: outputs or partition inputs change, which this script does not handle: %s"
                  % differing[:5])
 
-    # Find the nets of the frozen netlist that the database still has, by their
-    # values, so that a cone reuses them instead of copying their gates
-    with open(args.database_netlist) as handle:
-        database_nets = set(strip_escape(name) for name in
-                            re.findall(r"\.\w+\((\\\S+|[^\s()]+)\s*\)", handle.read()))
-    port_bits = set(bit for name in frozen.ports for bit in expand(name, frozen.widths))
-    frozen_by_value = {}
-    for bit, driver in frozen.drivers.items():
-        if bit in port_bits:
-            continue
-        if driver[0] == "port" or frozen.cells[driver[0]][0] in partitions or is_sequential(frozen, driver[0]):
-            continue
-        if bit not in database_nets:
-            continue
-        word = frozen_signature(bit)
-        if word in (0, MASK):
-            continue
-        frozen_by_value.setdefault(word, bit)
-    print("eco_cones: %d nets of the frozen netlist found in the database" % len(frozen_by_value))
-
-    def reused(bit):
-        driver = patched.drivers.get(bit)
-        if driver is None or driver[0] == "port" or driver[0] not in patched.cells:
-            return None
-        return frozen_by_value.get(patched_signature(bit))
-
     # Collect the gates of the new and changed registers' cones
     gates, leaves = [], set()
     seen = set()
 
     def collect(bit):
-        if bit.startswith("const:") or reused(bit):
+        if bit.startswith("const:"):
             leaves.add(bit)
             return
         driver = patched.drivers.get(bit)
@@ -353,19 +341,25 @@ def main():
                 collect(bits[0])
         gates.append(cell)
 
-    for name in new + changed:
-        master, connections = patched.cells[name]
-        for pin, bits in connections.items():
-            if pin in outputs[master] or pin == "CLK":
-                continue
-            collect(bits[0])
+    # Copy every gate of the cones, those of the changed registers first. Reusing
+    # the database's nets that matched a cone's nets on every pattern gave read
+    # data that sign-off's equivalence check refused, so no net is reused.
+    def collect_cones(names):
+        for name in names:
+            master, connections = patched.cells[name]
+            for pin, bits in connections.items():
+                if pin in outputs[master] or pin == "CLK":
+                    continue
+                collect(bits[0])
+
+    collect_cones(changed)
+    changed_gates = set(gates)
+    collect_cones(new)
 
     # Name each leaf as the database knows it
     def leaf_reference(bit):
         if bit.startswith("const:"):
             return bit
-        if reused(bit):
-            return "net:" + reused(bit)
         driver = patched.drivers[bit]
         if driver[0] == "port":
             return "port:" + driver[1]
@@ -382,7 +376,7 @@ def main():
 
     def reference(bit):
         driver = patched.drivers.get(bit)
-        if driver and driver[0] in seen and not reused(bit):
+        if driver and driver[0] in seen:
             if bit not in net_names:
                 net_names[bit] = "eco_net_%d" % len(net_names)
             return "new:" + net_names[bit]
@@ -392,7 +386,8 @@ def main():
     cell_names = {}
     for index, cell in enumerate(gates):
         cell_names[cell] = "eco_cell_%d" % index
-        lines.append("cell %s %s" % (cell_names[cell], patched.cells[cell][0]))
+        cone = "changed" if cell in changed_gates else "new"
+        lines.append("cell %s %s %s" % (cell_names[cell], patched.cells[cell][0], cone))
     for name in new:
         lines.append("register %s %s" % (name, patched.cells[name][0]))
     for cell in gates:

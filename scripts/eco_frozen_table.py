@@ -9,7 +9,7 @@ that the ECO adds to the clock tree.
 import sys
 
 CLOCK_TREE_ADDITIONS = [
-    "eco_clock_buffer_*",
+    "eco_clock_*",
     "u_control.accept_q*",
     "u_control.flits_q*",
     "u_control.sts_flits*",

@@ -8,7 +8,7 @@ def = "build/flow/mrigal_aff_eco/final.def"
 gds = "build/flow/mrigal_aff_eco/final.gds"
 
 # The ECO's own targets: no start cell moved, at most 2,000 cells added, and no
-# start cell removed but the 392 dead gates of the replaced cones
+# start cell removed but the 513 dead gates of the replaced cones
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -19,7 +19,7 @@ max = 2000
 
 [[goal]]
 figure = "cells_removed"
-max = 392
+max = 513
 
 [[mode]]
 name = "func"

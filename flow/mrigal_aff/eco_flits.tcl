@@ -38,7 +38,7 @@ remove_fillers
 global_route -start_incremental
 
 # Bring in the patched cones and sweep the gates that they replace
-lassign [apply_edits $::env(FLOW_EDITS)] new_cells new_registers register_clocks old_nets
+lassign [apply_edits $::env(FLOW_EDITS)] new_cells new_registers register_clocks old_nets changed_cells
 set removed [remove_dead_logic $old_nets]
 record_figure eco cones_cells_added [llength $new_cells]
 record_figure eco cones_registers_added [llength $new_registers]
@@ -62,11 +62,14 @@ foreach name $new_registers {
     dict set anchors $name [iterm_center $pin]
   }
 }
-# Keep the other new cells in a strip along the release's west edge, beside the column
-# of leaf buffers of the top's clk tree that stands there, where the rows are
-# nearly free. Left to their nets alone, the new cells settled in the empty
-# southwest corner, up to 100 um from any leaf of clk. Gates left to their
-# nets in the crowded band under the ports took 333 setup buffers, against 157.
+# Keep the other new registers and the gates of their cones in a strip along
+# the release's west edge, beside the column of leaf buffers of the top's clk
+# tree that stands there, where the rows are nearly free. Left to their nets
+# alone, they settled in the empty southwest corner, up to 100 um from any leaf
+# of clk. The gates of the changed read-data cones go where their nets pull
+# them, beside the APB block's registers in the band under the ports: kept in
+# the strip as well, they ran 111 long wires out to the band and back, and the
+# router left 1,214 markers in the strip.
 set release_box [[[block] findInst u_release] getBBox]
 set strip_right [expr {[microns [$release_box xMin]] - 2.0}]
 set strip_left [expr {$strip_right - 28.0}]
@@ -82,17 +85,27 @@ set window [list $strip_left [tcl::mathfunc::min {*}$column] $strip_right [tcl::
 puts "eco: new cells kept within $window, beside [llength $column] leaf buffers"
 set kept [dict create]
 foreach name [concat $new_cells $new_registers] {
-  if {![dict exists $anchors $name]} {
+  if {![dict exists $anchors $name] && $name ni $changed_cells} {
     dict set kept $name 1
   }
 }
 set places [spread_cells [concat $new_cells $new_registers] $anchors $window $kept]
 
-# Clock each group of new flops from a copy of the nearest leaf buffer of its
-# clock, on that buffer's input net. A group of 16 loads the copy less than the
-# start's leaves carry (up to 25 flops), and leaves their load unchanged.
+# Clock the new flops of each clock from a branch of their own, copied from
+# the start tree's branch to the leaf buffer nearest to them, below its second
+# level: each group of 16 flops has a copy of that leaf buffer at its centre.
+# The new flops then reach the arrival of the start's flops, which all stand
+# within a few ps of 448 ps at SS, and the start tree gains one buffer input.
+# Copies of the leaf buffers on the leaves' own input nets added seven loads to
+# one of them and clocked u_station0 11.5 ps later, and their flops 15 ps late.
+# Each notice register, alone at a release pin, is one more sink of the
+# nearest leaf that drives no register station, whose hold against the ports'
+# read data has the least room, and it takes its notice through a delay cell:
+# clocked at its leaf's arrival, it needs the notice 22 ps later than the
+# port's budget gives at SS.
 set eco_clock_group 16
-set groups {}
+set eco_notice_delay HB2xp67_ASAP7_75t_L
+set clock_plan {}
 foreach clock {clk pclk} {
   set flops {}
   foreach name $new_registers {
@@ -103,20 +116,50 @@ foreach clock {clk pclk} {
   if {[llength $flops] == 0} continue
   set chain_flops [top_chain_flops $clock]
   set leaves [leaf_candidates $clock $chain_flops]
-  # Give each notice register a copy of its own, since they stand apart
   set notice [lsearch -all -inline -glob $flops {u_control.accept_q*}]
   set rest [lsearch -all -inline -not -glob $flops {u_control.accept_q*}]
+  set quiet_leaves [leaf_candidates $clock $chain_flops {u_station*}]
+  foreach flop $notice {
+    lassign [dict get $places $flop] x y
+    set leaf [lindex [nearest_cell $quiet_leaves $x $y] 0]
+    clock_on_leaf $flop $leaf
+    lappend clock_plan [list $clock [list $flop] $leaf $chain_flops]
+    set data_pin [[[block] findInst $flop] findITerm D]
+    set notice_net [$data_pin getNet]
+    set index [llength [lsearch -all -glob $new_cells eco_notice_delay_*]]
+    set delay [odb::dbInst_create [block] [[ord::get_db] findMaster $eco_notice_delay] eco_notice_delay_$index]
+    set delayed [odb::dbNet_create [block] eco_notice_delayed_$index]
+    $data_pin disconnect
+    [$delay findITerm A] connect $notice_net
+    [$delay findITerm Y] connect $delayed
+    $data_pin connect $delayed
+    dict set places [$delay getName] [list $x $y]
+    lappend new_cells [$delay getName]
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $rest {
+    lassign [dict get $places $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set leaf [lindex [nearest_cell $leaves [expr {$sum_x / [llength $rest]}] [expr {$sum_y / [llength $rest]}]] 0]
+  set branch [clone_branch $clock $leaf [list [expr {$sum_x / [llength $rest]}] [expr {$sum_y / [llength $rest]}]]]
+  set new_cells [concat $new_cells [lmap copy $branch {$copy getName}]]
   set index 0
-  foreach group [concat [lmap flop $notice {list $flop}] [bisect_groups $rest $places $eco_clock_group]] {
-    lappend groups [clock_group $clock $index $group $places $leaves $chain_flops]
+  foreach group [bisect_groups $rest $places $eco_clock_group] {
+    clock_group $clock $index $group $places $leaf $branch
     incr index
   }
+  lappend clock_plan [list $clock $rest $leaf $chain_flops]
 }
-record_figure eco clock_buffers_added [llength $groups]
+set clock_cells [llength [lsearch -all -glob $new_cells eco_clock_*]]
+record_figure eco clock_buffers_added $clock_cells
 
 # Legalize the new cells with every start cell locked
 foreach name [concat $new_cells $new_registers] {
   set inst [[block] findInst $name]
+  if {![dict exists $places $name]} continue
   lassign [dict get $places $name] x y
   $inst setLocation [dbu [snap_down $x $site_width]] [dbu [snap_down $y $row_height]]
   $inst setPlacementStatus PLACED
@@ -127,10 +170,11 @@ unlock_start_cells $start_cells
 report_moved $start_cells first_legalization
 check_placement -verbose
 
-# Stitch each group into the chain of its leaf's neighbour, with the scan
-# enables through a buffer of its own from that neighbour's enable net
-foreach group $groups {
-  stitch_group $group
+# Stitch the new flops of each leaf into the chain of a chained flop of that
+# leaf, ahead of it, along the nearest-neighbour path that ends beside it
+foreach entry $clock_plan {
+  lassign $entry clock names leaf chain_flops
+  splice_chain [path_to $names $leaf] $leaf $chain_flops
 }
 
 # Repair slew, setup and hold on what changed, with every start cell locked and
@@ -168,6 +212,27 @@ foreach net $touched {
   }
 }
 record_figure eco nets_routed_again [llength $touched]
+
+# Hold the signal nets routed again to M2 to M5, under the top's clock trunk
+# on M6 and M7. Routed up to M7 as well, they ran beside the trunk and made it
+# 3.1 ps slower, and every partition's clock pin with it. Clock nets keep the
+# tree's layers, M4 to M7, since on M4 and M5 alone the copied branch reached
+# its flops 45 ps after the original.
+set held {}
+set held_clocks {}
+foreach net $touched {
+  set found [get_nets -quiet [$net getName]]
+  if {[llength $found] != 1} {
+    error "eco: the timer finds no net [$net getName]"
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend held_clocks $found
+  } else {
+    lappend held $found
+  }
+}
+restrict_net_layers M2-M5 $held
+restrict_net_layers $clock_layers $held_clocks
 connect_supplies
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 estimate_parasitics -global_routing

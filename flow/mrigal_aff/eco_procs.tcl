@@ -111,6 +111,7 @@ proc apply_edits {path} {
   global scan_twins
   set db [ord::get_db]
   set new_cells {}
+  set changed_cells {}
   set new_registers {}
   set clocks [dict create]
   set old_nets {}
@@ -127,6 +128,9 @@ proc apply_edits {path} {
         }
         odb::dbInst_create [block] $master $name
         lappend new_cells $name
+        if {$third eq "changed"} {
+          lappend changed_cells $name
+        }
       }
       register {
         regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $second -> base suffix
@@ -152,7 +156,7 @@ proc apply_edits {path} {
     }
   }
   puts "eco: [llength $new_cells] cells and [llength $new_registers] registers created, [llength $old_nets] inputs moved"
-  return [list $new_cells $new_registers $clocks $old_nets]
+  return [list $new_cells $new_registers $clocks $old_nets $changed_cells]
 }
 
 # Remove the gates that drive nothing any more, from the given nets back
@@ -377,7 +381,7 @@ proc top_chain_flops {clock} {
 # Leaf buffers of one clock that drive only the top's rising-edge scan flops,
 # one or more of them on the top's chains: no partition clock pin, no
 # synchronizer and no falling-edge flop hangs on them
-proc leaf_candidates {clock chain_flops} {
+proc leaf_candidates {clock chain_flops {avoid {}}} {
   set leaves {}
   foreach net [[block] getNets] {
     set driver ""
@@ -400,6 +404,11 @@ proc leaf_candidates {clock chain_flops} {
       }
       if {[dict exists $chain_flops [$sink getName]]} {
         incr on_chain
+      }
+      foreach pattern $avoid {
+        if {[string match $pattern [$sink getName]]} {
+          set ok 0
+        }
       }
     }
     if {!$ok || $on_chain == 0} continue
@@ -434,11 +443,70 @@ proc compare_axis {places axis a b} {
   return [expr {$first < $second ? -1 : ($first > $second ? 1 : [string compare $a $b])}]
 }
 
-# Clock one group of new flops from a copy of the nearest leaf buffer, placed
-# beside that buffer, so that the input net that both share gains one pin and
-# almost no wire, and the start flops keep their clock arrival. The copy's own
-# net runs to the group. Returns the group with the leaf whose chain it joins.
-proc clock_group {clock index group places leaves chain_flops} {
+# The nearest of a list of cells to a point
+proc nearest_cell {cells x y} {
+  set best ""
+  set best_distance 1e9
+  foreach cell $cells {
+    lassign [inst_center $cell] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Build a branch of the tree for new flops: copy the clock buffers between the
+# tree's second level and a leaf buffer, each driving the next, so that the
+# start tree gains one buffer input on the net of its second level. The first
+# copy stands beside its original, so that the start's net gains no wire, and
+# the others at the new flops' centre. Copies that stood beside their originals
+# ran their nets alongside the originals' and clocked u_station0 6 ps later.
+# Returns the copies, the last of which the new leaves share.
+proc clone_branch {clock leaf center} {
+  set sink ""
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink [$iterm getInst]
+      break
+    }
+  }
+  set ancestors [clock_ancestors $sink]
+  set start [lsearch -regexp $ancestors {^clkbuf_2_}]
+  if {$start < 0} {
+    error "eco: no second level above [$leaf getName]"
+  }
+  set net [[[[block] findInst [lindex $ancestors $start]] findITerm Y] getNet]
+  set copies {}
+  foreach name [lrange $ancestors [expr {$start + 1}] end-1] {
+    set original [[block] findInst $name]
+    set copy [odb::dbInst_create [block] [$original getMaster] eco_clock_branch_${clock}_[llength $copies]]
+    [$copy findITerm A] connect $net
+    set net [odb::dbNet_create [block] eco_clknet_branch_${clock}_[llength $copies]]
+    $net setSigType CLOCK
+    set rule [[[$original findITerm Y] getNet] getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    [$copy findITerm Y] connect $net
+    if {[llength $copies] == 0} {
+      $copy setLocation {*}[$original getLocation]
+    } else {
+      $copy setLocation [dbu [lindex $center 0]] [dbu [lindex $center 1]]
+    }
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+    puts "eco: $clock branch copies $name"
+  }
+  return $copies
+}
+
+# Clock one group of new flops from a copy of a leaf buffer, placed at the
+# group's centre on the branch's last net, so that it drives its flops over
+# short wires as the start's leaves do
+proc clock_group {clock index group places leaf branch} {
   set sum_x 0.0
   set sum_y 0.0
   foreach name $group {
@@ -448,43 +516,46 @@ proc clock_group {clock index group places leaves chain_flops} {
   }
   set center_x [expr {$sum_x / [llength $group]}]
   set center_y [expr {$sum_y / [llength $group]}]
-
-  # Take the nearest leaf buffer
-  set best ""
-  set best_distance 1e9
-  foreach leaf $leaves {
-    lassign [inst_center $leaf] x y
-    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-
-  # Copy it onto the same input net
-  set name eco_clock_buffer_${clock}_$index
-  set buffer [odb::dbInst_create [block] [$best getMaster] $name]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set name eco_clock_leaf_${clock}_$index
+  set buffer [odb::dbInst_create [block] [$leaf getMaster] $name]
+  [$buffer findITerm A] connect [[[lindex $branch end] findITerm Y] getNet]
   set net [odb::dbNet_create [block] eco_clknet_${clock}_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach flop $group {
     [[[block] findInst $flop] findITerm CLK] connect $net
   }
-  lassign [inst_center $best] leaf_x leaf_y
-  uplevel 1 [list dict set places $name [list $leaf_x $leaf_y]]
+  uplevel 1 [list dict set places $name [list $center_x $center_y]]
   uplevel 1 [list lappend new_cells $name]
-  puts [format "eco: %d new %s flops on %s beside %s, %.1f um away" \
-    [llength $group] $clock $name [$best getName] $best_distance]
-  return [list $clock $group $best $chain_flops]
+  puts [format "eco: %d new %s flops on %s at %.1f %.1f" [llength $group] $clock $name $center_x $center_y]
 }
 
-# Splice a group into the chain ahead of a chained flop of its sibling leaf:
-# the flop's scan input net feeds the group's first flop, and the group's last
-# flop feeds the chained flop. The group runs along the nearest-neighbour path
-# that ends beside the chained flop.
-proc stitch_group {group} {
-  lassign $group clock names leaf chain_flops
+# Hang one new flop on a start leaf net, as one more sink among its neighbours
+proc clock_on_leaf {flop leaf} {
+  [[[block] findInst $flop] findITerm CLK] connect [[$leaf findITerm Y] getNet]
+  puts "eco: $flop on [$leaf getName]"
+}
+
+# Order flops along a nearest-neighbour path that ends beside the given cell
+proc path_to {names target} {
+  set order {}
+  set current $target
+  set left [lmap name $names {[block] findInst $name}]
+  while {[llength $left] > 0} {
+    lassign [inst_center $current] cx cy
+    lassign [nearest_cell $left $cx $cy] current distance
+    set order [linsert $order 0 $current]
+    set position [lsearch -exact $left $current]
+    set left [lreplace $left $position $position]
+  }
+  return $order
+}
+
+# Splice flops into a chain ahead of a chained flop of the given leaf: the
+# chained flop's scan input net feeds the first, and the last feeds the chained
+# flop. Their scan enables come from that flop's enable net through buffers
+# of their own, one for every 16 flops.
+proc splice_chain {order leaf chain_flops} {
   set target ""
   foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
     set sink [$iterm getInst]
@@ -496,29 +567,6 @@ proc stitch_group {group} {
   if {$target eq ""} {
     error "eco: no chained flop on [$leaf getName]"
   }
-
-  # Order the group backwards from the chained flop
-  set order {}
-  set current $target
-  set left [lmap name $names {[block] findInst $name}]
-  while {[llength $left] > 0} {
-    lassign [inst_center $current] cx cy
-    set best 0
-    set best_distance 1e9
-    for {set i 0} {$i < [llength $left]} {incr i} {
-      lassign [inst_center [lindex $left $i]] x y
-      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-      if {$distance < $best_distance} {
-        set best $i
-        set best_distance $distance
-      }
-    }
-    set current [lindex $left $best]
-    set order [linsert $order 0 $current]
-    set left [lreplace $left $best $best]
-  }
-
-  # Splice it in
   set scan_in [$target findITerm SI]
   set net [$scan_in getNet]
   $scan_in disconnect
@@ -528,22 +576,25 @@ proc stitch_group {group} {
   }
   $scan_in connect $net
 
-  # Drive the group's scan enables by a buffer on the chained flop's enable net
-  set index [llength [lsearch -all -glob [lmap inst [[block] getInsts] {$inst getName}] eco_scan_enable_buffer_*]]
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_scan_enable_buffer_$index]
-  [$buffer findITerm A] connect [[$target findITerm SE] getNet]
-  set enable [odb::dbNet_create [block] eco_scan_enable_$index]
-  [$buffer findITerm Y] connect $enable
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst $order {
-    [$inst findITerm SE] connect $enable
-    lassign [inst_center $inst] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  set source [[$target findITerm SE] getNet]
+  for {set first 0} {$first < [llength $order]} {incr first 16} {
+    set members [lrange $order $first [expr {$first + 15}]]
+    set index [llength [lsearch -all -glob [lmap inst [[block] getInsts] {$inst getName}] eco_scan_enable_buffer_*]]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_scan_enable_buffer_$index]
+    [$buffer findITerm A] connect $source
+    set enable [odb::dbNet_create [block] eco_scan_enable_$index]
+    [$buffer findITerm Y] connect $enable
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      [$inst findITerm SE] connect $enable
+      lassign [inst_center $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $buffer setLocation [dbu [expr {$sum_x / [llength $members]}]] [dbu [expr {$sum_y / [llength $members]}]]
+    $buffer setPlacementStatus PLACED
   }
-  $buffer setLocation [dbu [expr {$sum_x / [llength $order]}]] [dbu [expr {$sum_y / [llength $order]}]]
-  $buffer setPlacementStatus PLACED
   puts "eco: [llength $order] flops spliced into chain [dict get $chain_flops [$target getName]] ahead of [$target getName]"
 }
 

@@ -63,3 +63,17 @@ test-check-handoff-sdc:
 	    > $(HANDOFF_TEST)/session.log 2>&1 && \
 	  $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/compare_sdc.py --source $(HANDOFF_SDC)/source \
 	    --written $(HANDOFF_TEST) --plain $(HANDOFF_TEST) aff_port.func.ss; })
+
+# Scan chain order of every routed level, for the hand-off
+SCAN_ORDER ?= build/scan_order
+.PHONY: scan-order
+scan-order:
+	@mkdir -p $(SCAN_ORDER)
+	@for level in $(HANDOFF_LEVELS); do \
+	  folder=$(FLOW_BUILD)/$$level; \
+	  if [ $$level = mrigal_aff ]; then folder=$(CHECK_TOP_FLOW); fi; \
+	  env FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_LEVEL=$$level FLOW_OUT=$$folder \
+	    HANDOFF_SCAN_ORDER=$(SCAN_ORDER)/$$level.scan_chains.txt $(CHECK_LAYOUT) $(HANDOFF_SCRIPTS)/scan_order.tcl \
+	    > $(SCAN_ORDER)/$$level.log 2>&1 || { tail -5 $(SCAN_ORDER)/$$level.log; exit 1; }; \
+	  grep -h "^scan_order" $(SCAN_ORDER)/$$level.log | tail -n 1; \
+	done
