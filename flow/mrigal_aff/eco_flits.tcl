@@ -81,7 +81,13 @@ foreach inst [[block] getInsts] {
     lappend column $y
   }
 }
-set window [list $strip_left [tcl::mathfunc::min {*}$column] $strip_right [tcl::mathfunc::max {*}$column]]
+# End the strip 12 um under the ports, clear of the clock trunk that runs
+# along the channel beneath them, and keep the branches' first copies as low:
+# with new cells up to the ports, the router moved trunk wires aside and every
+# partition's clock pin moved by 2 to 3 ps.
+set port_bottom [microns [[[[block] findInst u_port0] getBBox] yMin]]
+set window [list $strip_left [tcl::mathfunc::min {*}$column] $strip_right \
+  [expr {min([tcl::mathfunc::max {*}$column], $port_bottom - 12.0)}]]
 puts "eco: new cells kept within $window, beside [llength $column] leaf buffers"
 set kept [dict create]
 foreach name [concat $new_cells $new_registers] {
@@ -98,11 +104,12 @@ set places [spread_cells [concat $new_cells $new_registers] $anchors $window $ke
 # within a few ps of 448 ps at SS, and the start tree gains one buffer input.
 # Copies of the leaf buffers on the leaves' own input nets added seven loads to
 # one of them and clocked u_station0 11.5 ps later, and their flops 15 ps late.
-# Each notice register, alone at a release pin, is one more sink of the
-# nearest leaf that drives no register station, whose hold against the ports'
-# read data has the least room, and it takes its notice through a delay cell:
-# clocked at its leaf's arrival, it needs the notice 22 ps later than the
-# port's budget gives at SS.
+# Each notice register, alone at a release pin, is clocked from a copy of the
+# nearest leaf buffer placed beside it, on that buffer's input net: hung on a
+# start leaf as one more sink, two of them 40 um away made that leaf's flops
+# late enough to break port 1's status hold budget by 3.7 ps. It takes its
+# notice through a delay cell, kept from repair: clocked at its leaf's
+# arrival, it needs the notice 29 ps later than port 0's budget gives at SS.
 set eco_clock_group 16
 set eco_notice_delay HB2xp67_ASAP7_75t_L
 set clock_plan {}
@@ -118,11 +125,10 @@ foreach clock {clk pclk} {
   set leaves [leaf_candidates $clock $chain_flops]
   set notice [lsearch -all -inline -glob $flops {u_control.accept_q*}]
   set rest [lsearch -all -inline -not -glob $flops {u_control.accept_q*}]
-  set quiet_leaves [leaf_candidates $clock $chain_flops {u_station*}]
   foreach flop $notice {
     lassign [dict get $places $flop] x y
-    set leaf [lindex [nearest_cell $quiet_leaves $x $y] 0]
-    clock_on_leaf $flop $leaf
+    set leaf [lindex [nearest_cell $leaves $x $y] 0]
+    lappend new_cells [clock_beside_leaf $flop $leaf [llength [lsearch -all -glob $new_cells eco_clock_notice_*]]]
     lappend clock_plan [list $clock [list $flop] $leaf $chain_flops]
     set data_pin [[[block] findInst $flop] findITerm D]
     set notice_net [$data_pin getNet]
@@ -133,6 +139,7 @@ foreach clock {clk pclk} {
     [$delay findITerm A] connect $notice_net
     [$delay findITerm Y] connect $delayed
     $data_pin connect $delayed
+    $delay setDoNotTouch 1
     dict set places [$delay getName] [list $x $y]
     lappend new_cells [$delay getName]
   }
@@ -144,7 +151,8 @@ foreach clock {clk pclk} {
     set sum_y [expr {$sum_y + $y}]
   }
   set leaf [lindex [nearest_cell $leaves [expr {$sum_x / [llength $rest]}] [expr {$sum_y / [llength $rest]}]] 0]
-  set branch [clone_branch $clock $leaf [list [expr {$sum_x / [llength $rest]}] [expr {$sum_y / [llength $rest]}]]]
+  set branch [clone_branch $clock $leaf [list [expr {$sum_x / [llength $rest]}] [expr {$sum_y / [llength $rest]}]] \
+    [expr {$port_bottom - 12.0}]]
   set new_cells [concat $new_cells [lmap copy $branch {$copy getName}]]
   set index 0
   foreach group [bisect_groups $rest $places $eco_clock_group] {

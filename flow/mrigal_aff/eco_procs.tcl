@@ -461,11 +461,12 @@ proc nearest_cell {cells x y} {
 # Build a branch of the tree for new flops: copy the clock buffers between the
 # tree's second level and a leaf buffer, each driving the next, so that the
 # start tree gains one buffer input on the net of its second level. The first
-# copy stands beside its original, so that the start's net gains no wire, and
-# the others at the new flops' centre. Copies that stood beside their originals
+# copy stands beside its original, so that the start's net gains almost no
+# wire, but no higher than the ceiling, and the others at the new flops'
+# centre. Copies that stood beside their originals
 # ran their nets alongside the originals' and clocked u_station0 6 ps later.
 # Returns the copies, the last of which the new leaves share.
-proc clone_branch {clock leaf center} {
+proc clone_branch {clock leaf center ceiling} {
   set sink ""
   foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -492,7 +493,8 @@ proc clone_branch {clock leaf center} {
     }
     [$copy findITerm Y] connect $net
     if {[llength $copies] == 0} {
-      $copy setLocation {*}[$original getLocation]
+      lassign [$original getLocation] x y
+      $copy setLocation $x [expr {min($y, [dbu $ceiling])}]
     } else {
       $copy setLocation [dbu [lindex $center 0]] [dbu [lindex $center 1]]
     }
@@ -530,10 +532,19 @@ proc clock_group {clock index group places leaf branch} {
   puts [format "eco: %d new %s flops on %s at %.1f %.1f" [llength $group] $clock $name $center_x $center_y]
 }
 
-# Hang one new flop on a start leaf net, as one more sink among its neighbours
-proc clock_on_leaf {flop leaf} {
-  [[[block] findInst $flop] findITerm CLK] connect [[$leaf findITerm Y] getNet]
-  puts "eco: $flop on [$leaf getName]"
+# Clock one new flop from a copy of a start leaf buffer beside it, on that
+# buffer's input net, so that the leaf keeps its load
+proc clock_beside_leaf {flop leaf index} {
+  set buffer [odb::dbInst_create [block] [$leaf getMaster] eco_clock_notice_$index]
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create [block] eco_clknet_notice_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [[[block] findInst $flop] findITerm CLK] connect $net
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "eco: $flop on [$buffer getName], a copy of [$leaf getName]"
+  return [$buffer getName]
 }
 
 # Order flops along a nearest-neighbour path that ends beside the given cell
