@@ -436,54 +436,57 @@ frozen RTL.
      - New flops are clocked from a branch of their own, copied below the tree's second
        level; a notice register joins a leaf that drives only the top's own chained
        rising-edge flops and no register station.
-     - Run F: the release's clock pin at 311.9 ps before and after (SS), ``sc_ready``
-       budget in flat timing, in the run record Link flit counters ECO
+     - Run F: the release's clock pin at 309.3 ps (311.9 ps in release 1.1, SS), moved by
+       the router's rerouting of a trunk segment, not by the new flops; ``sc_ready``'s
+       margin 2.5 ps, a miss listed in ``signoff/pending``
    * - V3
      - Placed by its nets, the notice register could sit far from the notice net and
        leave a long stub on the port-to-release notice path.
      - Moderate
      - Each notice register is anchored at the release's notice pin, and takes its
        notice through a delay cell for the port's hold budget.
-     - Run F: every port's write-notice budgets in flat timing at SS and FF
+     - Run F: every port's write-notice budgets in flat timing at SS and FF, the least
+       20.9 ps at FF against 0. Passed
    * - V4
      - Copying whole cones could push the added cells past 2,000.
      - Moderate
      - Setup repair only sizes cells, the gates of the changed read-data cones stand
        beside the APB block's registers, where they need fewer repair buffers, and the
        goal counts cells as sign-off's ``frozen`` check does, without fill.
-     - The ECO's sign-off run: ``cells_added`` within its goal
+     - The ECO's sign-off run: 1,882 cells added. Passed
    * - V5
      - Fill put back before repair leaves repair no sites, and fill redone afterwards
        loses the start's names.
      - Moderate
      - Fill stays out through repair and routing and is put back by name at the end.
-     - The ECO's sign-off run: ``frozen`` passes with fill left out of its count
+     - The ECO's sign-off run: ``frozen`` passes with fill left out of its count. Passed
    * - V6
      - A sweep of every cell that drives nothing would remove taps and fill.
      - Moderate
      - The sweep starts only from the nets that the changed registers left.
-     - The ECO stage's list of removed cells, every one a gate of the old read-data,
-       ready or error cones
+     - The ECO stage's list of removed cells: 513, every one a gate of the old
+       read-data, ready or error cones. Passed
    * - V7
      - A fallback clock buffer would make its flops late and their scan links cross
        branches.
      - Moderate
      - Every group has its own leaf copy on the new branch, and no fallback exists.
-     - Run F: clock insertion and skew
+     - Run F: insertion 433.3 to 497.0 ps and skew 63.8 ps at SS. Passed
    * - V8
      - Eight more sinks on a start leaf would make its start flops later, against the
        top's hold of +8.8 ps at FF.
      - Moderate
-     - No start leaf takes more than one new flop (a notice register); the branch adds
-       one buffer input on a second-level net.
-     - Run F: the mean clock arrival of each block of registers before and after
+     - No start leaf takes a new flop: the notice registers hang on copies of leaf
+       buffers, and the branch adds one buffer input on a second-level net.
+     - Run F: the stations and the control block within 1.7 ps of their arrival in
+       release 1.1 (run record Link flit counters ECO)
    * - V9
      - New flops under new names would not pair with the RTL's registers in the
        equivalence check.
      - Moderate
      - New registers keep the synthesized netlist's names, brackets escaped as in the
        rest of the database.
-     - The ECO's sign-off run: ``equiv`` and ``rtl``
+     - The ECO's sign-off run: ``equiv`` and ``rtl``. Passed
    * - V10
      - A carry into the upper bytes needs 65,536 flits, and the wrap 2^32, beyond any
        run of the bench.
@@ -497,13 +500,16 @@ frozen RTL.
        figures.
      - Minor
      - Synthesis chains the lower bytes' carry terms into each other, so the counter
-       stays the ECO's longest new path; the run record names it with its slack.
-     - The ECO's sign-off run: ``slack``
+       stays the ECO's longest new path in the clock domain; the run record names it
+       with its slack.
+     - The ECO's sign-off run: setup +74.8 ps, on the rebuilt cone of
+       ``u_apb.pslverr_q``; the counters at +53.9 ps in the ECO's own timing. Passed
    * - V12
      - The chains grow, and the checks of chain length and order must hold the new ones.
      - Moderate
      - The plan states the new chain lengths, and the chain rules run on the ECO'd top.
-     - Run F: ``make check-chains`` and the scan shift simulation
+     - Run F: the scan shift simulation passes on chains 14, 15 and 16 (1,442, 1,186 and
+       434 flops) and every other chain; ``make check-chains``
    * - V13
      - The interface gave the status snapshot's age as about eight ``pclk`` cycles. A
        snapshot dropped after a control write makes it up to fifteen, and two control
@@ -524,4 +530,4 @@ frozen RTL.
      - Registers are compared against the routed database's own netlist, on patterns
        whose inputs lean towards one or zero as well, and the cones are copied whole,
        with no net reused.
-     - The ECO's sign-off run: ``gatesim``, ``equiv`` and ``rtl``
+     - The ECO's sign-off run: ``gatesim``, ``equiv`` and ``rtl``. Passed

@@ -8,15 +8,32 @@ what you need to place it, clock it, power it, test it and bring it up. The pins
 registers are specified in the Mrigal-AFF interface, and the design itself in the
 Mrigal-AFF specification.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the registers ``LINK_FLITSN`` (0x040 + 4N, read-only) to the APB map,
+and nothing else that the chip sees. The top's pins, their order and shapes, the
+outline, the partitions and every existing register are those of release 1.1. The
+top's views are written again from the ECO'd layout in ``build/flow/mrigal_aff_eco``,
+and ``make handoff`` delivers them as release 1.2's top, with the partitions' views
+unchanged. Their arcs at the pins move by a few ps against release 1.1's (the interface
+timing table of the hand-off gives them), because the router moved some of the top's
+clock wires while it routed the ECO's nets: the partitions' clock pins are reached 2 to
+3 ps earlier at SS. Software that read 0x040 to 0x04C as unmapped now reads the counts
+there without ``apb_pslverr``.
+
 Views
 -----
 
 The Makefile builds every view from the checkout. ``make gds-LEVEL`` takes a level
 through routing to its GDS, ``make views-LEVEL`` writes its abstract and timing views
 from the routed database, and ``make check-data`` extracts its parasitics. LEVEL is
-``aff_port``, ``aff_release`` or ``mrigal_aff``. ``make handoff`` builds all of them
-and copies the views of every level, with the clock reports, to ``build/handoff/LEVEL``,
-named after the level, with their checksums in ``build/handoff/SHA256SUMS``.
+``aff_port``, ``aff_release`` or ``mrigal_aff``; ``make eco-gds`` and ``make
+eco-views`` do the same for release 1.2's top in ``build/flow/mrigal_aff_eco``. ``make
+handoff`` builds all of them and copies the views of every level, release 1.2's top
+among them, with the clock reports and the scan chain order, to
+``build/handoff/LEVEL``, named after the level, with their checksums in
+``build/handoff/SHA256SUMS``.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +449,9 @@ Scan
 The design has full scan with 17 chains at the top's pins, as listed in Scan chains of
 the Mrigal-AFF interface. Chains 0 to 15 shift on ``clk`` and chain 16 on ``pclk``,
 both at 100 MHz with ``scan_en`` high. ``scan_en`` also opens every clock gate. The six
-reset synchronizer flops are not in any chain. Hold both resets high while you shift,
+reset synchronizer flops are not in any chain. In release 1.2, chains 14 and 15 hold
+1,442 and 1,186 flops and chain 16 434; the order of every chain is the hand-off's
+``LEVEL.scan_chains.txt``. Hold both resets high while you shift,
 and assert both resets after a scan test before functional use, because the shift
 leaves every register in an arbitrary state.
 
@@ -478,6 +497,12 @@ port still drains, and its credits still come back. To enable it again, set the 
 wait for the write to complete, and let the upstream resume with the credits it holds.
 A second credit init for the same link and micro-batch is refused until the next core
 reset.
+
+From release 1.2, ``LINK_FLITSN`` counts the flits that link N has accepted since the
+core left reset. To compare it with the upstream's count, stop the upstream, wait
+sixteen ``pclk`` cycles with at most one control write in that time, and read it; a
+flit dropped on a disabled link is not counted, and ``ERROR.drop[N]`` shows it
+(Flit counts in the Mrigal-AFF interface).
 
 Window and credit splits
 ------------------------

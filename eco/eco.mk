@@ -141,7 +141,7 @@ eco-frozen-table: eco-flits
 # frozen port RTL, which the patch leaves as it is.
 ECO_CHECKS := build/checks_eco
 ECO_CHECK_VARS = CHECK_BUILD=$(ECO_CHECKS) CHECK_TOP_FLOW=$(ECO_FLOW) CHECK_TOP_VIEWS=eco-views \
-  HANDOFF_SDC=build/handoff_sdc_eco SCAN_ORDER=build/scan_order_eco
+  HANDOFF_SDC_OUT=build/handoff_sdc_eco SCAN_ORDER=build/scan_order_eco
 ECO_TB_VARS = TB_BUILD=build/tb_eco TB_GATES_BUILD=build/tb_gates_eco \
   TB_RTL="$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv))) sim/macros/fakeram7_64x256.sv" \
   TB_BENCH="$(addprefix $(ECO_SRC)/,$(TB_BENCH))" TB_GATES_CHECKS=$(ECO_SRC)/tb/aff_tb_gates.sv
@@ -162,3 +162,10 @@ eco-figures: eco-gds eco-views
 	  fi; \
 	done; \
 	exit $$status
+
+# Picture of the ECO'd top
+.PHONY: eco-picture
+eco-picture: eco-final
+	@$(FLOW_STAGE) mrigal_aff_eco/picture $(ECO_FLOW)/picture.stamp $(ECO_FLOW)/logs/picture.log \
+	  "$(ECO_FLOW)/final.def scripts/picture.tcl" "$(ECO_FLOW)/route.png" \
+	  $(eco_env) FLOW_PICTURE_DEF=$(ECO_FLOW)/final.def FLOW_PICTURE=$(ECO_FLOW)/route.png $(VIEW_RUN) scripts/picture.tcl

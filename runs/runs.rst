@@ -322,3 +322,43 @@ that decided something are beside this table.
      - 0
      - 
      - Scan order on the clock tree
+   * - 03:33 (2026-12-27)
+     - ``mrigal_aff`` ECO
+     - final, copies of leaf buffers on their parents (dropped)
+     - +63.2
+     - 0
+     - +8.9
+     - 
+     - 0
+     - 
+     - Link flit counters ECO
+   * - 04:48 (2026-12-27)
+     - ``mrigal_aff`` ECO
+     - final, cones with reused nets (dropped: equivalence refused 32 registers)
+     - +33.6
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 
+     - Link flit counters ECO
+   * - 05:02 (2026-12-27)
+     - ``mrigal_aff`` ECO
+     - final, cones copied whole, all kept in the strip (dropped)
+     - +32.2
+     - 0
+     - +9.0
+     - 
+     - 1,214
+     - 
+     - Link flit counters ECO
+   * - 05:36 (2026-12-27)
+     - ``mrigal_aff`` ECO
+     - final, release 1.2's top
+     - +53.9
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 2,081.8
+     - Link flit counters ECO

@@ -87,3 +87,33 @@ mrigal_aff,setup_slack_ns,0.115143
 mrigal_aff,synth_cells,6281
 mrigal_aff,timed_endpoints,21710
 mrigal_aff,wire_length_um,244274
+mrigal_aff_eco,bench_cycles,4337
+mrigal_aff_eco,bench_release_flits_per_cycle,2
+mrigal_aff_eco,bench_review_striped_w16_flits_per_cycle,2
+mrigal_aff_eco,bench_review_striped_w32_flits_per_cycle,2
+mrigal_aff_eco,bench_single_mb_flits_per_cycle_w16,0.76
+mrigal_aff_eco,bench_single_mb_flits_per_cycle_w32,1
+mrigal_aff_eco,bench_steady_end_ns,3719.8
+mrigal_aff_eco,bench_steady_start_ns,1499.8
+mrigal_aff_eco,bench_streams_w16_interleaved_flits_per_cycle,2
+mrigal_aff_eco,bench_streams_w16_sequential_flits_per_cycle,2
+mrigal_aff_eco,bench_streams_w16_striped_flits_per_cycle,2
+mrigal_aff_eco,bench_streams_w24_interleaved_flits_per_cycle,2
+mrigal_aff_eco,bench_streams_w24_sequential_flits_per_cycle,2
+mrigal_aff_eco,bench_streams_w24_striped_flits_per_cycle,2
+mrigal_aff_eco,bench_streams_w32_interleaved_flits_per_cycle,2
+mrigal_aff_eco,bench_streams_w32_sequential_flits_per_cycle,2
+mrigal_aff_eco,bench_streams_w32_striped_flits_per_cycle,2
+mrigal_aff_eco,cell_area_um2,2081.83
+mrigal_aff_eco,core_area_um2,174919
+mrigal_aff_eco,die_area_um2,174919
+mrigal_aff_eco,excepted_endpoints,1556
+mrigal_aff_eco,exceptions,13
+mrigal_aff_eco,hold_slack_ns,0.00848
+mrigal_aff_eco,max_delays_ns,10.8888
+mrigal_aff_eco,period_ns,0.8888
+mrigal_aff_eco,power_mw,238.145
+mrigal_aff_eco,setup_slack_ns,0.074804
+mrigal_aff_eco,synth_cells,7745
+mrigal_aff_eco,timed_endpoints,23262
+mrigal_aff_eco,wire_length_um,300906

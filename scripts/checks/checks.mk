@@ -23,6 +23,10 @@ check_level_dir = $(if $(filter mrigal_aff,$(1)),$(CHECK_TOP_FLOW),$(FLOW_BUILD)
 
 check_env = env FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_LEVEL=$(1) FLOW_OUT=$(call check_level_dir,$(1))
 
+# The same for a level named by the shell variable level in a recipe
+check_env_shell = env FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_LEVEL=$$level \
+  FLOW_OUT=$$(if [ $$level = mrigal_aff ]; then echo $(CHECK_TOP_FLOW); else echo $(FLOW_BUILD)/$$level; fi)
+
 .PHONY: check-data check-flat-timing check-clocks check-cells check-scan check-reset-x test-checks \
   $(addprefix check-clocks-,aff_port aff_release)
 
@@ -92,7 +96,7 @@ check-cells:
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
 	  echo "== cell figures of $$level"; \
-	  $(call check_env,$$level) CHECK_OUT=$(CHECK_BUILD)/cells CHECK_STAGE=$(CHECK_STAGE) \
+	  $(check_env_shell) CHECK_OUT=$(CHECK_BUILD)/cells CHECK_STAGE=$(CHECK_STAGE) \
 	    $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/cell_figures.tcl > $(CHECK_BUILD)/cells/$$level.log 2>&1 || status=1; \
 	  grep -h '^PASS\|^FAIL\|^FIGURE\|^cell_figures' $(CHECK_BUILD)/cells/$$level.log; \
 	done; \
@@ -285,7 +289,7 @@ check-hold-groups: check-data
 	  for job in $$jobs; do wait $$job || status=1; done; \
 	done; \
 	for level in $(LEVELS); do \
-	  $(call check_env,$$level) CHECK_OUT=$(CHECK_HOLD_GROUPS) CHECK_STAGE=$(CHECK_STAGE) \
+	  $(check_env_shell) CHECK_OUT=$(CHECK_HOLD_GROUPS) CHECK_STAGE=$(CHECK_STAGE) \
 	    $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/hold_cell_ends.tcl > $(CHECK_HOLD_GROUPS)/ends_$$level.log 2>&1 || status=1; \
 	done; \
 	for context in alone flat; do \
