@@ -10,6 +10,12 @@ ECO is ``make eco-final`` on that database, with its sign-off configuration
 ``signoff/mrigal_aff_eco.toml``. Run F is the figure scripts on the ECO'd top (``make
 eco-figures``, started 05:40 on 2026-12-27), on the layout of commit 0d66dc9.
 
+A clean clone of commit b6cd808 with an empty build folder rebuilt, with ``make
+eco-final`` (06:49 to 06:57 on 2026-12-27), the port, the release and release 1.1's
+top with the checksums of release 1.1's hand-off (``final.def`` ``b9c42b68...``,
+``c0d6b583...``, ``a1d92a58...``) and the ECO'd top bit for bit as signed off here
+(``final.def`` ``0c0f6e92...``).
+
 The change
 ----------
 
@@ -170,9 +176,30 @@ run F and the ECO's sign-off run.
      - 446.4 to 448.6 ps
      - 447.2 to 450.0 ps; the new flops 461.1 to 462.4 ps, the notice registers
        440.7 ps
+   * - Top's hold cells, SLVT share (all levels)
+     - 0.78% (236 cells), 5.72% of 117,071 cells
+     - 0.72% (245 cells), 5.76% of 118,440 cells
+   * - Static IR drop at the top
+     - 1.26%
+     - 1.26%
    * - Scan chains 14, 15, 16
      - 1,184, 1,184, 306 flops
      - 1,442, 1,186, 434 flops
+
+Run F ran every figure script of ``make signoff`` on the ECO'd top: clock figures,
+interface timing, plain SDC with its failing case, cell figures, the scan shift of all
+17 chains, the clock-gate checks on the patched RTL with their bad copies, the
+four-state reset checks, the tests of the checks, the floorplan and abstract tests and
+the chain rules, and all passed but flat timing, which fails on port 0's read-data
+minimum alone. The cell figures and the plain SDC ran again at 06:37, after a make
+variable that named the plain SDC's folder reached the script under the name of its own
+input, and the cell figures had read release 1.1's top. ``make check-flits-wrap``
+passes, and ``make test-check-flits-wrap`` fails on both broken counters.
+
+``make handoff`` (06:46 to 07:07, working build) wrote 62 files: release 1.2's top
+from ``build/flow/mrigal_aff_eco`` with its scan chain order, and the partitions'
+views, whose checksums equal release 1.1's. The checksums are in
+``runs/release-1.2-handoff.sha256``.
 
 What failed or went unchecked
 -----------------------------
