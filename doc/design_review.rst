@@ -509,7 +509,7 @@ frozen RTL.
      - Moderate
      - The plan states the new chain lengths, and the chain rules run on the ECO'd top.
      - Run F: the scan shift simulation passes on chains 14, 15 and 16 (1,442, 1,186 and
-       434 flops) and every other chain; ``make check-chains``
+       434 flops) and every other chain; ``make check-chains`` passes. Passed
    * - V13
      - The interface gave the status snapshot's age as about eight ``pclk`` cycles. A
        snapshot dropped after a control write makes it up to fifteen, and two control
