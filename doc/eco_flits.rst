@@ -145,13 +145,17 @@ Every register of the released top is clocked within a few ps of 448 ps at SS
 and no start flop's arrival may move. The stage builds a branch for each clock: it
 copies the clock buffers between the tree's second level and the leaf buffer nearest
 to the new flops, each copy driving the next, and hangs the first copy on the second
-level's net beside its original, so that the start tree gains one buffer input and no
-wire there. The other copies stand at the new flops' centre, and each group of at most
-16 new flops, cut by location, gets a copy of the leaf buffer at its centre. Clock
-nets keep the tree's layers and rule. The ``clk`` branch is four copies and 16 leaves,
-the ``pclk`` branch one copy and 8 leaves. Each notice register, alone at a release
-pin, is one more sink of the nearest leaf that drives no register station, since the
-stations' hold against the ports' read data has the least room in the top.
+level's net beside its original but no higher than 12 um under the ports, so that the
+start tree gains one buffer input and almost no wire there. The other copies stand at
+the new flops' centre, and each group of at most 16 new flops, cut by location, gets a
+copy of the leaf buffer at its centre. Clock nets keep the tree's layers and rule. The
+``clk`` branch is four copies and 16 leaves, the ``pclk`` branch one copy and 8
+leaves. Each notice register, alone at a release pin, is clocked from a copy of the
+nearest leaf buffer beside that buffer, on its input net, so that no start leaf takes
+a new sink. Hung on a start leaf instead, two notice registers 40 um away made that
+leaf's flops late enough to break port 1's status hold budget by 3.7 ps. The branch
+drives its leaves over a longer span than the original, so the new flops are clocked
+about 13 ps after the start's registers (run record Link flit counters ECO).
 
 Three other ways were tried and measured in flat timing. Copies of the nearest leaf
 buffers on the leaves' own input nets put seven more loads on one net and clocked
@@ -159,8 +163,9 @@ buffers on the leaves' own input nets put seven more loads on one net and clocke
 ran their nets alongside the originals' and clocked ``u_station0`` 4.7 ps later. Routed
 on M4 and M5 alone, the copied branch reached its flops 45 ps late.
 
-A notice register clocked at its leaf's arrival needs the notice about 22 ps later
-than port 0's budget gives it at SS, so each takes its notice through one delay cell.
+A notice register clocked at its leaf's arrival needed the notice about 29 ps later
+than port 0's budget gives it at SS, so each takes its notice through one delay cell,
+which repair may not remove.
 
 Scan
 ----
