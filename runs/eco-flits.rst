@@ -217,8 +217,9 @@ What failed or went unchecked
   theirs over a shorter span. Their paths meet timing (hold +8.7 ps at FF in flat
   timing), and the top's mean arrival, which the top's port budgets count from,
   moved from 447.7 to 449.9 ps.
-* The release run from a clean clone with ``--release`` was not made for release 1.2,
-  and the partitions and the frozen top were not signed off again: their layouts are
-  those of release 1.1 bit for bit, whose runs stand.
+* The release run from a clean clone with ``--release`` was not made for release 1.2.
+  The port (07:28) and release 1.1's top (07:38) ran sign-off again on this checkout
+  and ended in SIGNOFF PASS with 29 and 30 checks; the release was not run again, its
+  layout being release 1.1's bit for bit.
 * Two control writes less than twenty ``pclk`` cycles apart, which can drop two
   snapshots in a row, are not exercised by the bench.
