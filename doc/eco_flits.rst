@@ -142,30 +142,44 @@ legalizes them.
 
 Every register of the released top is clocked within a few ps of 448 ps at SS
 (midway between early and late), so that is the arrival that the new flops must get,
-and no start flop's arrival may move. The stage builds a branch for each clock: it
-copies the clock buffers between the tree's second level and the leaf buffer nearest
-to the new flops, each copy driving the next, and hangs the first copy on the second
-level's net beside its original but no higher than 12 um under the ports, so that the
-start tree gains one buffer input and almost no wire there. The other copies stand at
-the new flops' centre, and each group of at most 16 new flops, cut by location, gets a
-copy of the leaf buffer at its centre. Clock nets keep the tree's layers and rule. The
-``clk`` branch is four copies and 16 leaves, the ``pclk`` branch one copy and 8
-leaves. Each notice register, alone at a release pin, is clocked from a copy of the
-nearest leaf buffer beside that buffer, on its input net, so that no start leaf takes
-a new sink. Hung on a start leaf instead, two notice registers 40 um away made that
-leaf's flops late enough to break port 1's status hold budget by 3.7 ps. The branch
-drives its leaves over a longer span than the original, so the new flops are clocked
-about 13 ps after the start's registers (run record Link flit counters ECO).
+and no start flop's arrival may move. The stage builds a branch for each clock by
+copying the clock buffers above the leaf buffer nearest to the new flops, each copy
+driving the next. The ``clk`` branch starts on the net where the tree splits between
+the partitions and the top's own registers, the output of the last trunk buffer: the
+one buffer input that it adds there reaches every register alike. It copies the top's
+delay line and tree levels, with one more copy of the delay buffer than the original,
+since the copies stand together where the original's levels spread over the die. The
+first copy stands beside its original but no higher than 12 um under the ports, the
+copies down to the second level beside it, and the others at the new flops' centre;
+each group of at most 16 new flops, cut by location, gets a copy of the leaf buffer at
+its centre. The ``clk`` branch is 16 copies and 16 leaves. The ``pclk`` branch, whose
+budgets are loose at 10 ns, starts on a second-level net and is one copy and 8 leaves.
+Each notice register, alone at a release pin, is clocked from a copy of the nearest
+leaf buffer beside it, at the end of a spine of six buffers on the ``clk`` branch's
+copy of the second level, so that the start tree takes no load for them. The new
+``clk`` flops are then clocked within about 5 ps of their neighbours, the notice
+registers included (run record Link flit counters ECO).
 
-Three other ways were tried and measured in flat timing. Copies of the nearest leaf
+Five other ways were tried and measured in flat timing. Copies of the nearest leaf
 buffers on the leaves' own input nets put seven more loads on one net and clocked
 ``u_station0`` 11.5 ps later. Copies of the whole branch placed beside their originals
 ran their nets alongside the originals' and clocked ``u_station0`` 4.7 ps later. Routed
-on M4 and M5 alone, the copied branch reached its flops 45 ps late.
+on M4 and M5 alone, the copied branch reached its flops 45 ps late. A branch that
+started on the tree's second level made that level's half of the top 1 to 3.5 ps later
+and took port 0's read-data margin from 4.8 ps to 0.9 ps. Notice registers on copies
+of leaf buffers hung on the start's sixth-level nets made each of those nets 1.9 ps
+slower, and the stations' flops under them, which capture the ports' read data.
+Hung on a start leaf, two notice registers 40 um away made that leaf's flops late
+enough to break port 1's status hold budget by 3.7 ps.
 
-A notice register clocked at its leaf's arrival needed the notice about 29 ps later
-than port 0's budget gives it at SS, so each takes its notice through one delay cell,
-which repair may not remove.
+A notice register clocked at its neighbours' arrival needs the notice about 29 ps
+later than port 0's budget gives it at SS, so each takes its notice through one delay
+cell, which repair may not remove.
+
+New cells are kept off the start's clock wires on M1 and M2: placement blockages over
+the free sites under those wires stand while the new cells are legalized and repaired.
+A clock net over a new cell must be routed again there, and four sixth-level nets so
+routed came 1 to 3 ps slower.
 
 Scan
 ----
@@ -188,14 +202,27 @@ Repair runs on the placement's estimate at both corners: design rules with a fif
 each slew and load limit kept in hand for the routes, setup by sizing only, then hold.
 A second round of design repair on the global routes added 2,733 cells and missed setup
 by 20.4 ps, because the global router holds no routes for the start nets, so it was
-dropped in favour of the margin. The nets that are new or whose pins changed lose their
-wires and are routed again, globally and in detail, the signal nets on M2 to M5 only:
-routed up to M7 as well, they ran beside the clock trunk on M6 and M7 and made it
-3.1 ps slower, and every partition's clock pin with it. The router still moves some
-wires of unchanged nets aside, clock nets among them, and sign-off's ``frozen`` check
-counts them (``nets_rerouted``). The start's fill is put back under its own names
-wherever its sites are still free, and the gaps get new fill. The stage writes
-``eco.odb``, and the frozen flow's final stage, views and GDS scripts write the rest in
+dropped in favour of the margin.
+
+The nets that are new or whose pins changed, and the start's signal nets with a wire
+on M1 or M2 over a new cell, lose their wires and are routed again, globally and in
+detail, the signal nets on M2 to M5 only: routed up to M7 as well, they ran beside the
+clock trunk on M6 and M7 and made it 3.1 ps slower, and every partition's clock pin
+with it. A start clock net among them keeps its wire, which the router extends to its
+new pin or mends where a new cell stands under it. Routed anew, the second-level net
+that an earlier branch joined took 7.8 um more wire.
+
+Left to move, the router moved the start's wires beside the nets that it routed, a
+clock trunk segment among them. During detailed routing the start's signal nets are
+therefore held: each becomes, for that step, a special net whose shapes are those of
+its wire, and gets its own wire back, unchanged, afterwards. The clock nets stay with
+the router, routed first and moved last, so that their spacing rule holds against the
+new wires: held as special nets, they lost that rule, and new wires beside a
+fourth-level net added 3.2 fF to it and made the control block's flops under it 5 ps
+later. Sign-off's ``frozen`` check counts the nets whose wires changed
+(``nets_rerouted``). The start's fill is put back under its own names wherever its
+sites are still free, and the gaps get new fill. The stage writes ``eco.odb``, and the
+frozen flow's final stage, views and GDS scripts write the rest in
 ``build/flow/mrigal_aff_eco``.
 
 Targets

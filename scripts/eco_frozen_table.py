@@ -32,7 +32,9 @@ def main():
         'start = "build/flow/mrigal_aff/final.def"',
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
         'reason = "Release 1.2 adds the link flit counters to release 1.1\'s routed top. '
-        "The new flops and the copies of leaf clock buffers that clock them join the clock tree, "
+        "The new flops join the clock tree, with the copies of clock buffers that clock them: "
+        "a branch from the clk trunk's split and one from a pclk second-level net, a spine for "
+        "the notice registers and copies of leaf buffers; "
         "and the %d start gates listed by name drove only the inputs of the replaced read-data, "
         'ready and error registers of the APB block, so the patch removes them as dead."' % len(removed),
         "except = [",

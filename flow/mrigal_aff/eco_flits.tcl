@@ -98,21 +98,36 @@ foreach name [concat $new_cells $new_registers] {
 set places [spread_cells [concat $new_cells $new_registers] $anchors $window $kept]
 
 # Clock the new flops of each clock from a branch of their own, copied from
-# the start tree's branch to the leaf buffer nearest to them, below its second
-# level: each group of 16 flops has a copy of that leaf buffer at its centre.
-# The new flops then reach the arrival of the start's flops, which all stand
-# within a few ps of 448 ps at SS, and the start tree gains one buffer input.
+# the start tree's branch to the leaf buffer nearest to them: each group of 16
+# flops has a copy of that leaf buffer at its centre. The clk branch starts on
+# the net where the tree splits between the partitions and the top's own
+# registers (the output of the last trunk buffer), so that the load that it
+# adds there reaches every register alike; it copies the top's delay line and
+# tree levels, one more delay buffer than the original (the copies stand
+# together, where the original's levels spread over the die), and its flops
+# reach the arrival of their neighbours, 448 ps at SS. Hung on the tree's
+# second level instead, the branch made that level's half of the top 1 to
+# 3.5 ps later and took port 0's read-data margin from 4.8 ps to 0.9 ps. The
+# pclk branch, whose budgets are loose at 10 ns, starts at the second level.
 # Copies of the leaf buffers on the leaves' own input nets added seven loads to
 # one of them and clocked u_station0 11.5 ps later, and their flops 15 ps late.
 # Each notice register, alone at a release pin, is clocked from a copy of the
-# nearest leaf buffer placed beside it, on that buffer's input net: hung on a
-# start leaf as one more sink, two of them 40 um away made that leaf's flops
-# late enough to break port 1's status hold budget by 3.7 ps. It takes its
-# notice through a delay cell, kept from repair: clocked at its leaf's
-# arrival, it needs the notice 29 ps later than port 0's budget gives at SS.
+# nearest leaf buffer placed beside it, at the end of a spine of six buffers on
+# the branch's copy of the second level (clock_notice_spine), which gives it
+# its neighbours' arrival: hung on a start leaf as one more sink, two of them
+# 40 um away made that leaf's flops late enough to break port 1's status hold
+# budget by 3.7 ps, and copies of the nearest leaf buffers on the start's
+# sixth-level nets made each of those nets 1.9 ps slower. Each takes its
+# notice through a delay cell, kept from repair: clocked at a leaf's arrival,
+# it needs the notice 29 ps later than port 0's budget gives at SS.
 set eco_clock_group 16
+set eco_branch_root [dict create clk {^clk_trunk_3} pclk {^clkbuf_2_}]
+set eco_branch_extra [dict create clk 1 pclk 0]
+set eco_spine_master BUFx6f_ASAP7_75t_SL
+set eco_spine_depth 6
 set eco_notice_delay HB2xp67_ASAP7_75t_L
 set clock_plan {}
+set ::eco_copy_of [dict create]
 foreach clock {clk pclk} {
   set flops {}
   foreach name $new_registers {
@@ -125,10 +140,35 @@ foreach clock {clk pclk} {
   set leaves [leaf_candidates $clock $chain_flops]
   set notice [lsearch -all -inline -glob $flops {u_control.accept_q*}]
   set rest [lsearch -all -inline -not -glob $flops {u_control.accept_q*}]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $rest {
+    lassign [dict get $places $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set leaf [lindex [nearest_cell $leaves [expr {$sum_x / [llength $rest]}] [expr {$sum_y / [llength $rest]}]] 0]
+  set branch [clone_branch $clock $leaf [list [expr {$sum_x / [llength $rest]}] [expr {$sum_y / [llength $rest]}]] \
+    [expr {$port_bottom - 12.0}] [dict get $eco_branch_root $clock] [dict get $eco_branch_extra $clock]]
+  set new_cells [concat $new_cells [lmap copy $branch {$copy getName}]]
+  set index 0
+  foreach group [bisect_groups $rest $places $eco_clock_group] {
+    clock_group $clock $index $group $places $leaf $branch
+    incr index
+  }
+  lappend clock_plan [list $clock $rest $leaf $chain_flops]
+  if {[llength $notice] == 0} continue
+  set attach ""
+  foreach copy $branch {
+    if {[regexp {^clkbuf_2_} [dict get $::eco_copy_of [$copy getName]]]} {
+      set attach $copy
+    }
+  }
+  set new_cells [concat $new_cells [clock_notice_spine $notice $places $leaves $attach \
+    $eco_spine_master $eco_spine_depth [expr {$port_bottom - 12.0}]]]
   foreach flop $notice {
     lassign [dict get $places $flop] x y
     set leaf [lindex [nearest_cell $leaves $x $y] 0]
-    lappend new_cells [clock_beside_leaf $flop $leaf [llength [lsearch -all -glob $new_cells eco_clock_notice_*]]]
     lappend clock_plan [list $clock [list $flop] $leaf $chain_flops]
     set data_pin [[[block] findInst $flop] findITerm D]
     set notice_net [$data_pin getNet]
@@ -143,23 +183,6 @@ foreach clock {clk pclk} {
     dict set places [$delay getName] [list $x $y]
     lappend new_cells [$delay getName]
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach flop $rest {
-    lassign [dict get $places $flop] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set leaf [lindex [nearest_cell $leaves [expr {$sum_x / [llength $rest]}] [expr {$sum_y / [llength $rest]}]] 0]
-  set branch [clone_branch $clock $leaf [list [expr {$sum_x / [llength $rest]}] [expr {$sum_y / [llength $rest]}]] \
-    [expr {$port_bottom - 12.0}]]
-  set new_cells [concat $new_cells [lmap copy $branch {$copy getName}]]
-  set index 0
-  foreach group [bisect_groups $rest $places $eco_clock_group] {
-    clock_group $clock $index $group $places $leaf $branch
-    incr index
-  }
-  lappend clock_plan [list $clock $rest $leaf $chain_flops]
 }
 set clock_cells [llength [lsearch -all -glob $new_cells eco_clock_*]]
 record_figure eco clock_buffers_added $clock_cells
@@ -173,6 +196,10 @@ foreach name [concat $new_cells $new_registers] {
   $inst setPlacementStatus PLACED
 }
 lock_start_cells $start_cells
+# Keep the new cells off the start's clock wires on M1 and M2, as far as the
+# margin of nets_over_new_cells below and its own
+set clock_blockages [block_clock_wires $start_cells {M1 M2} 200]
+puts "eco: [llength $clock_blockages] placement blockages over the start's clock wires"
 detailed_placement -max_displacement {200 100}
 unlock_start_cells $start_cells
 report_moved $start_cells first_legalization
@@ -207,6 +234,9 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -skip_cell_moves
 set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement -max_displacement {200 100}
+foreach blockage $clock_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 report_moved $start_cells placement_repair
 report_corner_timing eco_placed
 
@@ -214,14 +244,29 @@ report_corner_timing eco_placed
 unlock_start_cells $start_cells
 mark_start_cells $start_cells 0
 set touched [changed_nets $start_nets]
+set over [nets_over_new_cells $touched $start_cells {M1 M2} 100]
+record_figure eco nets_changed [llength $touched]
+record_figure eco nets_over_new_cells [llength $over]
+set touched [concat $touched $over]
+# A start clock net among them keeps its wire, which the router extends to a
+# new pin or moves where a new cell stands under it: routed anew, the second
+# level's net that the branch first joined took 7.8 um more wire and a new
+# shape, and the registers under it came later.
+set kept_clock {}
 foreach net $touched {
+  if {[$net getSigType] eq "CLOCK" && [dict exists $start_nets [$net getName]] && [$net getWire] ne "NULL"} {
+    lappend kept_clock $net
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+puts "eco: start clock nets that keep their wires: [lmap net $kept_clock {$net getName}]"
 record_figure eco nets_routed_again [llength $touched]
+record_figure eco clock_nets_extended [llength $kept_clock]
 
-# Hold the signal nets routed again to M2 to M5, under the top's clock trunk
+# Keep the signal nets routed again on M2 to M5, under the top's clock trunk
 # on M6 and M7. Routed up to M7 as well, they ran beside the trunk and made it
 # 3.1 ps slower, and every partition's clock pin with it. Clock nets keep the
 # tree's layers, M4 to M7, since on M4 and M5 alone the copied branch reached
@@ -233,10 +278,10 @@ foreach net $touched {
   if {[llength $found] != 1} {
     error "eco: the timer finds no net [$net getName]"
   }
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend held_clocks $found
-  } else {
+  if {[$net getSigType] ne "CLOCK"} {
     lappend held $found
+  } elseif {$net ni $kept_clock} {
+    lappend held_clocks $found
   }
 }
 restrict_net_layers M2-M5 $held
@@ -251,8 +296,22 @@ record_figure eco repair_cells_added $repair_cells
 record_figure eco hold_cells_added $hold_cells
 record_figure eco hold_cell_area_added_um2 [format %.1f $hold_area]
 
-# Route in detail
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+# Route in detail, with the start's signal wires held where they are. Clock
+# nets stay with the router, which keeps their spacing rule against the new
+# wires and gives way with them last: held as well, they lost that rule, and
+# new wires beside a fourth-level net added 3.2 fF to it and made the control
+# block's flops under it 5 ps later.
+set clock_nets {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+set held_wires [hold_start_wires $clock_nets]
+puts "eco: [llength $held_wires] start nets held during detailed routing"
+record_figure eco nets_held [llength $held_wires]
+route_nets_first [lmap net $clock_nets {$net getName}] -output_drc $out/eco_drc.rpt -verbose 1
+release_start_wires $held_wires
 report_moved $start_cells detailed_route
 
 # Put back the start's fill where it still fits, and fill the gaps anew

@@ -459,14 +459,16 @@ proc nearest_cell {cells x y} {
 }
 
 # Build a branch of the tree for new flops: copy the clock buffers between the
-# tree's second level and a leaf buffer, each driving the next, so that the
-# start tree gains one buffer input on the net of its second level. The first
-# copy stands beside its original, so that the start's net gains almost no
-# wire, but no higher than the ceiling, and the others at the new flops'
-# centre. Copies that stood beside their originals
-# ran their nets alongside the originals' and clocked u_station0 6 ps later.
-# Returns the copies, the last of which the new leaves share.
-proc clone_branch {clock leaf center ceiling} {
+# buffer named like the root pattern and a leaf buffer, each driving the next,
+# so that the start tree gains one buffer input on the root's output net. The
+# first copy stands beside its original, but no higher than the ceiling; the
+# copies down to the tree's second level stand beside it, and the others at the
+# new flops' centre. The given number of extra copies of the first buffer
+# follow it. Copies that stood beside their originals all the way down ran
+# their nets alongside the originals' and clocked u_station0 6 ps later.
+# Returns the copies, the last of which the new leaves share, and notes each
+# copy's original in ::eco_copy_of.
+proc clone_branch {clock leaf center ceiling root extra} {
   set sink ""
   foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -475,13 +477,19 @@ proc clone_branch {clock leaf center ceiling} {
     }
   }
   set ancestors [clock_ancestors $sink]
-  set start [lsearch -regexp $ancestors {^clkbuf_2_}]
+  set start [lsearch -regexp $ancestors $root]
   if {$start < 0} {
-    error "eco: no second level above [$leaf getName]"
+    error "eco: no buffer named like $root above [$leaf getName]"
   }
   set net [[[[block] findInst [lindex $ancestors $start]] findITerm Y] getNet]
   set copies {}
-  foreach name [lrange $ancestors [expr {$start + 1}] end-1] {
+  set names [lrange $ancestors [expr {$start + 1}] end-1]
+  for {set i 0} {$i < $extra} {incr i} {
+    set names [linsert $names 1 [lindex $names 0]]
+  }
+  set near [lsearch -regexp $names {^clkbuf_2_}]
+  set first_place {}
+  foreach name $names {
     set original [[block] findInst $name]
     set copy [odb::dbInst_create [block] [$original getMaster] eco_clock_branch_${clock}_[llength $copies]]
     [$copy findITerm A] connect $net
@@ -494,11 +502,15 @@ proc clone_branch {clock leaf center ceiling} {
     [$copy findITerm Y] connect $net
     if {[llength $copies] == 0} {
       lassign [$original getLocation] x y
-      $copy setLocation $x [expr {min($y, [dbu $ceiling])}]
+      set first_place [list $x [expr {min($y, [dbu $ceiling])}]]
+      $copy setLocation {*}$first_place
+    } elseif {[llength $copies] <= $near} {
+      $copy setLocation {*}$first_place
     } else {
       $copy setLocation [dbu [lindex $center 0]] [dbu [lindex $center 1]]
     }
     $copy setPlacementStatus PLACED
+    dict set ::eco_copy_of [$copy getName] $name
     lappend copies $copy
     puts "eco: $clock branch copies $name"
   }
@@ -532,19 +544,150 @@ proc clock_group {clock index group places leaf branch} {
   puts [format "eco: %d new %s flops on %s at %.1f %.1f" [llength $group] $clock $name $center_x $center_y]
 }
 
-# Clock one new flop from a copy of a start leaf buffer beside it, on that
-# buffer's input net, so that the leaf keeps its load
-proc clock_beside_leaf {flop leaf index} {
-  set buffer [odb::dbInst_create [block] [$leaf getMaster] eco_clock_notice_$index]
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  set net [odb::dbNet_create [block] eco_clknet_notice_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [[[block] findInst $flop] findITerm CLK] connect $net
-  $buffer setLocation {*}[$leaf getLocation]
-  $buffer setPlacementStatus PLACED
-  puts "eco: $flop on [$buffer getName], a copy of [$leaf getName]"
-  return [$buffer getName]
+# Clock the notice registers from a spine on the given copy of the new branch,
+# so that the start tree gains no load for them: a chain of the given number of
+# buffers of the given master, at the registers' centre (no higher than the
+# ceiling), drives a copy of the nearest leaf buffer beside each register.
+# Hung on the start's sixth-level nets, copies of leaf buffers made each of
+# those nets 1.9 ps slower, and the stations' flops under them, which capture
+# the ports' read data, with it. On the copy of the tree's second level, a
+# chain of four clocked the registers 24 ps before their neighbours; each more
+# buffer adds about 13 ps.
+proc clock_notice_spine {notice places leaves attach master depth ceiling} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $notice {
+    lassign [dict get $places $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set center_x [expr {$sum_x / [llength $notice]}]
+  set center_y [expr {min($sum_y / [llength $notice], $ceiling)}]
+  set rule [[[$attach findITerm Y] getNet] getNonDefaultRule]
+  set spine_net [[$attach findITerm Y] getNet]
+  set names {}
+  for {set level 0} {$level < $depth} {incr level} {
+    set spine [odb::dbInst_create [block] [[ord::get_db] findMaster $master] eco_clock_spine_clk_$level]
+    [$spine findITerm A] connect $spine_net
+    set spine_net [odb::dbNet_create [block] eco_clknet_spine_clk_$level]
+    $spine_net setSigType CLOCK
+    if {$rule ne "NULL"} {
+      $spine_net setNonDefaultRule $rule
+    }
+    [$spine findITerm Y] connect $spine_net
+    lappend names [$spine getName]
+    uplevel 1 [list dict set places [$spine getName] [list $center_x $center_y]]
+  }
+  set index 0
+  foreach flop $notice {
+    lassign [dict get $places $flop] x y
+    set leaf [lindex [nearest_cell $leaves $x $y] 0]
+    set buffer [odb::dbInst_create [block] [$leaf getMaster] eco_clock_notice_$index]
+    [$buffer findITerm A] connect $spine_net
+    set net [odb::dbNet_create [block] eco_clknet_notice_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [[[block] findInst $flop] findITerm CLK] connect $net
+    uplevel 1 [list dict set places [$buffer getName] [list $x $y]]
+    lappend names [$buffer getName]
+    puts "eco: $flop on [$buffer getName], a copy of [$leaf getName] on the spine"
+    incr index
+  }
+  return $names
+}
+
+# Keep new cells off the start's clock wires on the low layers: placement
+# blockages over each M1 or M2 shape of a start clock net, grown by the margin
+# in database units, row by row over the free sites alone (the placer counts a
+# start cell under a blockage as out of its row), so that no clock net needs
+# routing again over a new cell. Clock nets routed again over new cells
+# made four sixth-level nets 1 to 3 ps slower. Returns the blockages.
+proc block_clock_wires {start_cells low_layers margin} {
+  # Rows by their lower edge, and the start cells' spans in each
+  set rows [dict create]
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box yMax] [$box xMin] [$box xMax]]
+  }
+  set row_edges [lsort -integer [dict keys $rows]]
+  set taken [dict create]
+  foreach inst [[block] getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach y $row_edges {
+      if {$y >= [$box yMax]} break
+      if {[lindex [dict get $rows $y] 0] > [$box yMin]} {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set blockages {}
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni $low_layers} {
+        continue
+      }
+      set box [$shape getBox]
+      set x1 [expr {[$box xMin] - $margin}]
+      set y1 [expr {[$box yMin] - $margin}]
+      set x2 [expr {[$box xMax] + $margin}]
+      set y2 [expr {[$box yMax] + $margin}]
+      foreach y $row_edges {
+        lassign [dict get $rows $y] top left right
+        if {$y >= $y2} break
+        if {$top <= $y1} continue
+        set spans [list [list [expr {max($x1, $left)}] [expr {min($x2, $right)}]]]
+        if {[dict exists $taken $y]} {
+          foreach cell [dict get $taken $y] {
+            lassign $cell cx1 cx2
+            set kept {}
+            foreach span $spans {
+              lassign $span sx1 sx2
+              if {$cx2 <= $sx1 || $cx1 >= $sx2} {
+                lappend kept $span
+                continue
+              }
+              if {$cx1 > $sx1} {
+                lappend kept [list $sx1 $cx1]
+              }
+              if {$cx2 < $sx2} {
+                lappend kept [list $cx2 $sx2]
+              }
+            }
+            set spans $kept
+          }
+        }
+        foreach span $spans {
+          lassign $span sx1 sx2
+          if {$sx2 > $sx1} {
+            lappend blockages [odb::dbBlockage_create [block] $sx1 $y $sx2 $top]
+          }
+        }
+      }
+    }
+  }
+  return $blockages
 }
 
 # Order flops along a nearest-neighbour path that ends beside the given cell
@@ -741,4 +884,138 @@ proc report_moved {start_cells step} {
     }
   }
   puts "eco: [llength $moved] start cells moved after $step: [lrange $moved 0 9]"
+}
+
+# The start nets, other than those given, with a wire or via on the given low
+# layers over a new cell, its box grown by the margin in database units. These
+# are routed again with the changed nets: held, the start's M2 wires over the
+# new flops shorted their M2 shapes and blocked their pins (350 shorts in a
+# trial with every other net held).
+proc nets_over_new_cells {touched start_cells low_layers margin} {
+  set skip [dict create]
+  foreach net $touched {
+    dict set skip [$net getName] 1
+  }
+  # New cells' boxes in bins of 2 um
+  set bin 2000
+  set bins [dict create]
+  foreach inst [[block] getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set rect [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $rect x1 y1 x2 y2
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        dict lappend bins "$i,$j" $rect
+      }
+    }
+  }
+  set over {}
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set found 0
+    $itr begin $wire
+    while {!$found && [$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni $low_layers} {
+        continue
+      }
+      set box [$shape getBox]
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin && !$found} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin && !$found} {incr j} {
+          if {![dict exists $bins "$i,$j"]} {
+            continue
+          }
+          foreach cell [dict get $bins "$i,$j"] {
+            lassign $cell cx1 cy1 cx2 cy2
+            if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+              set found 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$found} {
+      lappend over $net
+    }
+  }
+  return $over
+}
+
+# Hold the start's wires while the changed nets are routed. Each net that
+# still has a wire, other than those given, becomes a special net whose shapes
+# are those of its wire, so that the router routes the changed nets around
+# them and moves none of them; the wire itself is set aside, unchanged, and
+# put back by release_start_wires. Routed as regular nets, the start's wires
+# beside the changed ones moved, a segment of the clock trunk among them.
+proc hold_start_wires {free} {
+  set skip [dict create]
+  foreach net $free {
+    dict set skip [$net getName] 1
+  }
+  set held {}
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+  }
+  return $held
+}
+
+# Give each held net its own wire back, as a regular net
+proc release_start_wires {held} {
+  foreach entry $held {
+    lassign $entry net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
 }
