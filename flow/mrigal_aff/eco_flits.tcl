@@ -220,11 +220,14 @@ set before [dict create]
 foreach inst [[block] getInsts] {
   dict set before [$inst getName] 1
 }
-# Keep a fifth of each slew and load limit in hand for the routes, which run
+# Keep a part of each slew and load limit in hand for the routes, which run
 # longer than the placement's estimate where the new cells' nets reach the
-# crowded band under the ports
+# crowded band under the ports. Routed around the held start wires, three
+# outputs of new shadow registers, 115 to 128 um long, came to 0.333 to
+# 0.340 ns against the 0.32 ns slew limit with a fifth kept in hand, so the
+# slew keeps 30%.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_buffering
 set hold_before [dict create]
 foreach inst [[block] getInsts] {
