@@ -15,7 +15,9 @@ placed and clock-tree DEFs of that build; run E is the figure scripts on the lay
 commit 2416281. V1 to V12 come from a reading of the Link flit counters ECO plan for
 release 1.2 by one reviewer who was given the requirements, the specification, the
 Mrigal-AFF interface and that plan alone; V13 and V14 were found by the testbench of the
-patched copy; run F is the figure scripts on the ECO'd top. The table keeps each
+patched copy; V15 and V16 were found by flat timing of run F, the figure scripts on
+the ECO'd top's first layout, and run G is the figure scripts on its layout of commit
+8a5ffab. The table keeps each
 failing case with its fix, as the Mrigal-AFF specification and the Mrigal-AFF
 interface now state it, and the runs that cover it with their result.
 
@@ -433,20 +435,20 @@ frozen RTL.
      - A new flop hung on the nearest leaf could land on a partition's clock pin net or
        beside a synchronizer, moving the release's clock pin and ``sc_ready``'s margin.
      - Major
-     - New flops are clocked from a branch of their own, copied below the tree's second
-       level; a notice register joins a leaf that drives only the top's own chained
-       rising-edge flops and no register station.
-     - Run F: the release's clock pin at 309.3 ps (311.9 ps in release 1.1, SS), moved by
-       the router's rerouting of a trunk segment, not by the new flops; ``sc_ready``'s
-       margin 2.5 ps, a miss listed in ``signoff/pending``
+     - New flops are clocked from a branch of their own, which starts where the tree
+       splits between the partitions and the top's registers; the notice registers
+       hang on a spine of that branch, and no start leaf takes a new sink.
+     - Run G: the release's clock pin at 310.2 ps (311.9 ps in release 1.1, SS), and
+       the ports' 0.9 to 1.6 ps earlier; ``sc_ready``'s margin 4.9 ps (3.4 ps in
+       release 1.1). Passed
    * - V3
      - Placed by its nets, the notice register could sit far from the notice net and
        leave a long stub on the port-to-release notice path.
      - Moderate
      - Each notice register is anchored at the release's notice pin, and takes its
        notice through a delay cell for the port's hold budget.
-     - Run F: every port's write-notice budgets in flat timing at SS and FF, the least
-       20.9 ps at FF against 0. Passed
+     - Run G: every port's write-notice budgets in flat timing at SS and FF, the least
+       12.6 ps at FF against 0. Passed
    * - V4
      - Copying whole cones could push the added cells past 2,000.
      - Moderate
@@ -471,15 +473,17 @@ frozen RTL.
        branches.
      - Moderate
      - Every group has its own leaf copy on the new branch, and no fallback exists.
-     - Run F: insertion 433.3 to 497.0 ps and skew 63.8 ps at SS. Passed
+     - Run G: insertion at most 497.3 ps and skew 63.0 ps at SS. Passed
    * - V8
      - Eight more sinks on a start leaf would make its start flops later, against the
        top's hold of +8.8 ps at FF.
      - Moderate
-     - No start leaf takes a new flop: the notice registers hang on copies of leaf
-       buffers, and the branch adds one buffer input on a second-level net.
-     - Run F: the stations and the control block within 1.7 ps of their arrival in
-       release 1.1 (run record Link flit counters ECO)
+     - No start leaf takes a new flop: the notice registers hang on a spine of the
+       new branch, and the branch adds one buffer input on the trunk's split, which
+       reaches every register alike.
+     - Run G's data: the stations' mean arrival 447.2 ps and the control block's
+       status registers' 448.0 ps at SS (447.8 ps and 448.8 ps in release 1.1, run
+       record Link flit counters ECO). Passed
    * - V9
      - New flops under new names would not pair with the RTL's registers in the
        equivalence check.
@@ -502,13 +506,13 @@ frozen RTL.
      - Synthesis chains the lower bytes' carry terms into each other, so the counter
        stays the ECO's longest new path in the clock domain; the run record names it
        with its slack.
-     - The ECO's sign-off run: setup +74.8 ps, on the rebuilt cone of
-       ``u_apb.pslverr_q``; the counters at +53.9 ps in the ECO's own timing. Passed
+     - The ECO's sign-off run: setup +56.4 ps, on the rebuilt cone of
+       ``u_apb.pslverr_q``; the counters at +33.1 ps in the ECO's own timing. Passed
    * - V12
      - The chains grow, and the checks of chain length and order must hold the new ones.
      - Moderate
      - The plan states the new chain lengths, and the chain rules run on the ECO'd top.
-     - Run F: the scan shift simulation passes on chains 14, 15 and 16 (1,442, 1,186 and
+     - Run G: the scan shift simulation passes on chains 14, 15 and 16 (1,442, 1,186 and
        434 flops) and every other chain; ``make check-chains`` passes. Passed
    * - V13
      - The interface gave the status snapshot's age as about eight ``pclk`` cycles. A
@@ -531,3 +535,29 @@ frozen RTL.
        whose inputs lean towards one or zero as well, and the cones are copied whole,
        with no net reused.
      - The ECO's sign-off run: ``gatesim``, ``equiv`` and ``rtl``. Passed
+   * - V15
+     - On the first layout, port 0's read-data minimum was -55.8 ps against -55 ps and
+       ``sc_ready``'s margin 2.5 ps against 3.4 ps (run F). The partitions' clock pins
+       came 1.6 to 2.3 ps earlier, as the removed cones' wires left the trunk's side,
+       while the top's registers under the branch's second-level net came up to 6 ps
+       later: the branch's input there, copies of leaf buffers for the notice
+       registers on four sixth-level nets, clock nets routed again over new cells, and
+       new wires beside held clock wires.
+     - Serious
+     - The ``clk`` branch starts at the trunk's split, the notice registers hang on a
+       spine of it, new cells keep off the start's clock wires on M1 and M2, the
+       start's signal wires are held during detailed routing and the clock nets are
+       routed first and moved last, with their spacing rule.
+     - Run G: port 0's read-data minimum -51.3 ps at SS, ``sc_ready``'s margin 4.9 ps,
+       and the smallest budget margin 3.7 ps (port 0's read data) against release
+       1.1's 3.4 ps. Passed
+   * - V16
+     - The new flops were clocked 13 ps after their neighbours (run F), where the
+       issue asks for the arrival that the tree gives them.
+     - Moderate
+     - The branch copies the delay line and tree levels with one more delay buffer,
+       its copies down to the second level stand together beside the first, and the
+       notice registers' spine is six buffers long.
+     - Run G's data: the new ``clk`` flops at 450.5 and 452.5 ps and the notice
+       registers at 450.8 ps (means, SS) against their neighbours' 447.2 to 448.0 ps;
+       the new ``pclk`` flops 4.3 ps after theirs. Passed

@@ -198,8 +198,11 @@ ECO'd top, and ``make check-chains`` holds the chains to the rules of the rest.
 Repair and routing
 ------------------
 
-Repair runs on the placement's estimate at both corners: design rules with a fifth of
-each slew and load limit kept in hand for the routes, setup by sizing only, then hold.
+Repair runs on the placement's estimate at both corners: design rules with 30% of each
+slew limit and a fifth of each load limit kept in hand for the routes, setup by sizing
+only, then hold. With a fifth of the slew limit, two outputs of new shadow registers,
+routed around the held start wires over 115 to 128 um, came to 0.333 and 0.340 ns
+against the 0.32 ns limit.
 A second round of design repair on the global routes added 2,733 cells and missed setup
 by 20.4 ps, because the global router holds no routes for the start nets, so it was
 dropped in favour of the margin.

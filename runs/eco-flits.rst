@@ -7,14 +7,19 @@ since the core last left reset, as a functional ECO on release 1.1's routed top
 release 1.1 bit for bit: the top's ``final.def`` of ``make gds-mrigal_aff`` keeps the
 checksum of release 1.1's hand-off (``a1d92a58...``), and so do the partitions'. The
 ECO is ``make eco-final`` on that database, with its sign-off configuration
-``signoff/mrigal_aff_eco.toml``. Run F is the figure scripts on the ECO'd top (``make
-eco-figures``, started 05:40 on 2026-12-27), on the layout of commit 0d66dc9.
+``signoff/mrigal_aff_eco.toml``.
 
-A clean clone of commit b6cd808 with an empty build folder rebuilt, with ``make
-eco-final`` (06:49 to 06:57 on 2026-12-27), the port, the release and release 1.1's
-top with the checksums of release 1.1's hand-off (``final.def`` ``b9c42b68...``,
-``c0d6b583...``, ``a1d92a58...``) and the ECO'd top bit for bit as signed off here
-(``final.def`` ``0c0f6e92...``).
+Release 1.2's figures come from the ECO'd layout of commit beeb774 (``final.def``
+``2053b3b8...``): the ECO's sign-off run with ``--record`` (``mrigal_aff_eco.full``,
+started 12:46 on 2026-12-27) and run G, the figure scripts on the ECO'd top (``make
+eco-figures``, started 12:50). The layout of commit 8a5ffab (``final.def``
+``71368a9f...``) came out of the stage twice in the working build with the same
+checksum, the second time after the tools' hook file changed and make rebuilt the
+port, the release and release 1.1's top with release 1.1's checksums
+(``b9c42b68...``, ``c0d6b583...``, ``a1d92a58...``); its sign-off run of 11:40 failed
+on three slews alone, which commit beeb774 mended, and its figure run was stopped. The
+first layout of release 1.2 (commit 0d66dc9, ``final.def`` ``0c0f6e92...``) missed two
+budget targets; its figures are run F's, kept below as the first layout.
 
 The change
 ----------
@@ -53,56 +58,73 @@ What the stage did
    * - Dead gates removed (old read-data, ready and error cones)
      - 513
    * - Clock cells added
-     - 33: a ``clk`` branch of 4 copies and 16 leaves, a ``pclk`` branch of 1 copy
-       and 8 leaves, 4 leaf copies for the notice registers
+     - 51: a ``clk`` branch of 16 copies (the delay line with one more buffer and the
+       tree's levels, from the trunk's split) and 16 leaves, a spine of 6 buffers and
+       4 leaf copies for the notice registers, a ``pclk`` branch of 1 copy and 8
+       leaves
    * - Scan enable buffers and notice delay cells
-     - 28 placed, 14 of them kept by repair, and 4
-   * - Repair (slew and load with a fifth kept in hand, setup by sizing, hold)
-     - 194 cells, 4 of them hold cells (0.2 um2)
-   * - Nets routed again (new, or with changed pins)
-     - 2,373; router markers 0
+     - 28 scan enable buffers placed, as on the first layout, and 4 delay cells
+   * - Repair (30% of the slew and a fifth of the load limit kept in hand, setup by
+       sizing, hold)
+     - 209 cells, 9 of them hold cells (0.7 um2)
+   * - Nets routed again
+     - 3,487: 2,416 new or with changed pins, and 1,071 start nets with wire on M1 or
+       M2 over a new cell; 29 start clock nets among them kept their wires and were
+       extended or mended
+   * - Start nets held during detailed routing
+     - 17,903 signal nets, given back their own wires afterwards; router markers 0
    * - Start cells moved or resized
      - 0 and 0
    * - Fill
-     - 156,698 start fill cells put back under their names, 2,233 displaced
+     - 156,666 start fill cells put back under their names, 2,265 displaced
 
-Sign-off's ``frozen`` check (run ``mrigal_aff_eco.full``, 05:40):
+Sign-off's ``frozen`` check (run ``mrigal_aff_eco.full``, 12:46):
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 120 s
+   PASS  frozen       7 of 7 items passed, 136 s
            note: placement: frozen.except allows 513 changes
-           note: clock_tree: frozen.except allows 421 changes
-   figures: cells_added=1882 cells_removed=513 cells_resized=0 cells_moved=0 nets_rerouted=3528
+           note: clock_tree: frozen.except allows 439 changes
+   figures: cells_added=1931 cells_removed=513 cells_resized=0 cells_moved=0 nets_rerouted=3764
 
-The sign-off run (``mrigal_aff_eco.full``, 05:40 to 06:20) ended in SIGNOFF PASS with
+Sign-off counts 277 more nets rerouted than the stage routed again (3,764 against
+3,487). Which nets those are was not traced; the clock nets, which the stage does not
+hold, are the ones that the router may still move.
+
+The sign-off run (``mrigal_aff_eco.full``, 12:46 to 13:22) ended in SIGNOFF PASS with
 30 checks:
 
 .. code-block:: text
 
-   PASS  slack        39 of 39 items passed, 88 s
-   PASS  frozen       7 of 7 items passed, 120 s
-   PASS  equiv        6 of 6 items passed, 160 s
-   PASS  bench        16 of 16 items passed, 365 s
-   PASS  gatesim      24 of 24 items passed, 576 s
-   PASS  mutants      2 of 2 items passed, 1288 s
-   PASS  drc          3 of 3 items passed, 2362 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 79 s
+   PASS  slack        39 of 39 items passed, 85 s
+   PASS  equiv        6 of 6 items passed, 85 s
+   PASS  frozen       7 of 7 items passed, 136 s
+   PASS  bench        16 of 16 items passed, 439 s
+   PASS  ir           2 of 2 items passed, 854 s
+   PASS  lvs          7 of 7 items passed, 884 s
+   PASS  mutants      2 of 2 items passed, 1210 s
+   PASS  drc          3 of 3 items passed, 2170 s
    PASS  goals        5 of 5 items passed, 0 s
-   figures: ... setup_slack_ns=0.074804 hold_slack_ns=0.00848 ...
+   N/A   record       30 figures were written to runs/signoff.csv, not compared
+   figures: ... setup_slack_ns=0.056412 hold_slack_ns=0.008777 ...
    SIGNOFF PASS mrigal_aff_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Its worst setup path is the control write's result ``u_control.ctl_refused_q``
-crossing into ``u_apb.pslverr_q`` under the 888.8 ps bound between the clocks, whose
-input cone the ECO rebuilt, at +74.8 ps (+115.1 ps in release 1.1). The counters'
-carries are the longest new paths in the clock domain, at +53.9 ps in the ECO's own
-extracted timing (SS, ``final_paths.rpt``):
+Its worst setup path is, as on the first layout, the control write's result
+``u_control.ctl_refused_q`` crossing into ``u_apb.pslverr_q`` under the 888.8 ps bound
+between the clocks, whose input cone the ECO rebuilt, at +56.4 ps (+74.8 ps on the first
+layout, +115.1 ps in release 1.1). The counters' carries are the longest new paths in the clock domain,
+at +33.1 ps in the ECO's own extracted timing (SS, ``final_paths.rpt``; +53.9 ps on the
+first layout):
 
 .. code-block:: text
 
-   493.3 ^ u_control.flits_q[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-   573.2 v u_control.flits_q[0]$_DFF_P_/QN
+   483.3 ^ u_control.flits_q[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   564.3 v u_control.flits_q[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
    ...
-   53.9   slack (MET)
+  1276.1 ^ u_control.flits_q[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    33.1   slack (MET)
 
 What it took
 ------------
@@ -132,94 +154,150 @@ led to a change in the stage:
   status hold budget by 3.7 ps; each now has a copy of its leaf buffer, and a delay
   cell that repair keeps, for port 0's notice hold budget.
 
+The first layout (run F) then missed port 0's read-data budget (-55.8 ps against
+-55 ps) and ``sc_ready``'s margin (2.5 ps against 3.4 ps). A reading of its clock paths
+at SS, with the partitions' timing views and in flat timing, showed two causes. The
+trunk's segments before the split lost 2.6 fF beside the removed cones' wires, which
+made every partition's clock pin and the top's delay line alike 2.1 to 2.3 ps earlier;
+that is common to both ends of every budget path. Below the top's delay line, the
+registers under the branch's second-level net came 3.5 to 6 ps later: 0.6 ps at that
+net for the branch's input and 0.9 ps more at the next level from its slew, 1.9 ps at
+each of four sixth-level nets for the notice registers' leaf copies, and 1 to 3 ps on
+nets that were routed again over new cells or gained new neighbours. Each of these
+changes was then measured in flat timing of the working build (layouts not kept):
+
+* Holding the start's wires alone (every start net with a wire a special net during
+  detailed routing, 350 shorts until the start's signal nets over new cells were
+  routed again): port 0's read data -56.6 ps, no better, as the trunk's segments had
+  not been what moved.
+* The start's clock nets with changed pins kept their wires, and the router extended
+  them: -56.9 ps, the second-level net still 7.6 um longer.
+* The notice registers on a spine of the new branch, and placement blockages over the
+  start's clock wires on M1 and M2: -54.9 ps and ``sc_ready`` 5.0 ps, but port 1's
+  read data -55.3 ps and status -31.0 ps. Held as special nets, the clock nets lost
+  their spacing rule, and new wires beside a fourth-level net added 3.2 fF to it.
+  Giving the new signal nets the clock rule's double spacing instead left 80,580
+  router markers; growing the held clock wires by the rule's extra spacing left
+  3,015 markers on the grown shapes themselves.
+* Clock nets left to the router, routed first and moved last: every budget met, port 0
+  -53.7 ps, but the new flops 22 ps late, as the first copy drove the spine too. A
+  stronger first copy and one copy fewer brought them to 449 ps; keeping new wires a
+  further track from the held clock wires made port 0 -54.8 ps and setup +32.4 ps.
+* The ``clk`` branch from the trunk's split, with the spine on its first copy:
+  port 0 -51.7 ps, but the notice registers at 249 ps and setup +6.7 ps. With the
+  copies down to the second level beside the first, the spine on the copy of the
+  second level and one more delay copy, the spine of four buffers clocked the notice
+  registers at 424 ps, and of six at 452 ps: the layout of commit 8a5ffab.
+
 Before and after
 ----------------
 
-Release 1.1 figures are those of run E and its sign-off runs; release 1.2 figures are
-run F and the ECO's sign-off run.
+Release 1.1 figures are those of run E and its sign-off runs. The first layout's are
+run F and the ECO's sign-off run of 05:40; release 1.2's are run G and the ECO's
+sign-off run of 12:46. Mean arrivals were read from run G's extracted data (and run
+E's) with the flat timing script's loading, in a session of their own.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1
+     - First layout
      - Release 1.2
    * - Top's own cells, cell area
      - 14,460, 1,851.6 um2
      - 15,829, 2,081.8 um2
+     - 15,878, 2,087.3 um2
    * - Top sign-off setup, hold
      - +115.1 ps, +8.8 ps
      - +74.8 ps, +8.5 ps
+     - +56.4 ps, +8.8 ps
    * - Flat setup (SS), hold (SS, FF)
      - +38.8, +29.2, +9.0 ps
      - +38.9, +29.2, +8.7 ps
+     - +33.7, +29.2, +9.0 ps
    * - Clock insertion, skew (SS)
      - 436.0 to 499.0 ps, 63.1 ps
      - 433.3 to 497.0 ps, 63.8 ps
+     - 434.3 to 497.3 ps, 63.0 ps
    * - The release's clock pin (SS)
      - 311.9 ps
      - 309.3 ps
+     - 310.2 ps
    * - Ports' clock pins (SS)
      - 226.9 to 235.5 ps
      - 224.2 to 233.0 ps
+     - 225.3 to 234.1 ps
    * - ``sc_ready`` at the release, minimum (SS, budget -30 ps)
      - -26.6 ps
      - -27.5 ps
-   * - Port 0 read data, minimum (SS, budget -55 ps)
-     - -50.2 ps
-     - -55.8 ps
+     - -25.1 ps
+   * - Port read data, minimum (SS, ports 0 to 3, budget -55 ps)
+     - -50.2, -45.9, -42.8, -49.3 ps
+     - -55.8 ps at port 0
+     - -51.3, -48.0, -44.7, -49.7 ps
+   * - Smallest budget margin (flat timing, SS and FF)
+     - 3.4 ps, ``sc_ready``
+     - -0.8 ps, port 0's read data
+     - 3.7 ps, port 0's read data
    * - Write notices, minimum (SS, port 0 to 3, budget 0)
      - 38.8 to 53.4 ps (FF 27.5 to 47.4)
      - 36.5 to 52.9 ps (FF 20.9 to 47.2)
-   * - Mean clock arrival of the stations and the control block (SS, midway between
-       early and late)
-     - 446.4 to 448.6 ps
-     - 447.2 to 450.0 ps; the new flops 461.1 to 462.4 ps, the notice registers
-       440.7 ps
+     - 27.8 to 53.1 ps (FF 12.6 to 47.4)
+   * - Mean clock arrival (SS, midway between early and late)
+     - stations 447.8 ps, control block's status registers 448.8 ps
+     - stations and control block 447.2 to 450.0 ps; new flops 461.1 to 462.4 ps,
+       notice registers 440.7 ps
+     - stations 447.2 ps, status registers 448.0 ps; new ``clk`` flops 450.5 and
+       452.5 ps, notice registers 450.8 ps; new ``pclk`` flops 162.6 ps against
+       158.3 ps
    * - Top's hold cells, SLVT share (all levels)
      - 0.78% (236 cells), 5.72% of 117,071 cells
      - 0.72% (245 cells), 5.76% of 118,440 cells
+     - 0.75% (252 cells), 5.79% of 118,489 cells
    * - Static IR drop at the top
      - 1.26%
      - 1.26%
+     - 1.42%, worst beside the ``clk`` branch's copies and spine at the trunk's split
    * - Scan chains 14, 15, 16
      - 1,184, 1,184, 306 flops
      - 1,442, 1,186, 434 flops
+     - 1,442, 1,186, 434 flops
 
-Run F ran every figure script of ``make signoff`` on the ECO'd top: clock figures,
-interface timing, plain SDC with its failing case, cell figures, the scan shift of all
-17 chains, the clock-gate checks on the patched RTL with their bad copies, the
+Run G ran every figure script of ``make signoff`` on the ECO'd top: flat timing, clock
+figures, interface timing, plain SDC with its failing case, cell figures, the scan shift
+of all 17 chains, gate simulation and the clock-gate checks with their bad copies, the
 four-state reset checks, the tests of the checks, the floorplan and abstract tests and
-the chain rules, and all passed but flat timing, which fails on port 0's read-data
-minimum alone. The cell figures and the plain SDC ran again at 06:37, after a make
-variable that named the plain SDC's folder reached the script under the name of its own
-input, and the cell figures had read release 1.1's top. ``make check-flits-wrap``
-passes, and ``make test-check-flits-wrap`` fails on both broken counters.
+the chain rules. Every one passed (12:50 to 13:46), and each test of the checks failed on its bad input as it must. Run F had passed every one but flat timing on the
+first layout.
 
-``make handoff`` (06:46 to 07:07, working build) wrote 62 files: release 1.2's top
-from ``build/flow/mrigal_aff_eco`` with its scan chain order, and the partitions'
-views, whose checksums equal release 1.1's. The checksums are in
-``runs/release-1.2-handoff.sha256``.
+``make handoff`` (13:50 to 14:09, working build) wrote 62 files: release 1.2's top from
+``build/flow/mrigal_aff_eco`` with its scan chain order, and the partitions' views,
+whose checksums equal release 1.1's. The checksums are in
+``runs/release-1.2-handoff.sha256``; those of the first layout's hand-off are in
+``runs/release-1.2-first-handoff.sha256``, and only the top's files and the partitions'
+clock reports in the top's context differ between the two.
 
 What failed or went unchecked
 -----------------------------
 
-* Two budget figures moved the wrong way, by the router's moves of start wires: the
-  router rerouted the trunk segment ``clk_trunk_26124`` and others beside the nets that
-  it routed again, every partition's clock pin came 2 to 3 ps earlier, and port 0's
-  read-data minimum fell to -55.8 ps against -55 ps while ``sc_ready``'s margin fell
-  from 3.4 to 2.5 ps. Three changes (the strip clear of the trunk, the branch's first
-  copy under it, the new nets on M2 to M5) brought them from -64.6 ps and -28.9 ps to
-  these figures; holding the start's wires while the new nets are routed was not
-  tried. Both stand in ``signoff/pending``.
-* The new flops are clocked 13 ps after the start's registers, not at their arrival:
-  the copied branch drives its 16 leaves over the strip, where the original's drive
-  theirs over a shorter span. Their paths meet timing (hold +8.7 ps at FF in flat
-  timing), and the top's mean arrival, which the top's port budgets count from,
-  moved from 447.7 to 449.9 ps.
-* The release run from a clean clone with ``--release`` was not made for release 1.2.
-  The port (07:28) and release 1.1's top (07:38) ran sign-off again on this checkout
-  and ended in SIGNOFF PASS with 29 and 30 checks; the release was not run again, its
-  layout being release 1.1's bit for bit.
+* Port 0's read-data margin is 3.7 ps, the smallest of any budget item, 0.3 ps above
+  release 1.1's smallest (``sc_ready``, 3.4 ps), and 1.1 ps below its own margin in
+  release 1.1 (4.8 ps). Where those 1.1 ps come from was not traced on this layout.
+* The release's clock pin stays 10.3 ps after the 300 ps that its budgets assume (the
+  SDC's room is 20 ps), as in release 1.1.
+* The new ``pclk`` flops are clocked 4.3 ps after their neighbours (162.6 ps against
+  158.3 ps at SS); ``pclk``'s budgets are loose at 10 ns, and its branch starts on a
+  second-level net.
+* The clock tree's slew reaches 71.6 ps at SS at the input of a notice register's leaf
+  copy, at the end of the spine's net (56.2 ps in release 1.1); every clock pin of a
+  register stays under the 60 ps limit (41.3 ps), and the SDC sets no limit on the
+  tree's inner pins.
+* The stage's result repeated bit for bit for the layout of commit 8a5ffab; that of
+  commit beeb774 was built once in the working build and has not been rebuilt from a
+  clean clone.
+* The release run from a clean clone with ``--release`` was made for commit aad1e85,
+  the first layout (run record Release 1.2), not for the current layout; its figure
+  loop on the ECO'd top was stopped during the four-state reset check.
 * Two control writes less than twenty ``pclk`` cycles apart, which can drop two
   snapshots in a row, are not exercised by the bench.

@@ -354,11 +354,54 @@ that decided something are beside this table.
      - Link flit counters ECO
    * - 05:36 (2026-12-27)
      - ``mrigal_aff`` ECO
-     - final, release 1.2's top
+     - final, release 1.2's first layout (replaced: two budget figures missed)
      - +53.9
      - 0
      - +8.7
      - 
      - 0
      - 2,081.8
+     - Link flit counters ECO
+   * - 08:40 (2026-12-27)
+     - ``mrigal_aff`` ECO
+     - final, start wires held during detailed routing (dropped: port 0's read data
+       -56.6 ps in flat timing)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - Link flit counters ECO
+   * - 09:43 (2026-12-27)
+     - ``mrigal_aff`` ECO
+     - final, notice spine, clock wires kept clear, clock nets routed first (dropped:
+       new flops 22 ps late)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - Link flit counters ECO
+   * - 11:27 (2026-12-27)
+     - ``mrigal_aff`` ECO
+     - final, branch from the trunk's split (dropped: three slews over the limit in
+       sign-off)
+     - +41.6
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 2,085.9
+     - Link flit counters ECO
+   * - 12:31 (2026-12-27)
+     - ``mrigal_aff`` ECO
+     - final, release 1.2's top
+     - +33.1
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 2,087.3
      - Link flit counters ECO

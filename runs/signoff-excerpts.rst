@@ -2,34 +2,43 @@ Sign-off runs
 =============
 
 Excerpts of the whole sign-off runs of each level. Each run read the level's layout as
-it stood at its start. The release runs are in the run records Release 1.0 and Release
-1.1.
+it stood at its start. The release runs are in the run records Release 1.0, Release
+1.1 and Release 1.2.
 
 Sign-off with --record, release 1.2's top (the ECO)
 ---------------------------------------------------
 
 ``signoff run signoff/mrigal_aff_eco.toml -j 8 --record --out
-build/signoff/mrigal_aff_eco.full`` at commit 0d66dc9, 05:40 to 06:20 on 2026-12-27,
-on the ECO'd top of run F (run record Link flit counters ECO). The partitions and
+build/signoff/mrigal_aff_eco.full`` at commit beeb774, 12:46 to 13:22 on 2026-12-27,
+on the ECO'd top of run G (run record Link flit counters ECO). The partitions and
 release 1.1's top are those of the runs below, bit for bit.
 
 ::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  slack        39 of 39 items passed, 88 s
-   PASS  frozen       7 of 7 items passed, 120 s
+   PASS  electrical   13 of 13 items passed, 79 s
+   PASS  slack        39 of 39 items passed, 85 s
+   PASS  frozen       7 of 7 items passed, 136 s
          note: placement: frozen.except allows 513 changes
-         note: clock_tree: frozen.except allows 421 changes
-   PASS  equiv        6 of 6 items passed, 160 s
-   PASS  bench        16 of 16 items passed, 365 s
-   PASS  ir           2 of 2 items passed, 801 s
-   PASS  mutants      2 of 2 items passed, 1288 s
-   PASS  drc          3 of 3 items passed, 2362 s
+         note: clock_tree: frozen.except allows 439 changes
+   PASS  bench        16 of 16 items passed, 439 s
+   PASS  ir           2 of 2 items passed, 854 s
+   PASS  lvs          7 of 7 items passed, 884 s
+   PASS  mutants      2 of 2 items passed, 1210 s
+   PASS  drc          3 of 3 items passed, 2170 s
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF PASS mrigal_aff_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Recorded figures: setup +74.8 ps, hold +8.5 ps, IR drop 1.26%, cells added 1,882,
-removed 513, moved 0, nets rerouted 3,528.
+Recorded figures: setup +56.4 ps, hold +8.8 ps, IR drop 1.42%, cells added 1,931,
+removed 513, moved 0, nets rerouted 3,764.
+
+The same command at commit 8a5ffab (11:40 to 12:18) ended in SIGNOFF FAIL on
+``electrical`` alone: three pins over the 0.32 ns slew limit at SS (``eco_cell_161/A1``
+0.340 ns, ``eco_cell_99/A1`` 0.333 ns, ``eco_cell_640/A`` 0.322 ns), on two outputs of
+new shadow registers, which commit beeb774 mended. At commit 0d66dc9 (05:40 to 06:20),
+on the ECO's first layout, it ended in SIGNOFF PASS with 30 checks: setup +74.8 ps,
+hold +8.5 ps, IR drop 1.26%, cells added 1,882, removed 513, moved 0, nets rerouted
+3,528.
 
 Sign-off with --record, release 1.1's layouts with the chains ordered on the tree
 ---------------------------------------------------------------------------------

@@ -104,16 +104,16 @@ mrigal_aff_eco,bench_streams_w24_striped_flits_per_cycle,2
 mrigal_aff_eco,bench_streams_w32_interleaved_flits_per_cycle,2
 mrigal_aff_eco,bench_streams_w32_sequential_flits_per_cycle,2
 mrigal_aff_eco,bench_streams_w32_striped_flits_per_cycle,2
-mrigal_aff_eco,cell_area_um2,2081.83
+mrigal_aff_eco,cell_area_um2,2087.3
 mrigal_aff_eco,core_area_um2,174919
 mrigal_aff_eco,die_area_um2,174919
 mrigal_aff_eco,excepted_endpoints,1556
 mrigal_aff_eco,exceptions,13
-mrigal_aff_eco,hold_slack_ns,0.00848
+mrigal_aff_eco,hold_slack_ns,0.008777
 mrigal_aff_eco,max_delays_ns,10.8888
 mrigal_aff_eco,period_ns,0.8888
-mrigal_aff_eco,power_mw,238.145
-mrigal_aff_eco,setup_slack_ns,0.074804
+mrigal_aff_eco,power_mw,238.345
+mrigal_aff_eco,setup_slack_ns,0.056412
 mrigal_aff_eco,synth_cells,7745
 mrigal_aff_eco,timed_endpoints,23262
-mrigal_aff_eco,wire_length_um,300906
+mrigal_aff_eco,wire_length_um,301744
