@@ -259,7 +259,7 @@ frozen RTL.
        the synchronizer. An upstream that counts them holds credits it does not own.
      - Serious
      - The interface states that the credit and stage-core outputs can show any state
-       for the first three ``clk`` cycles after ``rst_n`` falls, and the upstream
+       until the third rising ``clk`` edge after ``rst_n`` falls, and the upstream
        discards every credit seen before it restarts its credits.
      - ``random_start``, ``resets`` and every run from random start states on the RTL,
        passed. The four-state reset check passed in both simulators (run C), and the

@@ -463,7 +463,7 @@ both clocks running while either reset is low, because the logic resets synchron
 Hold each reset low for at least 40 ns. The derivation is in Resets of the Mrigal-AFF
 specification.
 
-For the first three ``clk`` cycles after ``rst_n`` falls, the credit outputs and the
+Until the third rising ``clk`` edge after ``rst_n`` falls, the credit outputs and the
 stage-core outputs can still show the state from before the reset, or any state at
 power-up. The core leaves reset 4 or 5 ``clk`` cycles after ``rst_n`` rises, and
 ``CORE_STATE[12]`` shows when it is in reset. A control write made while the core is in
@@ -495,8 +495,8 @@ clear its ``LINK_EN`` bit. Do not start the upstream again while that write is o
 because a flit that arrives after the disable is dropped and its credit is lost. The
 port still drains, and its credits still come back. To enable it again, set the bit,
 wait for the write to complete, and let the upstream resume with the credits it holds.
-A second credit init for the same link and micro-batch is refused until the next core
-reset.
+A second credit init for the same link and micro-batch, after one that was applied, is
+refused until the next core reset.
 
 From release 1.2, ``LINK_FLITSN`` counts the flits that link N has accepted since the
 core left reset. To compare it with the upstream's count, stop the upstream, wait
@@ -516,9 +516,9 @@ on four links at W = 24 takes 6 credits per link, and a micro-batch on one link 
 up as a duplicate error.
 
 Choose W from the rates you need. A single micro-batch peaks at W/20 flits a cycle for
-a 20-cycle upstream credit round trip, and at one flit a cycle on one link. For the full
-two flits a cycle keep at least 40/W micro-batches in flight, two at W = 32 and three at
-W = 16.
+a 20-cycle upstream credit round trip, and at one flit a cycle on one link, so 40/W
+micro-batches in flight (two at W = 32, three at W = 16) are the fewest that can carry
+two flits a cycle. Eight spread evenly over the links give it at every W from 16 to 32.
 
 Errors
 ------
@@ -541,8 +541,9 @@ its cause.
      - A credit init with a bad count, or for a link and micro-batch that was already
        initialized, holds a slot or owes a credit
      - No credit is given
-     - Check the count and ``LINK_STATUSN``. After a repeated init nothing is needed,
-       otherwise reset the core and bring it up again
+     - After a bad count, write ``CREDIT_INIT`` again with a good one. After a repeated
+       init nothing is needed; otherwise check ``LINK_STATUSN``, reset the core and bring
+       it up again
    * - ``[11:8]`` window
      - A slot number at or above W
      - The flit is never released and its credit never returns

@@ -61,7 +61,8 @@ against ``pclk``. Port budgets are in the specification.
      - 1
      - 
      - west
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``; may stop between APB transfers while
+       both resets are high; the status age counts its cycles
    * - ``presetn``
      - in
      - 1
@@ -232,8 +233,10 @@ enabled (``LINK_EN`` bit N, as applied in the core), and the core is out of rese
 There is no back-pressure: the upstream holds a credit for every flit it sends.
 
 A flit that arrives on a disabled link, with the core out of reset, is dropped and
-sets ``ERROR.drop[N]``. A flit that arrives while the core is in reset is ignored and
-sets nothing.
+sets ``ERROR.drop[N]``. A flit sampled from the third rising ``clk`` edge after
+``rst_n`` falls until the core has left reset is ignored and sets nothing. One sampled
+at the first two edges can still be accepted and show in the status until the reset
+clears it.
 
 The tag fields are used as follows.
 
@@ -258,7 +261,9 @@ The tag fields are used as follows.
 
 Slot numbers run modulo the run-time window W. A flit with s >= W sets
 ``ERROR.window[N]`` and is never released. A flit for a slot of micro-batch m that is
-already held (on any link) sets ``ERROR.duplicate[N]``. The scoreboard keeps the link
+already held (on any link) sets ``ERROR.duplicate[N]``. A slot is held until cycle 0 of
+its read (see `Fixed latencies`_), so a flit for it sampled in that cycle or later is
+taken as its next flit. The scoreboard keeps the link
 that holds the slot, and the slot is released once, with the side-band of the held
 flit. A duplicate that arrives on another link is never released. A duplicate that
 arrives on the link that holds the slot is written into the same SRAM row, so the data
@@ -319,8 +324,9 @@ reset). Where both lanes of a pair carry the same micro-batch, lane 0 holds the
 earlier slot. Between micro-batches the order is free. Every accepted flit that is
 not an error leaves exactly once.
 
-Throughput: with all four links active and ``sc_ready`` high, the port delivers two
-flits per cycle in steady state.
+Throughput: with eight micro-batches in flight, spread evenly over the four links, W
+from 16 to 32 and ``sc_ready`` high, the port delivers two flits per cycle in steady
+state.
 
 Output queue
 ~~~~~~~~~~~~
@@ -624,7 +630,7 @@ in their own domain.
      - 40 ns
      - Both of the above.
 
-In the first three ``clk`` cycles after ``rst_n`` falls, ``lnkN_crd_valid``,
+Until the third rising ``clk`` edge after ``rst_n`` falls, ``lnkN_crd_valid``,
 ``lnkN_crd_mb`` and the ``sc_*`` outputs can still show the state from before the
 reset, or any state at power-up, because the reset reaches their registers through the
 synchronizer and the reset pipeline. The upstream discards every credit that it sees
@@ -639,8 +645,13 @@ request synchronizer to clear, and the reset pipeline with the clock gates. For
 A control write that the core acknowledged just before ``rst_n`` fell can still end
 without ``apb_pslverr`` within two ``pclk`` periods of the fall. It was applied and
 then cleared by the reset, so software must rewrite the control registers after every
-core reset in any case. A transfer that is open when ``presetn`` falls is dropped; if
-the master still holds it after the reset, it is carried out from the start.
+core reset in any case. A control write that starts within two ``pclk`` edges of the
+fall of ``rst_n`` either ends with ``apb_pslverr`` or waits and is carried out after the
+core has left reset.
+
+A transfer that is open when ``presetn`` falls is dropped, though a control write may
+already have been applied in the core, as ``CORE_STATE`` shows; if the master still
+holds it after the reset, it is carried out from the start.
 
 APB registers
 -------------
@@ -654,7 +665,8 @@ core through a request/acknowledge handshake and end when the core has applied o
 refused them, after about four ``pclk`` cycles; a following write waits until the
 handshake has returned to idle. ``apb_pslverr`` is set for an unmapped address, a write
 to a read-only register, a write that the core refuses and a transfer cancelled by a
-core reset. Unmapped addresses read as 0.
+core reset. Unmapped addresses read as 0. Bits outside the fields read as 0, and writes
+ignore them.
 
 .. list-table::
    :header-rows: 1
@@ -732,7 +744,8 @@ Flit counts
 0x04C are unmapped. The count of link N goes up by one for every flit that port N
 accepts (Flits, above), whatever the release then makes of it: a duplicate and a flit
 with s >= W are counted, since both were accepted. A flit dropped on a disabled link
-(``ERROR.drop[N]``) and a flit that arrives while the core is in reset are not counted.
+(``ERROR.drop[N]``) and a flit that the core ignores in reset (Flits, above) are not
+counted.
 The count wraps from 2^32 - 1 to 0 and sets no error.
 
 A core reset clears every count in the core, and counting starts again once the core
@@ -768,8 +781,8 @@ Control writes
      - Always
      - 
    * - ``CREDIT_INIT``
-     - 1 <= count <= W, and the link and micro-batch have had no credit init since the
-       core left reset, hold no slot and owe no credit
+     - 1 <= count <= W, and the link and micro-batch have had no applied credit init
+       since the core left reset, hold no slot and owe no credit
      - Refused: ``ERROR.init_refused[N]`` set, ``apb_pslverr``. A repeated init after
        the link has drained is refused too, because the upstream may still hold the
        first init's credits.

@@ -476,8 +476,8 @@ Decisions
 
 These choices had to be made to write the models and belong in the specification.
 
-* A credit init is refused when the link and micro-batch have had one since the core
-  left reset. Checking for held slots and owed credits alone lets a repeated init
+* A credit init is refused when the link and micro-batch have had an applied one since
+  the core left reset. Checking for held slots and owed credits alone lets a repeated init
   through after a drain.
 * Software starts the upstream of a link only after the ``LINK_EN`` write that enables
   it has completed, never while a write that disables it is open, and after a core

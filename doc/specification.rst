@@ -580,7 +580,7 @@ Outputs at the start of a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The synchronizer asserts the core reset at once, but the registers behind it clear
-only when the reset pipeline has reached them. For the first three ``clk`` cycles after
+only when the reset pipeline has reached them. Until the third rising ``clk`` edge after
 ``rst_n`` falls, ``lnkN_crd_valid``, ``lnkN_crd_mb`` and the ``sc_*`` outputs can still
 show the state from before the reset, or any state at power-up. The top's credit
 register is the last to clear, two stages after the synchronizer. The testbench found
@@ -1198,8 +1198,8 @@ Each of the 13 known-wrong variants, which each remove one rule, was caught. The
 design as specified gave no counterexample. The first message model gave one in the
 software sequence (see `Software order`_), and the models settled these points:
 
-* A credit init is refused when its link and micro-batch have had one since the core
-  left reset. A test of held slots and owed credits alone lets a repeated init through
+* A credit init is refused when its link and micro-batch have had an applied one since
+  the core left reset. A test of held slots and owed credits alone lets a repeated init through
   after a drain.
 * Software starts an upstream only after the write that enables its link has
   completed, never while a write that disables it is open, and after a core reset only
