@@ -558,7 +558,7 @@ Bank conflicts
 --------------
 
 Each port has four banks. A flit of micro-batch m and slot s lives in bank
-``s[1:0] ^ s[3:2] ^ m[1:0]``, row ``{m, s[4:2]}``. A write and a read cannot meet on
+``(s[1:0] + s[3:2] + m[1:0]) mod 4``, row ``{m, s[4:2]}``. A write and a read cannot meet on
 one bank in one SRAM cycle, so the release never registers a read at cycle r of a
 bank that its port writes at cycle r+2 (the write notice that the release holds in
 cycle r-1). Two reads never meet on one port in one cycle. Neither case stalls a
@@ -639,15 +639,16 @@ before it restarts its credits.
 The core leaves reset 4 or 5 ``clk`` cycles after ``rst_n`` rises (two synchronizer
 stages and two pipeline stages). The APB side sees a core reset within two ``pclk``
 edges. The 40 ns cover those two ``pclk`` periods, three ``clk`` cycles for the
-request synchronizer to clear, and the reset pipeline with the clock gates. For
+request synchronizer to clear and one for the core to drop its acknowledge, and the
+reset pipeline with the clock gates. For
 ``presetn`` they cover the core's return of its acknowledge to idle (about 34 ns).
 
-A control write that the core acknowledged just before ``rst_n`` fell can still end
-without ``apb_pslverr`` within two ``pclk`` periods of the fall. It was applied and
-then cleared by the reset, so software must rewrite the control registers after every
-core reset in any case. A control write that starts within two ``pclk`` edges of the
-fall of ``rst_n`` either ends with ``apb_pslverr`` or waits and is carried out after the
-core has left reset.
+A control write that the core applied just before ``rst_n`` fell can still end without
+``apb_pslverr`` within two ``pclk`` periods of the fall. It was applied and then
+cleared by the reset, so software must rewrite the control registers after every core
+reset in any case. A write that the core refused ends with ``apb_pslverr``. A control
+write that starts within two ``pclk`` edges of the fall of ``rst_n`` either ends with
+``apb_pslverr`` or waits and is carried out after the core has left reset.
 
 A transfer that is open when ``presetn`` falls is dropped, though a control write may
 already have been applied in the core, as ``CORE_STATE`` shows; if the master still

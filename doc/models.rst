@@ -17,7 +17,7 @@ package ``rumur`` and ``gcc``, and stops with a message if rumur is missing. Eac
 generates a checker in ``build/model/``, compiles it with ``gcc -O2 -mcx16`` and runs
 it with three threads (``MODEL_THREADS``). A run that gives no result within five
 minutes fails. The target fails unless every correct model passes and every
-known-wrong variant is caught. The full set takes about six minutes.
+known-wrong variant is caught. The full set takes about five minutes.
 
 The models are ``model/murphi/aff_messages.m`` and ``model/murphi/aff_release_pipe.m``.
 The sizes are constants at the top of each file, and a run overrides them, so one file
@@ -57,9 +57,17 @@ The model contains these actors and channels.
      - ``WINDOW``, ``LINK_EN`` and ``CREDIT_INIT`` writes at any time, one at a time,
        through the request and acknowledge handshake. Repeated credit inits and window
        writes after traffic are allowed on purpose.
+   * - Control handshake
+     - Both synchronizers follow their input after any delay and have no reset. The
+       core applies or refuses a write only out of reset, and then raises its
+       acknowledge with the refusal beside it. It drops both when it sees the request
+       fall. The APB side ends the write with the refusal as ``apb_pslverr`` and starts
+       the next write only after it has seen the acknowledge fall.
    * - Core reset
-     - Clears the core state and cancels an open control transfer. The APB side sees
-       the reset later, drops its request and resets its copy of ``LINK_EN``.
+     - Clears the core state and cancels an open control transfer. It leaves the core's
+       acknowledge and refusal as they are. The APB side sees the reset later, drops its
+       request and resets its copy of ``LINK_EN``. The core leaves reset only after it
+       has seen the request fall and dropped its acknowledge.
 
 Each flit carries its sequence number modulo 2W as its data, so an overwrite or a
 stale read shows as wrong data at the stage core. Any message that a state does not
@@ -123,20 +131,23 @@ Properties
      - Invariant
    * - A cancelled control write is never applied after the core reset
      - Error in the core
+   * - A control write that ends on the acknowledge gets ``apb_pslverr`` exactly when
+       the core refused it
+     - Error in the APB block
    * - From every state, every flit can be released and every credit can return
      - Liveness
    * - From every state, every control write can end
      - Liveness
    * - The repeated credit init after a drain, the window write after traffic, the core
-       reset during an enable write and the credit init to a disabled idle port are
-       reached
+       reset during an enable write, a refused write still acknowledged in a core reset
+       and the credit init to a disabled idle port are reached
      - Cover
 
 Rumur checks a liveness property as "from every reachable state a state where it holds
 is reachable". A core reset would satisfy the first one trivially, so the small run
 allows one core reset and every state after it is checked without that escape. The
-wide run has no core reset, and its cover of a reset during an enable write holds
-trivially. The runs use rumur's stuck-state check as well.
+wide run has no core reset, and its two covers of a reset hold trivially. The runs use
+rumur's stuck-state check as well.
 
 Release pipeline model
 ----------------------
@@ -155,7 +166,8 @@ the interface (Fixed latencies).
        The release's notice register holds the same flit as delay stage 1.
    * - Scoreboard
      - Present bit and port of each slot, set at the edge of t+2, cleared when the
-       read is registered.
+       read is registered. The slot stays held until cycle 0 of its read, so a notice
+       for a present slot or for one freed at the last edge is a duplicate.
    * - Head pointers
      - One per micro-batch, with the head and the slot after it as candidates.
    * - Read selection
@@ -175,8 +187,8 @@ the interface (Fixed latencies).
        registered, earlier than the real path, so the model allows every arrival time
        that the design allows.
 
-The bank is ``slot[1:0] ^ slot[3:2] ^ mb[1:0]`` with four banks, and the same form one
-bit wide (``slot[0] ^ slot[1] ^ mb[0]``) with two. The data of a flit is the phase bit
+The bank is ``(slot[1:0] + slot[3:2] + mb[1:0]) mod 4`` with four banks, and the same
+form one bit wide (``(slot[0] + slot[1] + mb[0]) mod 2``) with two. The data of a flit is the phase bit
 of its sequence number, which with the slot names the sequence modulo 2W.
 
 .. list-table::
@@ -234,8 +246,7 @@ Properties
      - Error at the SRAM edge
    * - No port gets two reads in one cycle
      - Error at the SRAM edge
-   * - No stored flit is overwritten before it is read, and no notice names a present
-       slot
+   * - No stored flit is overwritten before it is read, and no notice is a duplicate
      - Error
    * - Every pair is delivered exactly once, in slot order per micro-batch, with the
        data of its slot
@@ -272,24 +283,24 @@ machine.
      - Time (s)
      - Result
    * - ``messages``
-     - 425,678
-     - 1,949,306
-     - 8
+     - 602,801
+     - 2,752,858
+     - 10
      - Pass
    * - ``messages_wide``
-     - 2,565,553
-     - 13,438,180
-     - 78
+     - 3,342,032
+     - 17,510,450
+     - 85
      - Pass
    * - ``release_pipe``
      - 6,694,464
      - 30,188,864
-     - 154
+     - 133
      - Pass
    * - ``release_sustained``
-     - 5,717
-     - 7,012
-     - 1
+     - 5,276
+     - 6,571
+     - 0
      - Pass
    * - ``release_sustained_one_mb``
      - 32
@@ -298,7 +309,7 @@ machine.
      - Pass
 
 Every property above holds in these runs, and every cover is reached. Covers that
-cannot apply to a run hold trivially there (the reset cover in ``messages_wide``, the
+cannot apply to a run hold trivially there (the reset covers in ``messages_wide``, the
 full queue in the sustained runs and lane 1 on another micro-batch with one
 micro-batch).
 
@@ -327,6 +338,10 @@ the checker does not stop with an error.
      - The core may leave reset before the APB side has seen it
      - A cancelled control write is applied after the reset
      - S3
+   * - ``messages_reset_ack``
+     - The core reset clears the acknowledge and the refusal
+     - A refused control write ends without ``apb_pslverr``
+     - None
    * - ``messages_gated_init``
      - A waiting credit init is not a term of the root clock gate enable
      - A credit is lost
@@ -371,9 +386,10 @@ the checker does not stop with an error.
 Counterexamples and test cases
 ------------------------------
 
-The design as specified gave no counterexample. The first version of the message
-model did give one, in the software sequence, and each known-wrong variant gives
-one. Each is a testbench case, written below in the design's own sizes.
+The design as specified gave no counterexample. The message model gave two while it
+still lacked a rule, one in the software sequence and one in the length of the core
+reset, and each known-wrong variant gives one. Each is a testbench case, written
+below in the design's own sizes.
 
 Upstream started while a disable is open
   Software stops link 0's upstream, waits for the link to empty and writes
@@ -409,6 +425,27 @@ Core reset during a control transfer
   ``CREDIT_INIT`` transfer. The transfer ends with ``apb_pslverr``, and after the
   reset ``CORE_STATE`` shows every link disabled and ``LINK_STATUSN`` shows no credit
   owed.
+
+Refused write cut by a core reset
+  A ``CREDIT_INIT`` locks the window and a ``WINDOW`` write of 16 follows, which the
+  core refuses. The core raises its acknowledge with the refusal, and ``rst_n`` falls
+  before the APB block has taken the synchronized acknowledge. The write must end with
+  ``apb_pslverr``, and no later ``CORE_STATE`` read may show a window of 16. The test
+  steps the fall of ``rst_n`` through a ``pclk`` period after the refusal, for this
+  write and for a ``CREDIT_INIT`` with a count of 0. In the variant the reset clears
+  the refusal under an acknowledge that the APB block still sees, and the write ends
+  without ``apb_pslverr``.
+
+Next write after a reset that cut an acknowledged write
+  A control write is applied and acknowledged, and ``rst_n`` falls before the APB
+  block has seen the acknowledge. The core keeps its acknowledge until it sees the
+  request fall. If the core left reset before dropping it, the APB block could see the
+  reset end before the old acknowledge, start the next write and end it on that old
+  acknowledge, though the core never applied it. The 40 ns of ``rst_n`` cover the
+  few ``clk`` cycles in which the core drops its acknowledge. The test asserts
+  ``rst_n`` at its minimum in each cycle of an applied ``LINK_EN`` transfer, writes
+  ``WINDOW`` as soon as the APB block allows, and expects ``CORE_STATE`` to show the
+  new window.
 
 Credit init to a disabled idle port
   After a core reset link L is disabled and its port is idle, so the root gate is
@@ -483,8 +520,14 @@ These choices had to be made to write the models and belong in the specification
   it has completed, never while a write that disables it is open, and after a core
   reset only when the link has emptied of flits sent before the restart.
 * ``rst_n`` must stay low until the APB side has seen the reset and dropped its
-  request. The interface's 40 ns minimum is meant to cover this. The model checks the
-  order of these events, not their times.
+  request, and the core has seen the request fall and dropped its acknowledge. The
+  interface's 40 ns minimum is meant to cover this. The model checks the order of these
+  events, not their times.
+* The core's acknowledge and refusal have no reset and hold until the core sees the
+  request fall, so the refusal is stable whenever the APB side can see the
+  acknowledge. The APB side's view of the core reset passes three ``pclk`` flops and
+  its acknowledge synchronizer two, so it sees an acknowledge that fell in the reset
+  before it sees the reset end. The message model takes this order as given.
 * Lane 1's "next eligible head in the same order" continues the round robin after
   lane 0's micro-batch, and lane 0's winner alone moves the round-robin pointer. The
   order between micro-batches is free, so either choice meets the interface.
@@ -497,9 +540,13 @@ These choices had to be made to write the models and belong in the specification
 What the models leave out
 -------------------------
 
-* Error reporting. The error bits, ``err_clear``, status snapshots and ``LAST_TAGN``
-  are not modelled, and the upstream never breaks the link rule except in the uneven
-  split variant.
+* Error reporting, apart from the ``apb_pslverr`` of a control write. The error bits,
+  ``err_clear``, status snapshots and ``LAST_TAGN`` are not modelled, and the upstream
+  never breaks the link rule except in the uneven split variant.
+* Duplicates at the edge of the hold in the pipeline model. Its upstream sends the
+  next flit of a slot at cycle 1 of that slot's read at the earliest, so the runs
+  show that no flit on a credit is taken for a duplicate. A flit in the cycle before
+  the read, or in cycle 0, is left to the testbench.
 * The APB reset. Only a core reset alone is modelled.
 * Timing in the message model. The write delay, the fixed read loop and the credit
   path latency are replaced by any delay, and the pipeline model checks the timing.

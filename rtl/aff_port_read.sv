@@ -22,7 +22,7 @@ module aff_port_read (
   logic [3:0] select;
 
   // Register the request
-  assign bank = rd_slot[1:0] ^ rd_slot[3:2] ^ rd_mb[1:0];
+  assign bank = 2'(rd_slot[1:0] + rd_slot[3:2] + rd_mb[1:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

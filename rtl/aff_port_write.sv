@@ -56,7 +56,9 @@ module aff_port_write (
   end
 
   // Map micro-batch and slot to bank and row
-  assign in_bank = in_tag[4:3] ^ in_tag[6:5] ^ in_tag[1:0];
+  // The bank is the sum of the slot's two low fields and the micro-batch, modulo 4, so that
+  // consecutive slots never share a bank.
+  assign in_bank = 2'(in_tag[4:3] + in_tag[6:5] + in_tag[1:0]);
 
   // Delay the flit to its SRAM cycle
   always_ff @(posedge clk) begin

@@ -30,7 +30,7 @@ module aff_rel_notice #(
     next_busy = '0;
     for (int port = 0; port < 4; port++) begin
       logic [1:0] bank;
-      bank = wn_slot[port][1:0] ^ wn_slot[port][3:2] ^ wn_mb[port][1:0];
+      bank = 2'(wn_slot[port][1:0] + wn_slot[port][3:2] + wn_mb[port][1:0]);
       next_busy[port * 4 + int'(bank)] = wn_valid[port];
       in_window[port] = wn_slot[port] <= window_last;
     end

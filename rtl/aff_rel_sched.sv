@@ -65,6 +65,7 @@ module aff_rel_sched (
   logic [7:0]            advance_one;
   logic [7:0]            advance_two;
   logic [3:0]            occupancy_left;
+  logic [7:0][3:0]       just_freed;
 
   // Step a slot number by one or two modulo the window
   function automatic logic [4:0] step(input logic [4:0] number, input logic [4:0] final_slot);
@@ -110,8 +111,21 @@ module aff_rel_sched (
     end
   end
 
+  // Mark the candidates that are slots freed at the last edge
+  // A slot is held until cycle 0 of its read, so a notice for a slot freed at the last edge
+  // is a duplicate. At W = 4 the slot three after the head is the one freed last, and at
+  // W = 4 and 5 the slots two or three after it are those freed by an advance of two.
+  always_comb begin
+    for (int mb = 0; mb < 8; mb++) begin
+      just_freed[mb][1:0] = 2'b00;
+      just_freed[mb][2] = window_last == 5'd3 && advanced[mb][2];
+      just_freed[mb][3] = (window_last == 5'd3 && !advanced[mb][0]) || (window_last == 5'd4 && advanced[mb][2]);
+    end
+  end
+
   // Merge this cycle's notices and check next cycle's written banks
-  // A notice for a slot that is already present is a duplicate and leaves the entry as it is.
+  // A notice for a slot that is already present, or was freed at the last edge, is a
+  // duplicate and leaves the entry as it is.
   // A slot is ready when it is present and its port does not write its bank in the SRAM cycle
   // of a read picked next cycle, so the pick itself starts from flops.
   always_comb begin
@@ -121,12 +135,12 @@ module aff_rel_sched (
         logic       matched;
         logic [1:0] match_port;
         logic       match_last;
-        bank = head[mb][index][1:0] ^ head[mb][index][3:2] ^ 2'(mb);
+        bank = 2'(head[mb][index][1:0] + head[mb][index][3:2] + 2'(mb));
         matched = 1'b0;
         match_port = 2'd0;
         match_last = 1'b0;
         for (int port = 3; port >= 0; port--) begin
-          if (notice_valid[port] && notice_mb[port] == 3'(mb) && notice_slot[port] == head[mb][index]) begin
+          if (notice_valid[port] && !just_freed[mb][index] && notice_mb[port] == 3'(mb) && notice_slot[port] == head[mb][index]) begin
             matched = 1'b1;
             match_port = 2'(port);
             match_last = notice_last[port];

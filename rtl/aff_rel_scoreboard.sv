@@ -37,17 +37,20 @@ module aff_rel_scoreboard #(
   logic [7:0][WINDOW-1:0][1:0] fill_port;
   logic [7:0][WINDOW-1:0]      fill_last;
   logic [7:0][WINDOW-1:0]      clear;
+  logic [7:0][WINDOW-1:0]      freed;
 
   assign accepted = notice_valid & notice_in_window;
 
   // Find duplicates of held slots and of lower ports in the same cycle
+  // A slot is held until cycle 0 of its read, the cycle after the one that frees it, so an
+  // entry freed at the last edge still counts as held for the notices of this cycle.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       logic held;
       held = 1'b0;
       for (int mb = 0; mb < 8; mb++) begin
         for (int slot = 0; slot < WINDOW; slot++) begin
-          held = held | (notice_mb_hit[port][mb] & notice_slot_hit[port][slot] & present[mb][slot]);
+          held = held | (notice_mb_hit[port][mb] & notice_slot_hit[port][slot] & (present[mb][slot] | freed[mb][slot]));
         end
       end
       duplicate[port] = accepted[port] & (held | notice_repeat[port]);
@@ -64,7 +67,7 @@ module aff_rel_scoreboard #(
         for (int port = 0; port < 4; port++) begin
           hit[port] = unique_fill[port] & notice_mb_hit[port][mb] & notice_slot_hit[port][slot];
         end
-        fill[mb][slot] = ~present[mb][slot] & |hit;
+        fill[mb][slot] = ~present[mb][slot] & ~freed[mb][slot] & |hit;
         fill_port[mb][slot] = {hit[3] | hit[2], hit[3] | hit[1]};
         fill_last[mb][slot] = |(hit & notice_last);
       end
@@ -87,6 +90,7 @@ module aff_rel_scoreboard #(
 
   always_ff @(posedge clk) begin
     present <= stay & ~clear;
+    freed <= clear;
   end
 
   // Store the holder and the last flag of each filled entry

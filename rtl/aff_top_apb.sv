@@ -29,7 +29,8 @@ module aff_top_apb #(
   input  logic             sts_locked,
   input  logic [3:0][8:0]  sts_held,
   input  logic [3:0][9:0]  sts_owed,
-  input  logic [3:0][31:0] sts_last_tag
+  input  logic [3:0][31:0] sts_last_tag,
+  input  logic [3:0][31:0] sts_flits
 );
 
   localparam logic [1:0] OP_ERROR = 2'd0;
@@ -58,6 +59,7 @@ module aff_top_apb #(
   logic [3:0][8:0]  shadow_held_q;
   logic [3:0][9:0]  shadow_owed_q;
   logic [3:0][31:0] shadow_last_tag_q;
+  logic [3:0][31:0] shadow_flits_q;
 
   // Synchronize both acknowledges
   aff_sync2 u_ctl_ack_sync (
@@ -88,7 +90,10 @@ module aff_top_apb #(
     status = 1'b0;
     opcode = OP_ERROR;
     read_data = '0;
-    if (paddr[11:6] != 6'd0) begin
+    if (paddr[11:4] == 8'h04) begin
+      status = 1'b1;
+      read_data = shadow_flits_q[link];
+    end else if (paddr[11:6] != 6'd0) begin
       mapped = 1'b0;
     end else begin
       case (paddr[5:2])
@@ -258,6 +263,7 @@ module aff_top_apb #(
       shadow_held_q <= '0;
       shadow_owed_q <= '0;
       shadow_last_tag_q <= '0;
+      shadow_flits_q <= '0;
     end else if (capture) begin
       shadow_error_q <= sts_error;
       shadow_window_q <= sts_window;
@@ -267,6 +273,7 @@ module aff_top_apb #(
       shadow_held_q <= sts_held;
       shadow_owed_q <= sts_owed;
       shadow_last_tag_q <= sts_last_tag;
+      shadow_flits_q <= sts_flits;
     end else if (ctl_done_q) begin
       case (ctl_op)
         OP_ERROR: begin

@@ -20,7 +20,9 @@ module aff_top_control #(
   output logic [3:0][8:0]  sts_held,
   output logic [3:0][9:0]  sts_owed,
   output logic [3:0][31:0] sts_last_tag,
+  output logic [3:0][31:0] sts_flits,
 
+  input  logic [3:0]       port_accept,
   input  logic [3:0][8:0]  port_held,
   input  logic [3:0][9:0]  port_owed,
   input  logic [3:0][31:0] port_last_tag,
@@ -57,6 +59,8 @@ module aff_top_control #(
   logic [3:0]  init_valid_q;
   logic [3:0]  port_err_clear_q;
   logic [7:0]  release_err_clear_q;
+  logic [3:0]  accept_q;
+  logic [3:0][31:0] flits_q;
 
   // Synchronize the control request
   aff_sync2 u_ctl_req_sync (
@@ -110,15 +114,17 @@ module aff_top_control #(
   assign do_clear = cmd_valid_q && op == OP_ERROR;
 
   // Acknowledge and hold the result until the request falls
+  // Only a command taken out of reset is acknowledged, and the core reset clears neither
+  // flop: both hold until the request falls, so the APB block, which sees the core reset
+  // later than the core does, reads the result that the acknowledge stands for. The
+  // result is held stable while the acknowledge is high.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ctl_ack_q <= 1'b0;
-      ctl_refused_q <= 1'b0;
-    end else if (cmd_valid_q) begin
+    if (rst_n && cmd_valid_q) begin
       ctl_ack_q <= 1'b1;
       ctl_refused_q <= (do_window && !window_ok) || (do_init && !init_ok);
     end else if (!ctl_req_sync) begin
       ctl_ack_q <= 1'b0;
+      ctl_refused_q <= 1'b0;
     end
   end
 
@@ -175,6 +181,37 @@ module aff_top_control #(
     end
   end
 
+  // Count the flits that each port accepts
+  // A port raises its write notice once for every flit that it accepts, duplicates and
+  // out-of-window flits included. The notice is registered before the adder so that the
+  // counters put a single flop load on each notice net between a port and the release.
+  // Each count is added byte by byte, with the carry into a byte taken from all lower
+  // bytes at once, because a 32-bit ripple carry does not fit the clock period.
+  logic [3:0][3:0] carry;
+
+  always_comb begin
+    for (int link_index = 0; link_index < 4; link_index++) begin
+      carry[link_index][0] = accept_q[link_index];
+      carry[link_index][1] = accept_q[link_index] && (&flits_q[link_index][7:0]);
+      carry[link_index][2] = accept_q[link_index] && (&flits_q[link_index][15:0]);
+      carry[link_index][3] = accept_q[link_index] && (&flits_q[link_index][23:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_q <= '0;
+      flits_q <= '0;
+    end else begin
+      accept_q <= port_accept;
+      for (int link_index = 0; link_index < 4; link_index++) begin
+        for (int byte_index = 0; byte_index < 4; byte_index++) begin
+          flits_q[link_index][8 * byte_index +: 8] <= flits_q[link_index][8 * byte_index +: 8] + 8'(carry[link_index][byte_index]);
+        end
+      end
+    end
+  end
+
   // Synchronize the status request
   // The status side has no reset, so the snapshot keeps running while the core is in
   // reset and can report it.
@@ -199,6 +236,7 @@ module aff_top_control #(
       sts_held <= port_held;
       sts_owed <= port_owed;
       sts_last_tag <= port_last_tag;
+      sts_flits <= flits_q;
     end
   end
 

@@ -104,6 +104,7 @@ module mrigal_aff (
   logic [3:0][8:0]   sts_held;
   logic [3:0][9:0]   sts_owed;
   logic [3:0][31:0]  sts_last_tag;
+  logic [3:0][31:0]  sts_flits;
 
   // Synchronize and distribute the resets
   aff_top_reset u_reset (
@@ -400,6 +401,8 @@ module mrigal_aff (
     .sts_held              (sts_held),
     .sts_owed              (sts_owed),
     .sts_last_tag          (sts_last_tag),
+    .sts_flits             (sts_flits),
+    .port_accept           (wn_valid),
     .port_held             (port_held),
     .port_owed             (port_owed),
     .port_last_tag         (port_last_tag),
@@ -444,7 +447,8 @@ module mrigal_aff (
     .sts_locked   (sts_locked),
     .sts_held     (sts_held),
     .sts_owed     (sts_owed),
-    .sts_last_tag (sts_last_tag)
+    .sts_last_tag (sts_last_tag),
+    .sts_flits    (sts_flits)
   );
 
   // Tie off the top chains until the flow stitches them

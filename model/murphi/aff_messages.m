@@ -86,6 +86,7 @@ type
     mb : mb_t;
     count : count_t;
     cancelled : boolean;
+    refused : boolean;
   end;
 
   split_t : record
@@ -122,7 +123,9 @@ var
   apb_sees_reset : boolean;
   apb_enables : array [link_t] of boolean;
   core_req : boolean;
+  core_taken : boolean;
   core_ack : boolean;
+  core_refused : boolean;
   core_reset : boolean;
   resets_left : 0..RESETS;
 
@@ -287,8 +290,14 @@ begin
   reads.count := 0;
   undefine queue.entry;
   queue.count := 0;
-  core_req := false;
-  core_ack := false;
+
+  -- Keep the acknowledge and the refusal until the request falls, because the APB side
+  -- sees the reset later and can still take the refusal under a high acknowledge.
+  core_taken := false;
+  if FAULT = 7 then
+    core_ack := false;
+    core_refused := false;
+  end;
 end;
 
 startstate
@@ -306,6 +315,9 @@ begin
     apb_enables[l] := false;
   end;
   restart_due := false;
+  core_req := false;
+  core_ack := false;
+  core_refused := false;
   clear_core();
   undefine command;
   apb_req := false;
@@ -389,35 +401,36 @@ end;
 -- Control handshake, APB side
 
 rule "APB synchronizes acknowledge"
-  core_ack & !apb_ack
+  core_ack != apb_ack
 ==>
 begin
-  apb_ack := true;
+  apb_ack := core_ack;
 end;
 
--- Return both sides to idle in one step once the acknowledge is seen.
+-- The APB side takes apb_pslverr from the core's refusal while it sees the acknowledge.
 rule "APB ends transfer"
   apb_req & apb_ack
 ==>
 begin
+  if core_refused != command.refused then
+    error "control write ended with the wrong apb_pslverr";
+  end;
   apb_req := false;
   undefine command;
-  core_req := false;
-  core_ack := false;
-  apb_ack := false;
 end;
 
 -- Control handshake, core side
 
+-- The request synchronizer has no reset, so it follows the APB side during a core reset.
 rule "core synchronizes request"
-  !core_reset & apb_req & !core_req
+  core_req != apb_req
 ==>
 begin
-  core_req := true;
+  core_req := apb_req;
 end;
 
 rule "core applies control write"
-  !core_reset & core_req & !core_ack
+  !core_reset & core_req & !core_taken
 ==>
 var l : link_t;
 var mb : mb_t;
@@ -431,11 +444,13 @@ begin
 
   switch command.kind
   case WINDOW_WRITE:
-    if !locked | FAULT = 2 then
+    command.refused := locked & FAULT != 2;
+    if !command.refused then
       window := command.window;
     end;
 
   case ENABLE_WRITE:
+    command.refused := false;
     for k : link_t do
       port[k].enabled := command.enables[k];
     end;
@@ -444,9 +459,10 @@ begin
     l := command.link;
     mb := command.mb;
     locked := true;
-    if (!port[l].inited[mb] | FAULT = 1)
-       & held(l, mb) = 0 & port[l].freed[mb] = 0 & port[l].init[mb] = 0
-       & command.count >= 1 & command.count <= window then
+    command.refused := !((!port[l].inited[mb] | FAULT = 1)
+                         & held(l, mb) = 0 & port[l].freed[mb] = 0 & port[l].init[mb] = 0
+                         & command.count >= 1 & command.count <= window);
+    if !command.refused then
       granted[l][mb] := granted[l][mb] + command.count;
       if clock_on(l, true) then
         port[l].init[mb] := command.count;
@@ -455,7 +471,18 @@ begin
     end;
   end;
 
+  core_taken := true;
   core_ack := true;
+  core_refused := command.refused;
+end;
+
+rule "core sees request fall"
+  !core_req & core_ack
+==>
+begin
+  core_taken := false;
+  core_ack := false;
+  core_refused := false;
 end;
 
 -- Core reset
@@ -480,24 +507,25 @@ rule "APB sees core reset"
 begin
   apb_sees_reset := true;
   apb_req := false;
-  apb_ack := false;
   undefine command;
   for l : link_t do
     apb_enables[l] := false;
   end;
 end;
 
--- Hold the core in reset until the APB side has dropped any request, to avoid
--- applying a cancelled write once the request synchronizer runs again.
+-- Hold the core in reset until the APB side has dropped any request and the core has
+-- seen it fall and dropped its acknowledge, to avoid taking a cancelled write as a new one.
 rule "release core reset"
-  core_reset & (apb_sees_reset | FAULT = 3)
+  core_reset & (apb_sees_reset & !core_req & !core_ack | FAULT = 3)
 ==>
 begin
   core_reset := false;
 end;
 
+-- The APB side's view of the reset passes three pclk flops and its acknowledge
+-- synchronizer two, so it sees the acknowledge fall before it sees the reset end.
 rule "APB sees core out of reset"
-  !core_reset & apb_sees_reset
+  !core_reset & apb_sees_reset & !apb_ack
 ==>
 begin
   apb_sees_reset := false;
@@ -718,7 +746,7 @@ liveness "every flit is released and every credit comes home"
   & reads.count = 0 & queue.count = 0;
 
 liveness "every control write ends"
-  control_idle() & !core_req & !core_ack;
+  control_idle() & !core_req & !core_taken & !core_ack;
 
 -- Cases that the runs must reach
 
@@ -735,6 +763,10 @@ cover "core reset during an enable write"
   RESETS = 0
   | core_reset & !isundefined(command.kind) & command.kind = ENABLE_WRITE & command.cancelled
   & exists l : link_t do command.enables[l] end;
+
+cover "refused write acknowledged across a core reset"
+  RESETS = 0
+  | core_reset & apb_req & apb_ack & core_ack & core_refused;
 
 cover "credit init reaches a disabled idle port"
   !isundefined(command.kind) & command.kind = INIT_WRITE & core_req & !core_ack & !core_reset

@@ -76,27 +76,11 @@ var
 
 -- Storage map
 
-function xor_bits(a : 0..255; b : 0..255; width : 0..8) : 0..255;
-var result : 0..255;
-var bit : 0..255;
-begin
-  result := 0;
-  bit := 1;
-  for i := 1 to width do
-    if (a / bit) % 2 != (b / bit) % 2 then
-      result := result + bit;
-    end;
-    bit := bit * 2;
-  end;
-  return result;
-end;
-
--- Four banks hash slot[1:0] ^ slot[3:2] ^ mb[1:0]; two banks use the same form one bit wide.
+-- Four banks take slot[1:0] + slot[3:2] + mb[1:0] modulo 4; two banks use the same form one
+-- bit wide.
 function bank(mb : mb_t; slot : slot_t) : bank_t;
-var width : 0..8;
 begin
-  width := (BANKS = 4) ? 2 : 1;
-  return xor_bits(xor_bits(slot % BANKS, (slot / BANKS) % BANKS, width), mb % BANKS, width);
+  return (slot % BANKS + (slot / BANKS) % BANKS + mb % BANKS) % BANKS;
 end;
 
 -- Loop occupancy
@@ -124,6 +108,20 @@ begin
     return count < QDEPTH;
   end;
   return pairs_in_flight() + count < QDEPTH;
+end;
+
+-- Held slots
+
+-- A slot is held until cycle 0 of its read, so the pair in the request register, freed at
+-- the last edge, still holds its slots for this cycle's notices.
+function held(mb : mb_t; slot : slot_t) : boolean;
+begin
+  if !isundefined(present[mb][slot]) then
+    return true;
+  end;
+  return exists l : lane_t do
+    !isundefined(request[0][l].mb) & request[0][l].mb = mb & request[0][l].slot = slot
+  end;
 end;
 
 -- Candidate test
@@ -244,6 +242,17 @@ ruleset choice : 0..CHOICES-1; ready : boolean do
   var waiting : array [mb_t] of boolean;
   var k : 0..DATA_STAGES;
   begin
+    -- Check the notices against held slots
+    if FAULT != 2 then
+      for p : port_t do
+        if !isundefined(stage[p][1].mb) then
+          if held(stage[p][1].mb, stage[p][1].slot) then
+            error "write notice for a held slot";
+          end;
+        end;
+      end;
+    end;
+
     -- Note the heads that could leave this cycle
     for m : mb_t do
       waiting[m] := room() & !isundefined(present[m][head[m]]);
@@ -396,9 +405,6 @@ ruleset choice : 0..CHOICES-1; ready : boolean do
     -- Mark slots present from the notice registers
     for p : port_t do
       if FAULT != 2 & !isundefined(stage[p][1].mb) then
-        if !isundefined(present[stage[p][1].mb][stage[p][1].slot]) then
-          error "write notice for a slot already present";
-        end;
         present[stage[p][1].mb][stage[p][1].slot] := p;
       end;
     end;

@@ -24,6 +24,7 @@ model:
 	@$(MODEL_RUN) aff_messages messages_repeated_init fail FAULT=1
 	@$(MODEL_RUN) aff_messages messages_window_unlocked fail FAULT=2
 	@$(MODEL_RUN) aff_messages messages_short_reset fail FAULT=3
+	@$(MODEL_RUN) aff_messages messages_reset_ack fail FAULT=7
 	@$(MODEL_RUN) aff_messages messages_gated_init fail FAULT=4
 	@$(MODEL_RUN) aff_messages messages_uneven_split fail FAULT=5
 	@$(MODEL_RUN) aff_messages messages_early_enable fail FAULT=6
