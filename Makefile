@@ -15,12 +15,12 @@ SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
+include bench/bench.mk
 include tb/tb.mk
 include scripts/checks/checks.mk
 include tools/sim.mk
 include model/murphi/model.mk
 include scripts/handoff/handoff.mk
-include eco/eco.mk
 
 .PHONY: help lint bench-rtl early ci signoff handoff
 
@@ -34,8 +34,7 @@ help:
 	@echo "make ci-flow       the port partition through placement, its checks and its proof"
 	@echo "make place-LEVEL   one level through placement (LEVEL: $(LEVELS))"
 	@echo "make gds-LEVEL     one level through routing to its GDS"
-	@echo "make signoff       every level to GDS, the ECO, the sign-off command and the own figure scripts"
-	@echo "make eco-final     release 1.2's top: the ECO on release 1.1's routed top"
+	@echo "make signoff       every level to GDS, the sign-off command and the own figure scripts"
 	@echo "make handoff       the hand-off views of every level, in build/handoff"
 	@echo "make handoff-sdc   plain SDC of every level, mode and corner, in build/handoff_sdc"
 
@@ -44,7 +43,7 @@ lint:
 	verilator --lint-only -Wall --top-module mrigal_aff $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv)) sim/macros/fakeram7_64x256.sv
 
 # Sign-off groups that need only the sources, at every level
-bench-rtl:
+bench-rtl: bench-sources
 	@for level in $(LEVELS); do \
 	  echo "== signoff lock, design, bench, coverage, mutants: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/$$level.bench || exit 1; \
@@ -60,29 +59,22 @@ early: place-aff_port synth-aff_release synth-mrigal_aff
 	  $(SIGNOFF) run signoff/$$level.toml --early build/flow/$$level/synth.v --out build/signoff/$$level.early || exit 1; \
 	done
 
-# Every step of continuous integration, with a count at the end. The ECO's
-# bench on the patched copy runs beside the other steps, on four jobs.
+# Every step of continuous integration, with a count at the end
 ci:
-	@mkdir -p build/logs
-	@$(MAKE) --no-print-directory eco-bench ECO_BENCH_JOBS=4 > build/logs/ci_eco_bench.log 2>&1 & eco=$$!; \
-	passed=0; failed=0; \
+	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== ci step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== ci step $$step FAILED"; fi; \
 	done; \
-	echo "== ci step eco-bench, run beside the others"; \
-	if wait $$eco; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== ci step eco-bench FAILED"; fi; \
-	cat build/logs/ci_eco_bench.log; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every level from the sources to GDS, release 1.1's top and then the ECO that
-# makes release 1.2's, then the sign-off command at every level, partitions
-# first, and the project's own figure scripts on both tops
-signoff: gds-aff_port gds-aff_release gds-mrigal_aff eco-gds eco-views
+# Every level from the sources to GDS, then the sign-off command at every level,
+# partitions first, and the project's own figure scripts
+signoff: gds-aff_port gds-aff_release gds-mrigal_aff
 	@status=0; \
-	for level in $(LEVELS) mrigal_aff_eco; do \
+	for level in $(LEVELS); do \
 	  echo "== signoff: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level.full || status=1; \
 	done; \
@@ -90,39 +82,36 @@ signoff: gds-aff_port gds-aff_release gds-mrigal_aff eco-gds eco-views
 	  check-handoff-sdc test-check-handoff-sdc check-cells check-scan sim-gates test-sim-gates \
 	  check-reset-x check-reset-x-4state-netlists \
 	  test-checks test-check-reset-x-4state test-check-floorplan test-abstract check-chains test-check-chains \
-	  eco-figures check-flits-wrap test-check-flits-wrap; do \
+	  check-flits-wrap test-check-flits-wrap; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-# Hand-off views of every level in one folder, with their checksums: release
-# 1.2's top from the ECO, and the partitions as released. The checks and plain
-# SDC come from the ECO's check folders, which time the partitions in it.
+# Hand-off views of every level in one folder, with their checksums
 HANDOFF := build/handoff
-handoff: gds-aff_port gds-aff_release views-aff_port views-aff_release eco-gds eco-views
+handoff: gds-aff_port gds-aff_release gds-mrigal_aff views-aff_port views-aff_release views-mrigal_aff
 	@for check in check-data check-clocks check-clocks-aff_port check-clocks-aff_release \
 	  check-interface-timing check-handoff-sdc scan-order; do \
-	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || exit 1; \
+	  $(MAKE) --no-print-directory $$check || exit 1; \
 	done
 	@rm -rf $(HANDOFF)
 	@for level in $(LEVELS); do \
-	  case $$level in mrigal_aff) folder=$(ECO_FLOW);; *) folder=$(FLOW_BUILD)/$$level;; esac; \
+	  folder=$(FLOW_BUILD)/$$level; \
 	  mkdir -p $(HANDOFF)/$$level/clocks; \
 	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds && \
 	  cp $$folder/final.def $(HANDOFF)/$$level/$$level.def && \
 	  cp $$folder/final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp $(ECO_CHECKS)/data/final/$$level.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),build/handoff_sdc_eco/$$level.$(mode).$(corner).sdc)) \
-	    $(HANDOFF)/$$level/ && \
+	  cp $(CHECK_BUILD)/data/final/$$level.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp $(call handoff_sdc_files,$$level) $(HANDOFF)/$$level/ && \
 	  cp $$folder/final_clock_*.rpt $(HANDOFF)/$$level/clocks/ && \
 	  cp $$folder/$$level.lef $(foreach corner,ss tt ff,$$folder/$${level}_$(corner).lib) $(HANDOFF)/$$level/ && \
-	  cp build/scan_order_eco/$$level.scan_chains.txt $(HANDOFF)/$$level/ || exit 1; \
+	  cp $(SCAN_ORDER)/$$level.scan_chains.txt $(HANDOFF)/$$level/ || exit 1; \
 	done
 	@for level in aff_port aff_release; do \
-	  cp $(ECO_CHECKS)/clocks_$$level/clock_$${level}_*.txt $(HANDOFF)/$$level/clocks/ || exit 1; \
+	  cp $(CHECK_BUILD)/clocks_$$level/clock_$${level}_*.txt $(HANDOFF)/$$level/clocks/ || exit 1; \
 	done
-	@cp $(ECO_CHECKS)/clocks/clock_mrigal_aff_*.txt $(HANDOFF)/mrigal_aff/clocks/
-	@cp $(ECO_CHECKS)/interface/interface_table.txt $(HANDOFF)/mrigal_aff/
+	@cp $(CHECK_BUILD)/clocks/clock_mrigal_aff_*.txt $(HANDOFF)/mrigal_aff/clocks/
+	@cp $(CHECK_BUILD)/interface/interface_table.txt $(HANDOFF)/mrigal_aff/
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "== hand-off views of $(LEVELS) in $(HANDOFF), release 1.2's top from $(ECO_FLOW), checksums in $(HANDOFF)/SHA256SUMS"
+	@echo "== hand-off views of $(LEVELS) in $(HANDOFF), checksums in $(HANDOFF)/SHA256SUMS"

@@ -1,5 +1,5 @@
 include = "signoff/aff_port.limits.toml"
-design = "designs/aff_port.json"
+design = "bench/aff_port.json"
 patience = 2
 
 [files]

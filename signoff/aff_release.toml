@@ -1,5 +1,5 @@
 include = "signoff/aff_release.limits.toml"
-design = "designs/aff_release.json"
+design = "bench/aff_release.json"
 patience = 3
 
 [files]

@@ -1,5 +1,5 @@
 include = "signoff/mrigal_aff.limits.toml"
-design = "design.json"
+design = "bench/mrigal_aff.json"
 patience = 4
 
 [files]
@@ -72,7 +72,7 @@ reason = "the control request's opcode and payload, held stable while the reques
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.sts_window", "u_control.sts_owed", "u_control.sts_locked", "u_control.sts_link_en", "u_control.sts_last_tag", "u_control.sts_in_reset", "u_control.sts_held", "u_control.sts_error", "u_control.ctl_refused_q"]
+from = ["u_control.sts_window", "u_control.sts_owed", "u_control.sts_locked", "u_control.sts_link_en", "u_control.sts_last_tag", "u_control.sts_flits", "u_control.sts_in_reset", "u_control.sts_held", "u_control.sts_error", "u_control.ctl_refused_q"]
 reason = "the status snapshot and the control write's result, held stable while the acknowledge is high and captured on the synchronized acknowledge"
 
 [[allow]]

@@ -2,7 +2,8 @@
 
 TB_BUILD := build/tb
 TB_TOP := aff_tb
-TB_BENCH := model/aff_ref_model.sv tb/aff_tb_link.sv tb/aff_tb_sink.sv tb/aff_tb_apb.sv tb/aff_tb_checker.sv tb/aff_tb.sv
+TB_BENCH := $(addprefix $(BENCH_SRC)/,model/aff_ref_model.sv tb/aff_tb_link.sv tb/aff_tb_sink.sv tb/aff_tb_apb.sv \
+  tb/aff_tb_checker.sv tb/aff_tb.sv)
 TB_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv)) sim/macros/fakeram7_64x256.sv
 TB_CELLS := $(TB_BUILD)/kit_cells.v
 TB_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -13,14 +14,14 @@ TB_BIN := $(TB_BUILD)/obj/V$(TB_TOP)
 # Runs and their plusargs, in the order of the run list of the design
 TB_RUNS := workload single streams16 streams24 streams32 stalls resets random_start control review errors shuffle
 TB_ARGS_workload := +test=workload +seed=1
-TB_ARGS_single := +test=single +seed=2
+TB_ARGS_single := +test=single +seed=2 +limit_us=300
 TB_ARGS_streams16 := +test=streams +window=16 +seed=3
 TB_ARGS_streams24 := +test=streams +window=24 +seed=4
 TB_ARGS_streams32 := +test=streams +window=32 +seed=5
 TB_ARGS_stalls := +test=stalls +seed=6
 TB_ARGS_resets := +test=resets +seed=7
 TB_ARGS_random_start := +test=random_start +seed=8
-TB_ARGS_control := +test=control +seed=9
+TB_ARGS_control := +test=control +seed=9 +limit_us=1000
 TB_ARGS_review := +test=review +seed=10
 TB_ARGS_errors := +test=errors +seed=11
 TB_ARGS_shuffle := +test=shuffle +seed=12
@@ -105,7 +106,7 @@ sim-starts: $(TB_BIN)
 # inside the design, which the sign-off bench must not do, so they are no part of its runs
 # or of its mutant count.
 TB_GATES_BUILD := build/tb_gates
-TB_GATES_CHECKS := tb/aff_tb_gates.sv
+TB_GATES_CHECKS := $(BENCH_SRC)/tb/aff_tb_gates.sv
 TB_GATES_BIN := $(TB_GATES_BUILD)/obj/V$(TB_TOP)
 # Summary lines of a run, from four ports and twenty gates
 TB_GATES_LINES := 24

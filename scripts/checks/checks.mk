@@ -309,3 +309,31 @@ test-check-hold-groups: check-data
 
 test-checks: test-check-hold-groups
 .PHONY: check-hold-groups test-check-hold-groups
+
+# Proof that each flit count adds its registered notice modulo 2^32 and that the core
+# reset clears it, on the control block
+FLITS_WRAP = FLITS_WRAP_RTL=rtl yosys -q -c scripts/checks/flits_wrap.tcl
+
+.PHONY: check-flits-wrap test-check-flits-wrap
+
+check-flits-wrap:
+	@echo "== flit count proof: aff_top_control"
+	@$(FLITS_WRAP)
+
+# Run the proof on two broken copies, each of which must fail on its own line: bit 24 of
+# link 2 held at 0 loses the carry into the top byte, bit 31 of link 0 held at 1 never wraps
+test-check-flits-wrap:
+	@echo "== flit count proof: broken copies, each must fail"
+	@status=0; \
+	for case in "88:0:link 2, count plus notice" "31:1:link 0, 32'hffffffff plus 1 is 0"; do \
+	  bit=$${case%%:*}; rest=$${case#*:}; value=$${rest%%:*}; expected=$${rest#*:}; \
+	  report=$$(FLITS_WRAP_BREAK=$$bit:$$value $(FLITS_WRAP) 2>&1); result=$$?; \
+	  if [ $$result -eq 0 ]; then \
+	    echo "FAIL test-check-flits-wrap: bit $$bit held at $$value, the proof passed"; status=1; \
+	  elif ! echo "$$report" | grep -q "^FAIL flits_wrap: $$expected"; then \
+	    echo "FAIL test-check-flits-wrap: bit $$bit held at $$value, no failure on $$expected"; status=1; \
+	  else \
+	    echo "PASS test-check-flits-wrap: bit $$bit held at $$value fails on $$expected"; \
+	  fi; \
+	done; \
+	exit $$status
