@@ -44,9 +44,10 @@ set_input_delay {*}$outside -min -20 [get_ports lnk_*]
 set_output_delay {*}$outside -max 400 [get_ports crd_*]
 set_output_delay {*}$outside -min -30 [get_ports crd_*]
 
-# Write notice, to the release
+# Write notice, to the release and to the top's control block, whose flit
+# count registers may be clocked after the port's mean
 set_output_delay {*}$outside -max 550 [get_ports wn_*]
-set_output_delay {*}$outside -min 0 [get_ports wn_*]
+set_output_delay {*}$outside -min -30 [get_ports wn_*]
 
 # Read request, from the release
 set_input_delay {*}$outside -max 470 [get_ports rd_*]

@@ -45,7 +45,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 set_input_delay {*}$outside -min -20 [get_ports lnk_*]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n link_en init_* err_clear}]
 
-# Read data, credit and status, whose registers in the top are clocked after
-# the port's mean as in the functional mode
+# Read data, credit, status and write notices, whose registers in the top are
+# clocked after the port's mean as in the functional mode
 set_output_delay {*}$outside -min -55 [get_ports rdd_*]
-set_output_delay {*}$outside -min -30 [get_ports {crd_* st_*}]
+set_output_delay {*}$outside -min -30 [get_ports {crd_* st_* wn_*}]

@@ -255,7 +255,11 @@ longer. With the ports clocked with the top's registers, the north-band credit
 registers, the control block and the register stations are clocked after the port's
 mean: their hold requirements lie up to 25.8 ps (status, SS), 11.0 ps (credit, FF) and
 47.0 ps (read data, SS) after it on the final layouts, so the port's credit and status
-minimums fall from 0 to -30 ps and its read data's from -40 to -55 ps. The port pads
+minimums fall from 0 to -30 ps and its read data's from -40 to -55 ps. The write notices
+also reach the control block's flit counts, whose notice registers are clocked after
+the port's mean as well: their hold requirement lay 9.5 ps after it (port 1, SS) on
+release 1.3's first layout and lies 18.4 ps after it on the released one, so the
+notices' minimum falls from 0 to -30 ps too. The port pads
 some of its read-data and status outputs for them (run record Port hold cells at their
 cause).
 
@@ -285,8 +289,9 @@ cause).
    * - ``wn_valid``, ``wn_mb``, ``wn_slot``, ``wn_last``
      - out
      - 550
-     - 0
-     - 120 top + 430 release
+     - -30
+     - 120 top + 430 release; the control block's notice registers clocked after the
+       port's mean
    * - ``rd_valid``, ``rd_mb``, ``rd_slot``
      - in
      - 470

@@ -631,3 +631,30 @@ proc scan_reorder_by_clock {first_index chain_count piece_length} {
     [dict get $figures wire_after] [dict get $figures longest_after] $removed]
   return $figures
 }
+
+# Repair slews and loads with scan_en free. Sign-off checks the limits in every
+# mode, and the functional mode holds scan_en at 0, which leaves the slews of the
+# scan enable nets untimed.
+proc repair_limits {slew_margin cap_margin} {
+  set port [get_ports -quiet scan_en]
+  if {[llength $port] > 0} {
+    unset_case_analysis $port
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {[llength $port] > 0} {
+    set_case_analysis 0 $port
+  }
+}
+
+# Least slew room, as a share of the limit, with scan_en free
+proc slew_room {} {
+  set port [get_ports -quiet scan_en]
+  if {[llength $port] > 0} {
+    unset_case_analysis $port
+  }
+  set room [sta::max_slew_check_slack_limit]
+  if {[llength $port] > 0} {
+    set_case_analysis 0 $port
+  }
+  return $room
+}

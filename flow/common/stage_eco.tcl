@@ -1,8 +1,8 @@
-# Hold repair on extracted wires
+# Hold and limit repair on extracted wires
 
 source $::env(FLOW_ROOT)/flow/common/platform.tcl
 source $::env(FLOW_ROOT)/flow/common/load.tcl
-foreach part {grid report} {
+foreach part {grid report scan} {
   source $flow_root/flow/common/$part.tcl
 }
 source $flow_root/flow/$level/setup.tcl
@@ -18,8 +18,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_corner_timing eco_before
 
-# Repair only where hold at either corner falls short of the margin
-if {[worst_slack -min] >= $eco_hold_margin} {
+# Repair only where hold at either corner falls short of the margin, or where a
+# slew on the extracted wires comes within 10% of its limit
+set slew_room [slew_room]
+record_figure eco slew_room_before [format %.3f $slew_room]
+if {[worst_slack -min] >= $eco_hold_margin && $slew_room >= 0.1} {
   record_figure eco hold_cells_added 0
 } else {
   # Note each cell's master and place, to find what the repair touches
@@ -29,6 +32,8 @@ if {[worst_slack -min] >= $eco_hold_margin} {
   }
   remove_fillers
   global_route -start_incremental
+  repair_limits 10 10
+  lassign [new_cells $before] limit_cells limit_area
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   set_dont_use [get_lib_cells $hold_delay_cells]
@@ -84,8 +89,9 @@ if {[worst_slack -min] >= $eco_hold_margin} {
       set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
-  record_figure eco hold_cells_added $hold_cells
-  record_figure eco hold_cell_area_added_um2 [format %.1f $hold_area]
+  record_figure eco limit_cells_added $limit_cells
+  record_figure eco hold_cells_added [expr {$hold_cells - $limit_cells}]
+  record_figure eco hold_cell_area_added_um2 [format %.1f [expr {$hold_area - $limit_area}]]
   record_figure eco nets_routed_again [llength $touched]
 }
 save_stage eco

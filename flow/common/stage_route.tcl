@@ -22,9 +22,11 @@ global_route -congestion_report_file $out/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_timing grt_unrepaired
 
-# Repair setup, then hold, on the global routes, and route the changed nets again
+# Repair setup, then hold, on the global routes, and route the changed nets again.
+# Design repair keeps 30% of the slew limit and 20% of the capacitance limit in
+# hand against the extracted wires.
 global_route -start_incremental
-repair_design
+repair_limits 30 20
 repair_timing -setup -setup_margin $route_setup_margin
 set before [dict create]
 foreach inst [[block] getInsts] {
@@ -34,6 +36,9 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_delay_cells]
 lassign [new_cells $before] hold_cells hold_area
+
+# Repair the limits once more, since the buffers of setup repair can break them
+repair_limits 30 20
 
 # Keep every scan enable behind the scan_en port's buffer (flow/common/scan.tcl)
 rehome_scan_enables
