@@ -15,12 +15,15 @@ if {$port_width eq ""} {
   error "no port width in $port_figures"
 }
 
-# Size the core from the measured area, port buffers included, at the target
-# utilization
+# Keep the outline fixed at RTL freeze, and check the measured area, port buffers
+# included, against it
 set measured_area [expr {[std_cell_area] + [port_buffer_area]}]
 set width [snap_up [expr {2 * $port_width + $channel_width}] [expr {4 * $site_width}]]
-set height [snap_up [expr {$measured_area / $utilization / $width}] [expr {2 * $row_height}]]
+set height $outline_height
 puts [format "Outline %.3f x %.3f um for %.1f um2 of cells" $width $height $measured_area]
+if {$measured_area > $utilization_most * $width * $height} {
+  error [format "%.1f um2 of cells fill more than %.0f%% of the outline" $measured_area [expr {100 * $utilization_most}]]
+}
 initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] \
   -core_area [list 0 0 $width $height]
 source $platform_dir/openRoad/make_tracks.tcl

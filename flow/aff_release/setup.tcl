@@ -1,9 +1,11 @@
 # Release partition settings
 
-# Outline: the release spans ports 1 and 2 and the channel between them. Aim a
-# point under the 50% target, since repair and the port buffers beside the pins
-# add about 4% after the floorplan.
-set utilization 0.49
+# Outline: the release spans ports 1 and 2 and the channel between them, and is
+# 71.280 um tall, as fixed at RTL freeze for a point under the 50% target, since
+# repair and the port buffers beside the pins add about 4% after the floorplan.
+# The floorplan stops where the cells would fill more than the highest share.
+set outline_height 71.280
+set utilization_most 0.52
 set channel_width 12.0
 set port_figures $flow_root/$::env(FLOW_BUILD)/aff_port/figures_floorplan.txt
 
