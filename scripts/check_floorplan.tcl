@@ -59,7 +59,7 @@ if {$wanted ne ""} {
   if {$measured < $wanted - $utilization_below || $measured > $wanted + $utilization_above} {
     lappend messages [format "utilization %.2f%%, target %d%%" $measured $wanted]
   }
-  if {abs(100.0 * $utilization - $wanted) > 0.01} {
+  if {[info exists utilization] && abs(100.0 * $utilization - $wanted) > 0.01} {
     lappend messages "the flow sizes the outline for [expr {100.0 * $utilization}]%, target $wanted%"
   }
 }
