@@ -17,7 +17,10 @@ release 1.2 by one reviewer who was given the requirements, the specification, t
 Mrigal-AFF interface and that plan alone; V13 and V14 were found by the testbench of the
 patched copy; V15 and V16 were found by flat timing of run F, the figure scripts on
 the ECO'd top's first layout, and run G is the figure scripts on its layout of commit
-8a5ffab. The table keeps each
+8a5ffab. W1 to W3 were found on release 1.2's RTL by tests against the Mrigal-AFF
+interface and the requirements, and W4 to W6 by flat timing and by sign-off's
+electrical and goals checks on release 1.3's first layouts; run H is the figure scripts on release 1.3's
+layouts (run record Release 1.3). The table keeps each
 failing case with its fix, as the Mrigal-AFF specification and the Mrigal-AFF
 interface now state it, and the runs that cover it with their result.
 
@@ -561,3 +564,56 @@ frozen RTL.
      - Run G's data: the new ``clk`` flops at 450.5 and 452.5 ps and the notice
        registers at 450.8 ps (means, SS) against their neighbours' 447.2 to 448.0 ps;
        the new ``pclk`` flops 4.3 ps after theirs. Passed
+   * - W1
+     - A copy of a held slot sampled one cycle before the slot's read set no error and
+       was released later as the slot's next flit, with the copy's data; its link then
+       returned a credit for a flit that its upstream never sent.
+     - Serious
+     - The scoreboard keeps a register of the entries freed at the last edge, which
+       counts as held in the duplicate search and blocks the fill, and the head
+       candidates refuse a notice for a slot just freed at W = 4 and 5.
+     - Review run (its copies): 145 cases at windows 4, 5, 8 and 32, the copy on the
+       holding link and another, the read on time and delayed. Passed; 40 failed on
+       release 1.2's RTL
+   * - W2
+     - A refused control write ended without ``apb_pslverr`` when ``rst_n`` fell just
+       after the refusal, and a refused ``WINDOW`` write then read back as applied,
+       because the core reset cleared the acknowledge and refusal flops while the APB
+       block still saw the acknowledge.
+     - Serious
+     - Neither flop has a reset. A command is acknowledged only when taken out of reset,
+       and both flops clear when the request falls.
+     - Control run (its refusals): every step of ``rst_n``'s fall through four kinds of
+       refused write. Passed; 30 to 33 steps a sweep failed on release 1.2's RTL. The
+       message model's variant with the old flops is caught
+   * - W3
+     - A single micro-batch on one link stayed under min(1, W/20) at W = 9 to 21, 23 and
+       31, because the storage map put slots 7 and 8, and 15 and 16, in one bank.
+     - Major
+     - The bank is ``(s[1:0] + s[3:2] + m[1:0]) mod 4`` in the port and the release.
+     - Single run: every W from 4 to 32 at min(1, W/20). Passed; 15 windows failed on
+       release 1.2's RTL
+   * - W4
+     - With the flit counts in the top's RTL, the control block's notice registers
+       capture the ports' write notices, and on release 1.3's first layout their hold
+       requirement lay 9.5 ps after port 1's mean against the notices' minimum of 0.
+     - Moderate
+     - The notices' minimum is -30 ps, as for the status outputs that go to the same
+       block.
+     - Run H: the notices' budgets met in all port contexts, the least margin 25.2 ps
+       (port 1, FF). Passed; two status minimums of the same block are missed by
+       -0.6 ps and less (run record Release 1.3)
+   * - W5
+     - The port's extracted slews exceeded the 0.32 ns limit on 18 pins at SS (0.349 ns),
+       on buffers that setup repair added after design repair.
+     - Moderate
+     - Design repair at the routing stage keeps 30% of the slew limit in hand and runs
+       again after timing repair.
+     - Sign-off ``electrical`` of every level on release 1.3's layouts. Passed
+   * - W6
+     - The release's floorplan sized its height from the synthesized area, so the added
+       scoreboard register grew the outline to 15,442 um2 against its goal of 15,212.
+     - Moderate
+     - The release keeps the 71.280 um height fixed at RTL freeze, and the floorplan
+       stops if the cells would fill more than 52% of it.
+     - Sign-off ``goals`` of the release: 15,212 um2. Passed

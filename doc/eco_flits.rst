@@ -9,6 +9,10 @@ database. The ports and the release do not change, nor does any pin, outline or
 existing register of the top. This document is the plan of that ECO. Its results are
 in the run record Link flit counters ECO.
 
+Release 1.2's top came from this ECO. From release 1.3 on, every level is laid out
+from the RTL, which holds the counts, and the ECO's patches, stage and sign-off
+configuration stay in the tree outside the build; they run at commit c95c405.
+
 Frozen design and patches
 -------------------------
 

@@ -8,19 +8,18 @@ what you need to place it, clock it, power it, test it and bring it up. The pins
 registers are specified in the Mrigal-AFF interface, and the design itself in the
 Mrigal-AFF specification.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds the registers ``LINK_FLITSN`` (0x040 + 4N, read-only) to the APB map,
-and nothing else that the chip sees. The top's pins, their order and shapes, the
-outline, the partitions and every existing register are those of release 1.1. The
-top's views are written again from the ECO'd layout in ``build/flow/mrigal_aff_eco``,
-and ``make handoff`` delivers them as release 1.2's top, with the partitions' views
-unchanged. Their arcs at the pins move by a few ps against release 1.1's (the interface
-timing table of the hand-off gives them), because the router moved some of the top's
-clock wires while it routed the ECO's nets: the partitions' clock pins are reached 2 to
-3 ps earlier at SS. Software that read 0x040 to 0x04C as unmapped now reads the counts
-there without ``apb_pslverr``.
+Release 1.3 keeps release 1.2's pins, their order and shapes, the outline and every
+register, ``LINK_FLITSN`` (0x040 + 4N) among them. It mends three faults: a copy of a
+held slot sampled one cycle before its read is a duplicate, a refused control write
+ends with ``apb_pslverr`` even when ``rst_n`` falls just after the refusal, and a
+single micro-batch on one link reaches min(1, W/20) flits a cycle at every window
+(Mrigal-AFF interface, Flits, Resets and Bank conflicts). Every level is laid out
+again from the RTL, so every view of the hand-off is new, and the arcs at the top's
+pins move against release 1.2's (the interface timing table of the hand-off gives
+them).
 
 Views
 -----
@@ -28,10 +27,8 @@ Views
 The Makefile builds every view from the checkout. ``make gds-LEVEL`` takes a level
 through routing to its GDS, ``make views-LEVEL`` writes its abstract and timing views
 from the routed database, and ``make check-data`` extracts its parasitics. LEVEL is
-``aff_port``, ``aff_release`` or ``mrigal_aff``; ``make eco-gds`` and ``make
-eco-views`` do the same for release 1.2's top in ``build/flow/mrigal_aff_eco``. ``make
-handoff`` builds all of them and copies the views of every level, release 1.2's top
-among them, with the clock reports and the scan chain order, to
+``aff_port``, ``aff_release`` or ``mrigal_aff``. ``make handoff`` builds all of them
+and copies the views of every level, with the clock reports and the scan chain order, to
 ``build/handoff/LEVEL``, named after the level, with their checksums in
 ``build/handoff/SHA256SUMS``.
 
@@ -449,8 +446,9 @@ Scan
 The design has full scan with 17 chains at the top's pins, as listed in Scan chains of
 the Mrigal-AFF interface. Chains 0 to 15 shift on ``clk`` and chain 16 on ``pclk``,
 both at 100 MHz with ``scan_en`` high. ``scan_en`` also opens every clock gate. The six
-reset synchronizer flops are not in any chain. In release 1.2, chains 14 and 15 hold
-1,442 and 1,186 flops and chain 16 434; the order of every chain is the hand-off's
+reset synchronizer flops are not in any chain. In release 1.3, the port's chains hold
+1,690 flops each, the release's 1,727, chains 14 and 15 1,314 each and chain 16 434;
+the order of every chain is the hand-off's
 ``LEVEL.scan_chains.txt``. Hold both resets high while you shift,
 and assert both resets after a scan test before functional use, because the shift
 leaves every register in an arbitrary state.
@@ -561,43 +559,47 @@ its cause.
 Status
 ------
 
-Every level is signed off for release 1.1 (the layouts of commit 2416281). The
-sign-off command with ``--record`` ended in SIGNOFF PASS at every level on 2026-12-26
-(port 21:48, release 21:57, top 22:27) and the project's figure scripts pass (run E);
-the release run of release 1.1 is in the run record Release 1.1. The top's GDS holds
-the partitions' GDS on which their own runs passed. The deck ran on a sample of the
-top's windows, as noted in Sign-off of the Mrigal-AFF specification. Release 1.0
-(commit 9c70756) stays signed off by its own release run.
+Every level of release 1.3 (the layouts of commit 63f7858) ended in SIGNOFF PASS with
+``--record``: the port at 23:58 on 2026-12-27, the release at 00:46 and the top at
+01:11 on 2026-12-28, and the project's figure scripts ran on the same layouts (run
+H in the run record Release 1.3). Every figure script passed there but flat timing, on two status budgets listed below. The top's GDS holds the
+partitions' GDS on which their own runs passed. The deck ran on a sample of each
+level's windows, as noted in Sign-off of the Mrigal-AFF specification. Release 1.3 has
+no release run from a clean clone yet; release 1.2 (commit 8970be3) and release 1.1
+stay signed off by their release runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Sign-off verdict (release 1.1)
+     - Sign-off verdict (release 1.3)
      - Setup at SS
      - Hold at FF
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 28 checks (sign-off of 21:48)
-     - +19.7 ps
-     - +9.3 ps
-     - 48.5 mW
-     - 0.62%
+     - SIGNOFF PASS, 28 checks (sign-off of 23:58)
+     - +34.2 ps
+     - +9.4 ps
+     - 49.6 mW
+     - 0.55%
    * - ``aff_release``
-     - SIGNOFF PASS, 27 checks (sign-off of 21:57)
-     - +31.8 ps
-     - +9.7 ps
-     - 33.9 mW
-     - 0.53%
+     - SIGNOFF PASS, 27 checks (sign-off of 00:46)
+     - +31.5 ps
+     - +9.9 ps
+     - 34.2 mW
+     - 0.40%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 29 checks (sign-off of 22:27)
-     - +115.1 ps
-     - +8.8 ps
-     - 237.3 mW, whole chip
-     - 1.26%
+     - SIGNOFF PASS, 29 checks (sign-off of 01:11)
+     - +112.9 ps
+     - +8.5 ps
+     - 242.4 mW, whole chip
+     - 1.27%
 
-Flat timing across both levels with extracted parasitics meets setup (+38.8 ps at SS)
-and hold (+29.2 ps at SS, +9.0 ps at FF) in both modes, and every partition budget in
-all four port contexts (run E of the Mrigal-AFF specification, release 1.1). The SRAM figures rest
-on a typical-only macro model and are estimates; the macro's own layout is not merged.
+Flat timing across both levels with extracted parasitics meets setup (+40.1 ps at SS)
+and hold (+26.7 ps at SS, +1.9 ps at FF) in both modes. Every partition budget is met
+in all four port contexts but two status minimums, port 2's -30.0 ps against -30 ps at
+SS and the release's -0.6 ps against 0 at FF, which end in the control block's status
+snapshot registers with at least +13.8 ps of real hold slack (run H, run record Release
+1.3). The SRAM figures rest on a typical-only macro model and are estimates; the
+macro's own layout is not merged.

@@ -66,9 +66,8 @@ core last left reset (Mrigal-AFF interface, Flit counts). The top's control bloc
 registers each port's write notice, which a port raises once for every flit that it
 accepts, and adds it to the link's 32-bit count. The counts join the status snapshot
 and cross into the APB domain with it, so they are read like ``LAST_TAGN``. Release 1.2
-is made as a functional ECO on release 1.1's routed top, and the ports and the release
-are unchanged. The Link flit counters ECO document gives the plan, and the registers
-that release 1.2 adds.
+made them as a functional ECO on release 1.1's routed top (the plan Link flit counters
+ECO); from release 1.3 on, the RTL holds them and every level is laid out from it.
 
 Size
 ----
@@ -281,17 +280,18 @@ is two ``fakeram7_64x256`` that share address, write enable, chip enable and one
 gate. The low macro holds bits [255:0] and the high macro bits [511:256]. Slot s of
 micro-batch m is stored at:
 
-* bank = ``s[1:0] ^ s[3:2] ^ m[1:0]``
+* bank = ``(s[1:0] + s[3:2] + m[1:0]) mod 4``
 * row = ``{m, s[4:2]}`` (64 rows)
 
 The map is one to one. The row gives m and ``s[4:2]``, and with ``s[3:2]`` known the
 bank gives ``s[1:0]``. The release computes the same bank for its conflict check.
 
-The XOR terms make every common stream rotate over all four banks of a port. A
-micro-batch striped over four links (slot k on link k mod 4) gives each port a fixed
-``s[1:0]``, so with the bank set by ``s[1:0]`` alone every write and read of port p
-would land in bank p, as R2 in Mrigal-AFF design review found. With the hash, ``s[3:2]``
-moves the bank on every write. The table shows micro-batch 1 striped over four links,
+The sum makes every common stream rotate over all four banks of a port. A micro-batch
+striped over four links (slot k on link k mod 4) gives each port a fixed ``s[1:0]``, so
+with the bank set by ``s[1:0]`` alone every write and read of port p would land in bank
+p, as R2 in Mrigal-AFF design review found. With the sum, ``s[3:2]`` moves the bank on
+every write. From one slot to the next the bank moves by one, or by two where
+``s[1:0]`` carries into ``s[3:2]``, so consecutive slots never share a bank. The table shows micro-batch 1 striped over four links,
 where slot 4j+p goes to port p at row 8+j.
 
 .. list-table::
@@ -305,32 +305,32 @@ where slot 4j+p goes to port p at row 8+j.
      - j = 3
    * - Port 0 (slots 0, 4, 8, 12)
      - 1
-     - 0
-     - 3
      - 2
+     - 3
+     - 0
    * - Port 1 (slots 1, 5, 9, 13)
+     - 2
+     - 3
      - 0
      - 1
-     - 2
-     - 3
    * - Port 2 (slots 2, 6, 10, 14)
      - 3
-     - 2
-     - 1
      - 0
+     - 1
+     - 2
    * - Port 3 (slots 3, 7, 11, 15)
+     - 0
+     - 1
      - 2
      - 3
-     - 0
-     - 1
 
-A sequential stream of micro-batch 0 on one link writes banks 0, 1, 2, 3, 1, 0, 3, 2
-for slots 0 to 7 and 2, 3, 0, 1, 3, 2, 1, 0 for slots 8 to 15. An interleaved stream of
+A sequential stream of micro-batch 0 on one link writes banks 0, 1, 2, 3, 1, 2, 3, 0
+for slots 0 to 7 and 2, 3, 0, 1, 3, 0, 1, 2 for slots 8 to 15. An interleaved stream of
 micro-batch 0 over two links gives one port the even slots, which write banks 0, 2, 1,
-3, 2, 0, 3, 1. Every bank takes an equal share in each case. Striped and interleaved
-streams never write one bank twice running, and a sequential stream does so once in
-eight slots (slots 7 and 8, and slots 15 and 16). The ``m[1:0]`` term starts different
-micro-batches in different banks.
+3, 2, 0, 3, 1. Every bank takes an equal share in each case, and no stream writes one
+bank twice running. The one exception is the wrap of the window in a sequential stream
+at W = 8, 11, 14, 17, 24, 27 and 30, where slot W-1 shares the bank of slot 0. The
+``m[1:0]`` term starts different micro-batches in different banks.
 
 Release order
 ~~~~~~~~~~~~~
@@ -361,8 +361,8 @@ is as follows.
 * A port can write one bank and read another in the same cycle. At two flits a cycle
   its average load is 0.5 write and 0.5 read.
 * A write blocks one bank of its port for one SRAM cycle. A candidate held back by a
-  write is usually free in the next cycle, because a stream seldom writes one bank
-  twice running (see `Storage map`_).
+  write is usually free in the next cycle, because a stream writes one bank twice
+  running only across the wrap of the window (see `Storage map`_).
 * With several micro-batches in flight the heads lie on different ports, and the next
   slot of each head adds a second candidate.
 * Each micro-batch has at most W flits in flight per credit loop, so it carries at
@@ -380,7 +380,7 @@ appears at the pin, at the earliest.
 
 A single micro-batch on one link therefore peaks at min(1, W/20) flits a cycle, which
 is 0.8 at W = 16 and 1.0 from W = 20 on. The argument above is not a proof, so the
-testbench measures both figures.
+testbench measures the rate at every window.
 
 .. list-table::
    :header-rows: 1
@@ -394,12 +394,13 @@ testbench measures both figures.
    * - Striped, sequential and interleaved streams at W = 16, 24 and 32
      - 2.0
      - 2.000 in each
-   * - Single micro-batch on one link, W = 16 and W = 32
-     - 0.8 and 1.0 at most
-     - 0.760 and 1.000
+   * - Single micro-batch on one link, every W from 4 to 32
+     - min(1, W/20)
+     - min(1, W/20) at every W: 0.800 at W = 16, 0.850 at 17, 0.900 at 18, 0.950 at
+       19 and 1.000 at 20 to 32
 
-These come from the release's sign-off run of 18:47 and the testbench runs of 19:47,
-which agree.
+These come from the testbench runs ``workload``, ``streams`` and ``single_stream`` on
+release 1.3's RTL (run record Release 1.3).
 
 Output queue
 ~~~~~~~~~~~~
@@ -569,9 +570,12 @@ R7). ``presetn`` alone clears the APB registers and the APB side of both handsha
 and the core runs on with its last control values.
 
 The APB block keeps a synchronized copy of ``rst_n``, because a core reset can fall in
-the middle of a control transfer (second review, case S3). The core clears its side of
-the handshake, so without the copy the APB transfer would wait for an acknowledge that
-never comes, or a request still in the synchronizer would be applied after the reset.
+the middle of a control transfer (second review, case S3). The core takes no command in
+reset, so without the copy the APB transfer would wait for an acknowledge that never
+comes, or a request still in the synchronizer would be applied after the reset. The
+core's acknowledge and refusal flops have no reset. Once set they hold until the request
+falls, so a write that the core has answered ends with the answer that it gave, even
+where the APB side sees the acknowledge after the core has entered reset.
 With the copy, the APB side ends the open transfer with ``apb_pslverr``, returns its
 copies of ``LINK_EN`` and ``WINDOW`` to their reset values, and holds new control writes
 in wait states until the core has left reset.
@@ -611,8 +615,10 @@ The clock periods are 0.889 ns (``clk``) and 10 ns (``pclk``).
        the core's request synchronizer (3 ``clk``)
      - 22.7 ns
    * - ``rst_n``
-     - The core's control acknowledge falls with the reset (3.6 ns), and the APB side sees it
-       low through its synchronizer after two ``pclk`` edges (20 ns)
+     - The core's control acknowledge falls one ``clk`` after the dropped request has
+       cleared its synchronizer (22.7 ns). The APB side sees it low two ``pclk`` edges
+       later, before its own copy of the core reset can rise, and holds new control
+       writes until then
      - 23.6 ns
    * - ``presetn``
      - The APB side clears its request at the next ``pclk`` edge (10 ns), the core's
@@ -1107,7 +1113,8 @@ exactly-once delivery and the credit counts are checked in all of them.
        activity for power
    * - ``single``
      - One micro-batch on one link at W = 16 and 32. An isolated flit first (credit at
-       t+7, pair at t+8), then a sustained stream against the single micro-batch peak
+       t+7, pair at t+8), then a sustained stream against the single micro-batch peak,
+       then a stream in slot order at every W from 4 to 32 against min(1, W/20)
    * - ``streams``
      - Striped, sequential and interleaved streams with their credit splits, each at two
        flits a cycle, with a count of bank use. It is run at W = 16, 24 and 32
@@ -1123,10 +1130,13 @@ exactly-once delivery and the credit counts are checked in all of them.
        normal traffic
    * - ``control``
      - Register map after reset, window limits, core state during a long core reset,
-       credit init and link disable in mid-traffic, and a flit on a link while the write
-       that disables it is still open
+       credit init and link disable in mid-traffic, a flit on a link while the write
+       that disables it is still open, and refused ``WINDOW`` and ``CREDIT_INIT`` writes
+       with ``rst_n`` falling at every 0.25 ns through the transfer
    * - ``review``
-     - The five cases of the second review (S1 to S5 in Mrigal-AFF design review)
+     - The five cases of the second review (S1 to S5 in Mrigal-AFF design review), a
+       bank conflict, and copies of a held slot three to one cycles before its read and
+       at cycle 0 of it, at W = 4, 5, 8 and 32
    * - ``errors``
      - Slots outside the window, duplicates on two links and in one cycle, the uneven
        split of 17 and 15 credits at W = 32, and a flit on a disabled link
@@ -1134,11 +1144,9 @@ exactly-once delivery and the credit counts are checked in all of them.
      - Ten random plans of window, links per micro-batch, link rates, last flags and
        ``sc_ready`` pattern, with a core reset between them
 
-Every run passed on the RTL at 19:47, from reset and from each of the four start
-states, and the release's sign-off run of 18:47 passed its testbench (14 of 14). The
-port's sign-off run of 18:12 used the RTL from before the round-robin fix (run record
-Release order against the testbench) and failed its testbench. It has not been
-repeated.
+Every run passed on release 1.3's RTL in ``make sim`` at 23:25 on 2026-12-27 and in
+the sign-off bench of every level (run record Release 1.3). The runs come from the
+frozen testbench with ``bench/tb.patch`` and ``bench/model.patch`` applied to a copy.
 
 Other simulations
 ~~~~~~~~~~~~~~~~~
@@ -1169,8 +1177,8 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 The ordering, credit and window rules are model-checked as described in Mrigal-AFF
-protocol models. The ``make model`` run of 17:33 took 5 min 43 s, and every model
-passed at its size.
+protocol models. The ``make model`` run of release 1.3's models, which ended at 22:42
+on 2026-12-27, took 4 min 57 s, and every model passed at its size.
 
 .. list-table::
    :header-rows: 1
@@ -1179,22 +1187,22 @@ passed at its size.
      - States
      - Result
    * - ``messages`` (2 links, window 1 or 2, one core reset)
-     - 425,678
+     - 602,801
      - Pass
    * - ``messages_wide`` (2 links, window 2 to 4, no reset)
-     - 2,565,553
+     - 3,342,032
      - Pass
    * - ``release_pipe`` (2 ports, 2 banks, 2 micro-batches, W = 4, queue of 2)
      - 6,694,464
      - Pass
    * - ``release_sustained`` (4 ports, 4 banks, 2 micro-batches, W = 8, queue of 7)
-     - 5,717
+     - 5,276
      - Pass
    * - ``release_sustained_one_mb`` (as above, 1 micro-batch)
      - 32
      - Pass
 
-Each of the 13 known-wrong variants, which each remove one rule, was caught. The
+Each of the 14 known-wrong variants, which each remove one rule, was caught. The
 design as specified gave no counterexample. The first message model gave one in the
 software sequence (see `Software order`_), and the models settled these points:
 
@@ -1204,15 +1212,17 @@ software sequence (see `Software order`_), and the models settled these points:
 * Software starts an upstream only after the write that enables its link has
   completed, never while a write that disables it is open, and after a core reset only
   when the link has emptied of flits sent before the restart.
-* ``rst_n`` stays low until the APB side has seen the reset and dropped its request.
-  The 40 ns minimum covers this.
+* ``rst_n`` stays low until the APB side has seen the reset and dropped its request,
+  and the core has seen the request fall and dropped its acknowledge. The 40 ns
+  minimum covers this.
 * Lane 1's next eligible head continues the round robin after lane 0's micro-batch,
   and lane 0's winner alone moves the round-robin pointer.
 * A duplicate on the link that holds its slot reaches the bank, and its outcome is
   stated in the interface (see `Link rule and credit splits`_). The models treat every
   duplicate as an error and do not check the data.
 
-The models leave out error reporting, the APB reset, the data width and timing in the
+The models leave out error reporting, except the ``apb_pslverr`` of a control write,
+the APB reset, the data width and timing in the
 message model. The pipeline model is exhaustive only at its small size, so it claims
 no bound on how long a head waits with 8 micro-batches. Each counterexample and
 variant is a testbench case.
@@ -1435,15 +1445,15 @@ Sign-off
 Release 1.0 was signed off by ``make signoff SIGNOFF_FLAGS=--record`` of 05:37 and
 08:54 on 2026-12-26 (run C) and by its release run of 09:56 from a clean checkout
 of commit 9c70756 (run record Release 1.0), whose ten DRC draws read 1,294 of the top's
-1,786 windows with no marker. Release 1.1's first layouts (commit 5c20440) were signed
-off by ``make signoff SIGNOFF_FLAGS=--record`` of 16:53 (run D) and by a first release
-run from commit 40cd7aa. Release 1.1's layouts (commit 2416281, the chains ordered on
-the clock tree) were signed off by the sign-off command with ``--record`` at every
-level, port 21:48, release 21:57 and top 22:27 on 2026-12-26: every level ends in
-SIGNOFF PASS, with its figures in ``runs/signoff.csv``, and every figure script passed
-beside it (run E). The release run of release 1.1 is in the run record Release 1.1. The
-DRC deck reads a sample of 358 of the top's 1,786 windows in each run; on release 1.1's
-top only the sign-off run's default draw has read it, with no marker.
+1,786 windows with no marker. Release 1.1's layouts (commit 2416281) were signed off by
+the sign-off command with ``--record`` at every level (run E) and by the release run in
+the run record Release 1.1, and release 1.2's ECO'd top by its own configuration and
+its release run (run record Release 1.2). Release 1.3's layouts (commit 63f7858) were
+signed off by the sign-off command with ``--record`` at every level, port 23:58 on
+2026-12-27, release 00:46 and top 01:11 on 2026-12-28, with their figures in
+``runs/signoff.csv``, and the figure scripts ran beside them (run H). The DRC deck
+reads a sample of 358 of the top's 1,786 windows in each run; on release 1.3's top
+only the sign-off run's default draw has read it, with no marker.
 
 .. list-table::
    :header-rows: 1
@@ -1455,20 +1465,20 @@ top only the sign-off run's default draw has read it, with no marker.
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 28 checks (sign-off of 21:48)
-     - +19.7 ps
-     - +9.3 ps
-     - 48.5 mW
-     - 0.62%
+     - SIGNOFF PASS, 28 checks (sign-off of 23:58)
+     - +34.2 ps
+     - +9.4 ps
+     - 49.6 mW
+     - 0.55%
    * - ``aff_release``
-     - SIGNOFF PASS, 27 checks (sign-off of 21:57)
-     - +31.8 ps
-     - +9.7 ps
-     - 33.9 mW
-     - 0.53%
+     - SIGNOFF PASS, 27 checks (sign-off of 00:46)
+     - +31.5 ps
+     - +9.9 ps
+     - 34.2 mW
+     - 0.40%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 29 checks (sign-off of 22:27)
-     - +115.1 ps
-     - +8.8 ps
-     - 237.3 mW, whole chip
-     - 1.26%
+     - SIGNOFF PASS, 29 checks (sign-off of 01:11)
+     - +112.9 ps
+     - +8.5 ps
+     - 242.4 mW, whole chip
+     - 1.27%

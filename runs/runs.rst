@@ -405,3 +405,46 @@ that decided something are beside this table.
      - 0
      - 2,087.3
      - Link flit counters ECO
+   * - 22:07 (2026-12-27)
+     - port / release / top (release 1.3)
+     - final, first layout from the mended RTL (dropped: the write notices' budget in
+       port 1's context, -9.5 ps against 0)
+     - +10.8 / +39.4 / +122.2
+     - 0
+     - +10.1 / +9.3 / +10.0
+     - 
+     - 0
+     - 2,036.0 / 7,972.4 / 2,103.4
+     - Release 1.3
+   * - 22:19 (2026-12-27)
+     - port / release / top (release 1.3)
+     - final, notices' minimum at -30 ps (dropped: 18 of the port's pins over the slew
+       limit in sign-off)
+     - +13.5 / +39.4 / +103.7
+     - 0
+     - +10.1 / +9.3 / +9.6
+     - 
+     - 0
+     - 2,047.5 / 7,972.4 / 2,093.2
+     - Release 1.3
+   * - 23:20 (2026-12-27)
+     - port / release / top (release 1.3)
+     - final, design repair with margins and again after timing repair (dropped: three
+       scan enables over the slew limit, port 2's status budget -30.9 ps against -30)
+     - +12.0 / +40.8 / +103.5
+     - 0
+     - +7.9 / +9.5 / +9.2
+     - 
+     - 0
+     - 2,051.8 / 7,972.6 / 2,032.1
+     - Release 1.3
+   * - 23:44 (2026-12-27)
+     - port / release / top (release 1.3)
+     - final, design repair with ``scan_en`` free, release 1.3's layouts
+     - +9.9 / +40.3 / +113.5
+     - 0
+     - +9.9 / +9.5 / +9.9
+     - 
+     - 0
+     - 2,048.6 / 7,972.8 / 2,018.2
+     - Release 1.3

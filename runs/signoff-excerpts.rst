@@ -5,6 +5,68 @@ Excerpts of the whole sign-off runs of each level. Each run read the level's lay
 it stood at its start. The release runs are in the run records Release 1.0, Release
 1.1 and Release 1.2.
 
+Sign-off with --record, release 1.3
+-----------------------------------
+
+``signoff run signoff/LEVEL.toml -j 8 --record --out build/signoff/LEVEL.full`` at
+every level on release 1.3's layouts of commit 63f7858, as ``make signoff`` runs it,
+on 2026-12-27 and 28 (run record Release 1.3).
+
+Port (``aff_port``), 23:58 to 00:08:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 64 s
+   PASS  slack        36 of 36 items passed, 65 s
+   PASS  bench        15 of 15 items passed, 359 s
+   PASS  ir           2 of 2 items passed, 370 s
+   PASS  drc          3 of 3 items passed, 553 s
+   PASS  mutants      2 of 2 items passed, 616 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS aff_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +34.2 ps, hold +9.4 ps at FF, power 49.6 mW, IR drop 0.55%, mutants 29
+of 30 and 14 of 20 in control logic.
+
+Release (``aff_release``), 00:46 to 01:11:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 151 s
+   PASS  slack        30 of 30 items passed, 153 s
+   PASS  bench        15 of 15 items passed, 598 s
+   PASS  drc          3 of 3 items passed, 690 s
+   PASS  mutants      2 of 2 items passed, 864 s
+   PASS  ir           2 of 2 items passed, 890 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS aff_release: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Figures: setup +31.5 ps, hold +9.9 ps at FF, power 34.2 mW, IR drop 0.40%, die area
+15,212 um2, mutants 29 of 30 and 20 of 20 in control logic. An earlier run of 00:08,
+on the release's first outline of 15,442 um2, failed ``goals`` alone.
+
+Top (``mrigal_aff``), 01:11 to 01:41:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 48 s
+   PASS  slack        39 of 39 items passed, 48 s
+   PASS  bench        16 of 16 items passed, 382 s
+   PASS  ir           2 of 2 items passed, 594 s
+   PASS  lvs          7 of 7 items passed, 614 s
+   PASS  mutants      2 of 2 items passed, 960 s
+   PASS  drc          3 of 3 items passed, 1824 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS mrigal_aff: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: setup +112.9 ps, hold +8.5 ps at FF (timed by the partitions' Liberty views),
+power 242.4 mW for the whole chip, IR drop 1.27% (VSS, at the release), die area
+174,919 um2, mutants 30 of 30 and 19 of 20 in control logic.
+
 Sign-off with --record, release 1.2's top (the ECO)
 ---------------------------------------------------
 
