@@ -256,7 +256,16 @@ checks, setup +34.2 ps, hold +9.4 ps), the release from 00:46 (27 checks, +31.5 
 partitions, 16 of 16 at the top). The release's first run, at 00:08 on its first
 outline, failed ``goals`` alone. The excerpts are in the run record Sign-off runs.
 ``make ci`` on a clean clone of commit 63f7858 with an empty ``HOME`` (01:04 to 01:21)
-ended ``5 passed, 0 failed``.
+ended ``5 passed, 0 failed``, and so did it on commit 0e82ec8 (01:45 to 02:04).
+
+Hand-off
+--------
+
+``make handoff`` in the working build (01:45 to 02:04 on 2026-12-28) wrote 62 files:
+GDS, DEF, netlist, SPEF, LEF, Liberty at SS, TT and FF, plain SDC for each mode and
+corner, scan chain order and clock reports of every level, and the top's interface
+timing table. Their checksums are ``runs/release-1.3-handoff.sha256``. Every file
+differs from release 1.2's, since every level was laid out again.
 
 What failed or went unchecked
 -----------------------------
