@@ -1144,9 +1144,11 @@ exactly-once delivery and the credit counts are checked in all of them.
      - Ten random plans of window, links per micro-batch, link rates, last flags and
        ``sc_ready`` pattern, with a core reset between them
 
-Every run passed on release 1.3's RTL in ``make sim`` at 23:25 on 2026-12-27 and in
-the sign-off bench of every level (run record Release 1.3). The runs come from the
-frozen testbench with ``bench/tb.patch`` and ``bench/model.patch`` applied to a copy.
+Every run passed on release 1.3's RTL in ``make sim`` at 23:25 on 2026-12-27, in the
+sign-off bench of every level (run record Release 1.3), and from three random register
+states and from all ones in ``make sim-starts`` at 02:09 on 2026-12-28 (48 of 48). The
+runs come from the frozen testbench with ``bench/tb.patch`` and ``bench/model.patch``
+applied to a copy.
 
 Other simulations
 ~~~~~~~~~~~~~~~~~
