@@ -168,7 +168,7 @@ out, as the views do. Most of the difference between the two is that derate, whi
 views leave to you. Each pin is chosen at the corner that binds its check, SS for setup
 and the latest output, FF for hold and the earliest output.
 
-.. list-table:: Worst pins, in ps (``make check-interface-timing`` of run E, release 1.1)
+.. list-table:: Worst pins, in ps (``make check-interface-timing`` of run H, release 1.3)
    :header-rows: 1
 
    * - Interface
@@ -178,100 +178,100 @@ and the latest output, FF for hold and the earliest output.
      - Flat, SS
      - View, FF
      - Flat, FF
-   * - Links
+   * - Links (estimate)
      - setup
-     - ``lnk3_tag[0]``
-     - -175.7
-     - -127.1
-     - -162.6
-     - -127.5
-   * - Links
+     - ``lnk3_data[505]``
+     - -186.7
+     - -136.7
+     - -172.9
+     - -137.4
+   * - Links (estimate)
      - hold
-     - ``lnk2_tag[4]``
-     - 305.0
-     - 311.2
-     - 226.2
-     - 226.7
-   * - Credits
+     - ``lnk0_data[184]``
+     - 293.6
+     - 301.4
+     - 228.2
+     - 228.7
+   * - Credits (estimate)
      - latest output
      - ``lnk3_crd_valid``
-     - 635.8
-     - 668.2
-     - 406.1
-     - 425.7
-   * - Credits
+     - 648.9
+     - 684.2
+     - 407.2
+     - 427.6
+   * - Credits (estimate)
      - earliest output
-     - ``lnk1_crd_mb[0]``
-     - 525.8
-     - 498.7
-     - 341.6
-     - 323.2
-   * - Stage-core port
+     - ``lnk1_crd_mb[1]``
+     - 524.8
+     - 497.8
+     - 339.0
+     - 320.7
+   * - Stage-core port (estimate)
      - setup
      - ``sc_ready``
-     - -65.5
-     - -17.3
-     - -80.9
-     - -49.5
-   * - Stage-core port
+     - -67.0
+     - -12.8
+     - -80.0
+     - -45.0
+   * - Stage-core port (estimate)
      - hold
      - ``sc_ready``
-     - 302.6
-     - 325.6
-     - 221.1
-     - 232.8
-   * - Stage-core port
+     - 301.0
+     - 311.4
+     - 214.6
+     - 220.1
+   * - Stage-core port (estimate)
      - latest output
-     - ``sc_data[297]``
-     - 772.1
-     - 799.0
-     - 473.5
-     - 487.8
-   * - Stage-core port
+     - ``sc_data[452]``
+     - 782.2
+     - 803.4
+     - 466.5
+     - 476.3
+   * - Stage-core port (estimate)
      - earliest output
-     - ``sc_data[625]``
-     - 585.1
-     - 544.0
-     - 366.1
-     - 338.5
+     - ``sc_data[526]``
+     - 606.8
+     - 558.6
+     - 374.5
+     - 343.0
    * - APB
      - setup
-     - ``apb_paddr[3]``
-     - 708.0
-     - 754.2
-     - 359.7
-     - 384.4
+     - ``apb_paddr[8]``
+     - 811.6
+     - 859.5
+     - 417.3
+     - 447.2
    * - APB
      - hold
-     - ``apb_pwdata[1]``
-     - -16.9
-     - -0.7
-     - 16.7
-     - 26.3
+     - ``apb_pwdata[10]``
+     - 40.6
+     - 42.3
+     - 45.9
+     - 47.5
    * - APB
      - latest output
-     - ``apb_prdata[29]``
-     - 533.2
-     - 560.6
-     - 304.2
-     - 319.4
+     - ``apb_prdata[30]``
+     - 509.5
+     - 537.9
+     - 293.4
+     - 309.4
    * - APB
      - earliest output
-     - ``apb_pready``
-     - 403.9
-     - 384.9
-     - 238.9
-     - 227.4
+     - ``apb_prdata[9]``
+     - 315.6
+     - 301.0
+     - 192.6
+     - 183.7
 
-No path in the table passes through an SRAM, on its data or its clock side, so none of
-these figures rests on the SRAM's typical-only view.
+Rows marked estimate have an SRAM on their flat path, so they rest in part on the
+SRAM's typical-only view. In the links' setup path, the one read here, the SRAM is
+where the clock reference of the budget ends, at a bank's clock pin.
 
-Release 1.1 holds the root of the top's tree back so that the top's registers meet the
-ports' (Clock, below). Against the ``clk`` pin the top's registers therefore capture and
-launch later than in release 1.0, about 40 ps at SS: the links' largest hold arc grew
-from 265.8 to 305.0 ps at SS and from 208.4 to 226.2 ps at FF, and the stage-core
-outputs' earliest clock-to-output from 535.2 to 585.1 ps at SS (run E). Balance the link blocks'
-and the stage core's clocks against these arcs, not against release 1.0's.
+The top holds the root of its tree back so that its registers meet the ports' (Clock,
+below). Against the ``clk`` pin the top's registers therefore capture and launch late:
+the links' largest hold arc is 293.6 ps at SS and 228.2 ps at FF, and the stage-core
+outputs' earliest clock-to-output 606.8 ps at SS (run H). Balance the link blocks' and
+the stage core's clocks against these arcs, which move with every layout of the top.
 
 ``make check-interface-timing`` reruns the table from the routed data and the views. It
 writes each corner's figures and path reports to ``build/checks/interface``, and the
@@ -354,15 +354,14 @@ Clock
 unloaded trunk of four SLVT ``BUFx24`` on M6 and M7 runs to a tap above the release, and
 balanced branches reach the top's registers and the release. Each port's clock pin has
 a branch of its own from the tap, and the root of the top's tree is held back at the
-tap until the top's registers meet the ports' (release 1.1). Balance your tap of the
-chip spine against the insertion delay from the ``clk`` pin to the sinks. The flat
-clock figures of run E (release 1.1) put every flop and SRAM clock pin 436.0 to
-499.0 ps from the pin at SS with 5% late derate, and up to 330.3 ps at FF, against the
-specification's 600 ps. The skew across all levels is 63.1 ps at SS and 34.4 ps at FF.
-Take later figures from Targets of the Mrigal-AFF specification.
+tap until the top's registers meet the ports'. Balance your tap of the chip spine
+against the insertion delay from the ``clk`` pin to the sinks. The flat clock figures
+of run H (release 1.3) put every flop and SRAM clock pin 440.0 to 487.7 ps from the pin
+at SS with 5% late derate, and up to 324.9 ps at FF, against the specification's
+600 ps. The skew across all levels is 47.7 ps at SS and 27.5 ps at FF.
 
-``pclk`` enters on the west edge and is asynchronous to ``clk``. Its tree took 138.5 to
-173.4 ps at SS (layout of 01:20). In scan shift mode both clocks run at 100 MHz.
+``pclk`` enters on the west edge and is asynchronous to ``clk``. Its tree takes 136.0 to
+161.4 ps at SS on release 1.3's top. In scan shift mode both clocks run at 100 MHz.
 
 Partition clock reports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,7 +388,8 @@ derate:
 The script fails where one of these figures is missing, where the top's arrivals are
 missing or have a line it can't read, and where a limit is missed. The clock figure
 runs of run E on release 1.1's layouts gave the figures below, the same in both modes,
-in ps.
+in ps; release 1.3's are in the hand-off's clock reports (run H: the ports' clock pins
+at 224.0 to 233.1 ps and the release's at 307.9 ps at SS, every instance passing).
 
 .. list-table::
    :header-rows: 1
@@ -433,11 +433,10 @@ chip grid onto the top's M9 straps at points on a 50 um pitch or finer, and land
 feed along at least 16 um of strap. The top's share of the static drop (1.95%) assumes
 these feeds. The partitions take 1.0% each below their M6, so the 3% rail budget is
 counted from your feed points. Each of the 32 SRAM macros is counted at 4 mW (an
-estimate). At the workload's activity and TT, the sign-off runs of the clean checkout
-(``make signoff`` of 01:25) measured 48.9 mW and a drop of 0.68% for each port,
-33.7 mW and 0.47% for the release, and 238.8 mW for the whole chip with 1.25% of drop
-in the top, whose check
-draws each partition's current at one point of its M6 supply pins. Feed the top's M9
+estimate). At the workload's activity and TT, release 1.3's sign-off runs measured
+49.6 mW and a drop of 0.55% for each port, 34.2 mW and 0.40% for the release, and
+242.4 mW for the whole chip with 1.27% of drop in the top, whose check draws each
+partition's current at one point of its M6 supply pins. Feed the top's M9
 straps, which stand every 12.5 um for each rail.
 
 Scan
