@@ -6,9 +6,15 @@ CHECK_CASES := tests/cases/checks
 CHECK_LEVELS := aff_port aff_release mrigal_aff
 CHECK_CORNERS := SS FF
 CHECK_MODES := func shift
-CHECK_TIMER := sta -no_init -exit
 # Keep every layout session to four threads
 CHECK_LAYOUT = $(subst -threads $(FLOW_THREADS),-threads 4,$(PNR_RUN))
+# The timer of the figure scripts is the layout tool's, at three threads since
+# four sessions run at once. A net across a partition's edge takes its wires
+# from the partition's parasitics and the top's; the open timer leaves such nets
+# annotated in part and times them with no wire at all (7,806 drivers on release
+# 1.3's layouts, the partitions' clock pins among them), where this one joins
+# the two (run record Release 1.3: partition budgets and hold cells).
+CHECK_TIMER = $(subst -threads $(FLOW_THREADS),-threads 3,$(PNR_RUN))
 CHECK_PYTHON := python3
 
 # Routed data once every level has it, else placed data
@@ -169,6 +175,9 @@ test-check-flat-timing: check-data
 	$(call check_expect_failure,flat timing with $(CHECK_CASES)/port_read_data_budget.sdc,$(CHECK_TEST)/flat/func_SS.log,^FAIL budget/func/ss/u_port0/output_max/rdd_\*,\
 	  env FLOW_ROOT=$(CURDIR) CHECK_MODE=func CHECK_CORNER=SS CHECK_DATA=$(CHECK_DATA) CHECK_OUT=$(CHECK_TEST)/flat \
 	  CHECK_SDC_aff_port=$(CHECK_CASES)/port_read_data_budget.sdc $(CHECK_TIMER) $(CHECK_SCRIPTS)/flat_timing.tcl)
+	$(call check_expect_failure,flat timing in the open timer that leaves nets across partition edges without wires,$(CHECK_TEST)/flat/open_timer.log,^FAIL parasitics/func/ss [1-9],\
+	  env FLOW_ROOT=$(CURDIR) CHECK_MODE=func CHECK_CORNER=SS CHECK_DATA=$(CHECK_DATA) CHECK_OUT=$(CHECK_TEST)/flat \
+	  sta -no_init -exit $(CHECK_SCRIPTS)/flat_timing.tcl)
 
 # One clock figure session at func SS on the routed data
 # (arguments: level, output folder, extra environment)

@@ -87,6 +87,16 @@ dict for {instance partition} $partition_level {
 read_spef $data/$level.spef
 puts "clock_figures $tag: $level linked, parasitics extracted from the $stage database"
 
+# A net across a partition's edge takes its wires from two files; a timer that
+# does not join them annotates its driver in part and times it with no wire,
+# the partitions' clock pins among them, so any such driver fails the run
+with_output_to_variable text {report_parasitic_annotation}
+if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  verdict parasitics/$tag 0 "no count of annotated drivers in: [string trim $text]"
+  finish
+}
+verdict parasitics/$tag [expr {$partial == 0}] "$partial drivers with parasitics in part"
+
 # Read the level's SDC with the tree built
 set ::clock_tree_built 1
 cd $root

@@ -118,11 +118,18 @@ if {$mode eq "shift"} {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# Count drivers without parasitics
-set text [report_parasitic_annotation]
-if {[regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
-  puts "flat_timing $tag: $unannotated drivers without parasitics (ports and tie cells)"
+# Count the drivers without parasitics. A net across a partition's edge takes
+# its wires from two files, the partition's and the top's; a timer that does
+# not join them annotates its driver in part and times the net with no wire at
+# all, so any such driver fails the run.
+with_output_to_variable text {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  verdict parasitics/$tag 0 "no count of annotated drivers in: [string trim $text]"
+  finish
 }
+puts "flat_timing $tag: $unannotated drivers without parasitics (ports and tie cells)"
+verdict parasitics/$tag [expr {$partial == 0}] "$partial drivers with parasitics in part"
 
 # Append a timer report to the path report
 proc append_report {command} {

@@ -70,6 +70,12 @@ if {$context eq "alone"} {
   }
   read_spef -path u_release $data/aff_release.spef
   read_spef $data/mrigal_aff.spef
+  # A net across a partition's edge takes its wires from two files; a timer
+  # that does not join them times it with no wire
+  with_output_to_variable text {report_parasitic_annotation}
+  if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial] || $partial > 0} {
+    fail "the nets across the partitions' edges lack their wires: [string trim $text]"
+  }
   read_sdc $root/constraints/mrigal_aff.$mode.sdc
   set instances {u_port0 u_port1 u_port2 u_port3}
 }

@@ -395,6 +395,16 @@ foreach instance {u_port0 u_port1 u_port2 u_port3} {
 }
 read_spef -path u_release $data/aff_release.spef
 read_spef $data/mrigal_aff.spef
+
+# A net across a partition's edge takes its wires from two files; a timer that
+# does not join them annotates its driver in part and times it with no wire
+with_output_to_variable text {report_parasitic_annotation}
+if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  fail "no count of annotated drivers in: [string trim $text]"
+}
+if {$partial > 0} {
+  fail "$partial drivers with parasitics in part: the nets across the partitions' edges have no wires"
+}
 set ::clock_tree_built 1
 cd $root
 read_sdc $root/constraints/mrigal_aff.func.sdc
