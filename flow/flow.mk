@@ -32,9 +32,10 @@ FLOW_PLACE_TCL := $(FLOW_COMMON_TCL) flow/common/stage_place.tcl flow/common/pin
   flow/common/report.tcl
 FLOW_CTS_TCL := $(FLOW_COMMON_TCL) flow/common/stage_cts.tcl flow/common/grid.tcl flow/common/report.tcl
 FLOW_ROUTE_TCL := $(FLOW_COMMON_TCL) flow/common/stage_route.tcl flow/common/grid.tcl flow/common/report.tcl
-FLOW_ECO_TCL := $(FLOW_COMMON_TCL) flow/common/stage_eco.tcl flow/common/grid.tcl flow/common/report.tcl
+FLOW_ECO_TCL := $(FLOW_COMMON_TCL) flow/common/stage_eco.tcl flow/common/grid.tcl flow/common/report.tcl \
+  flow/common/budgets.tcl
 FLOW_FINAL_TCL := $(FLOW_COMMON_TCL) flow/common/stage_final.tcl flow/common/grid.tcl flow/common/report.tcl
-FLOW_VIEWS_TCL := $(FLOW_COMMON_TCL) flow/common/stage_views.tcl flow/common/abstract.tcl
+FLOW_VIEWS_TCL := $(FLOW_COMMON_TCL) flow/common/stage_views.tcl flow/common/abstract.tcl flow/common/budgets.tcl
 
 # LEF views of the kit, and of the partitions that a level holds
 FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -126,7 +127,8 @@ views-$(1): final-$(1)
 	  $(FLOW_STAGE) $(1)/views_$$$$corner $(FLOW_BUILD)/$(1)/views_$$$$corner.stamp \
 	    $(FLOW_BUILD)/$(1)/logs/views_$$$$corner.log \
 	    "$(FLOW_BUILD)/$(1)/final.odb $$(FLOW_SDC_$(1)) $$(FLOW_VIEWS_TCL) flow/$(1)/setup.tcl $$(FLOW_VIEWS_INPUTS_$(1))" \
-	    "$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_`echo $$$$corner | tr A-Z a-z`.lib" \
+	    "$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_`echo $$$$corner | tr A-Z a-z`.lib \
+	      $(FLOW_BUILD)/$(1)/$(1)_`echo $$$$corner | tr A-Z a-z`_clock.txt" \
 	    $$(call flow_env,$(1)) FLOW_CORNER=$$$$corner $$(PNR_RUN) flow/common/stage_views.tcl || exit 1; \
 	done
 
@@ -174,11 +176,13 @@ floorplan-aff_release: floorplan-aff_port
 FLOW_FLOORPLAN_INPUTS_aff_release := $(FLOW_BUILD)/aff_port/figures_floorplan.txt
 floorplan-mrigal_aff: abstract-aff_port abstract-aff_release
 FLOW_BLOCK_VIEWS := $(foreach block,aff_port aff_release,$(FLOW_BUILD)/$(block)/$(block).lef \
-  $(foreach corner,ss tt ff,$(FLOW_BUILD)/$(block)/$(block)_$(corner).lib))
+  $(foreach corner,ss tt ff,$(FLOW_BUILD)/$(block)/$(block)_$(corner).lib $(FLOW_BUILD)/$(block)/$(block)_$(corner)_clock.txt))
 FLOW_FLOORPLAN_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
 FLOW_PLACE_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
 FLOW_CTS_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS) $(FLOW_BUILD)/aff_port/figures_final.txt
-FLOW_ROUTE_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS)
+# The top's repair on extracted wires reads the partitions' budgets too
+FLOW_ROUTE_INPUTS_mrigal_aff := $(FLOW_BLOCK_VIEWS) $(foreach block,aff_port aff_release,\
+  $(foreach mode,func shift,constraints/$(block).$(mode).sdc))
 
 # The top's timing views read the partitions' views of each corner, and its
 # abstract is checked against the routed DEF

@@ -22,7 +22,40 @@ report_corner_timing eco_before
 # slew on the extracted wires comes within 10% of its limit
 set slew_room [slew_room]
 record_figure eco slew_room_before [format %.3f $slew_room]
-if {[worst_slack -min] >= $eco_hold_margin && $slew_room >= 0.1} {
+set short [expr {[worst_slack -min] < $eco_hold_margin || $slew_room < 0.1}]
+
+# At the top, time the partitions' outputs at their budgets, then their inputs,
+# wherever a budget is stricter than the partition's real arc, and repair where
+# either falls short of the margin too, so that the top holds the budgets and
+# not only the partitions' real delays (flow/common/budgets.tcl)
+if {[info exists block_levels]} {
+  source $flow_root/flow/common/budgets.tcl
+  proc record_budget_figures {name counts} {
+    set arcs 0
+    dict for {corner kinds} $counts {
+      dict for {kind count} $kinds {
+        incr arcs $count
+      }
+    }
+    record_figure eco ${name}_arcs $arcs
+    record_figure eco ${name}_hold_wns_ss_ps [format %.1f [worst_slack -min -corner ss]]
+    record_figure eco ${name}_hold_wns_ff_ps [format %.1f [worst_slack -min -corner ff]]
+    record_figure eco ${name}_setup_wns_ss_ps [format %.1f [worst_slack -max -corner ss]]
+  }
+  foreach side {outputs inputs} {
+    record_budget_figures budget_${side}_before [annotate_partition_budgets eco_${side}_before $side]
+    report_checks -path_delay min -corner ss -group_path_count 5 -digits 1 > $out/eco_budget_${side}_ss_hold_paths.rpt
+    report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $out/eco_budget_${side}_ff_hold_paths.rpt
+    if {[worst_slack -min] < $eco_hold_margin} {
+      set short 1
+    }
+    if {[worst_slack -max -corner ss] < 0} {
+      error "setup misses a partition budget ($side) by [format %.1f [worst_slack -max -corner ss]] ps at SS"
+    }
+    sta::remove_delay_slew_annotations
+  }
+}
+if {!$short} {
   record_figure eco hold_cells_added 0
 } else {
   # Note each cell's master and place, to find what the repair touches
@@ -36,6 +69,13 @@ if {[worst_slack -min] >= $eco_hold_margin && $slew_room >= 0.1} {
   lassign [new_cells $before] limit_cells limit_area
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  if {[info exists block_levels]} {
+    foreach side {outputs inputs} {
+      annotate_partition_budgets eco_${side}_repair $side
+      repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+      sta::remove_delay_slew_annotations
+    }
+  }
   set_dont_use [get_lib_cells $hold_delay_cells]
 
   # Let only new and resized cells move
@@ -93,5 +133,13 @@ if {[worst_slack -min] >= $eco_hold_margin && $slew_room >= 0.1} {
   record_figure eco hold_cells_added [expr {$hold_cells - $limit_cells}]
   record_figure eco hold_cell_area_added_um2 [format %.1f [expr {$hold_area - $limit_area}]]
   record_figure eco nets_routed_again [llength $touched]
+}
+# Time the partitions' budgets once more on the wires as routed
+if {[info exists block_levels]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  foreach side {outputs inputs} {
+    record_budget_figures budget_${side}_after [annotate_partition_budgets eco_${side}_after $side]
+    sta::remove_delay_slew_annotations
+  }
 }
 save_stage eco

@@ -132,3 +132,15 @@ if {$name eq "ss" && $level eq "mrigal_aff"} {
   }
   puts "abstract: read back with $mterms pins and obstructions on [dict keys $layers]"
 }
+
+# The level's mean register clock arrival from its clock port at this corner,
+# against which a partition's budgets are timed at the top
+# (flow/common/budgets.tcl), at an ideal clock edge and at a slew of 40 ps, since
+# the top's tree reaches the clock pin with a slew of its own
+source $flow_root/flow/common/budgets.tcl
+set text ""
+foreach slew {0 40} {
+  set_input_transition $slew [get_ports clk]
+  append text "clk_register_midway_ps slew $slew mean [format %.3f [register_clock_midway clk]]\n"
+}
+write_text $out/${level}_${name}_clock.txt $text

@@ -346,3 +346,19 @@ test-check-flits-wrap:
 	  fi; \
 	done; \
 	exit $$status
+
+# The partitions' budgets timed at the routed top in the flow's own timer, every
+# partition pin at its budget where that is stricter than the real arc
+# (flow/common/budgets.tcl), the outputs and the inputs apart. A report, not a
+# verdict: flat timing judges the budgets.
+CHECK_BUDGET_TIMING := $(CHECK_BUILD)/budget_timing
+report-budget-timing: final-mrigal_aff views-aff_port views-aff_release
+	@rm -rf $(CHECK_BUDGET_TIMING)
+	@mkdir -p $(CHECK_BUDGET_TIMING)
+	@echo "== partition budgets at the routed top, in the flow's timer"
+	@level=mrigal_aff; $(check_env_shell) FLOW_SDC=$(FLOW_SDC_mrigal_aff) CHECK_OUT=$(CHECK_BUDGET_TIMING) \
+	  $(CHECK_LAYOUT) $(CHECK_SCRIPTS)/budget_timing.tcl > $(CHECK_BUDGET_TIMING)/budget_timing.log 2>&1; \
+	  status=$$?; grep -h '^budget_timing' $(CHECK_BUDGET_TIMING)/budget_timing.log; \
+	  grep -h '^Error\|ERROR' $(CHECK_BUDGET_TIMING)/budget_timing.log; \
+	  grep -q '^budget_timing: done' $(CHECK_BUDGET_TIMING)/budget_timing.log && [ $$status -eq 0 ]
+.PHONY: report-budget-timing
