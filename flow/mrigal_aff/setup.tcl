@@ -52,20 +52,25 @@ set trunk_layers M6-M7
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
-# Repair margins, as in the partitions
+# Repair margins. Hold is repaired to 5 ps after the tree and on the global
+# routes, the margin of the extracted-wire stage: on release 1.3's top the
+# global routes read hold within 0.1 ps of the extracted wires, and the
+# extracted-wire stage repairs whatever falls short. With 10 ps, as in the
+# partitions, the top's hold cells took 1.05% of its cell area, against 0.94%
+# (run record Release 1.3: partition budgets and hold cells).
 set setup_margin 10
-set hold_margin 10
+set hold_margin 5
 set hold_buffer_percent 20
 
 # Routing: the platform's capacity cut on every layer, and the setup miss on
 # the global routes beyond which detailed routing is not started
 set route_adjustment 0.25
 set route_setup_margin 5
-set route_hold_margin 10
+set route_hold_margin 5
 set route_setup_limit 20
 
-# Hold on extracted wires: the global routes read hold up to 14 ps better, so
-# the ends under this margin are repaired once more after detailed routing
+# Hold on extracted wires: the ends under this margin are repaired once more
+# after detailed routing, the partitions' budgets among them
 set eco_hold_margin 5
 
 # The ports' clock branches (clock.tcl): a chain of BUFx12f from the tap to
