@@ -72,7 +72,7 @@ ci:
 
 # Every level from the sources to GDS, then the sign-off command at every level,
 # partitions first, and the project's own figure scripts
-signoff: gds-aff_port gds-aff_release gds-mrigal_aff
+signoff: bench-sources gds-aff_port gds-aff_release gds-mrigal_aff
 	@status=0; \
 	for level in $(LEVELS); do \
 	  echo "== signoff: $$level"; \
