@@ -264,8 +264,9 @@ Hand-off
 ``make handoff`` in the working build (01:45 to 02:04 on 2026-12-28) wrote 62 files:
 GDS, DEF, netlist, SPEF, LEF, Liberty at SS, TT and FF, plain SDC for each mode and
 corner, scan chain order and clock reports of every level, and the top's interface
-timing table. Their checksums are ``runs/release-1.3-handoff.sha256``. Every file
-differs from release 1.2's, since every level was laid out again.
+timing table. Their checksums are ``runs/release-1.3-first-handoff.sha256`` (renamed
+when the top was laid out again). Every file differs from release 1.2's, since every
+level was laid out again.
 
 What failed or went unchecked
 -----------------------------
@@ -279,3 +280,16 @@ What failed or went unchecked
 * No release run of release 1.3 from a clean clone has been made.
 * The release's mutant 25 (``window_last[1]`` stuck at 1 in the scheduler's test for
   W = 4) survives; it differs only at W = 2, which the core refuses.
+
+Afterwards
+----------
+
+The run record Release 1.3: partition budgets and hold cells traced the misses above.
+The two status minimums were never missed: the figure scripts' open timer left every
+net across a partition's edge without its wires, and in the layout tool's timer, which
+the scripts now run in, the layouts of commit 63f7858 meet every partition budget (least
+margin 4.9 ps). The top's repair now times the partitions at their budgets, and repairs
+hold to 5 ps at every stage, which took its hold cells to 0.95%; the top is the only
+level laid out again (commit 90fb506). The port's hold cells stay at 9.15%, with their
+cause traced and five attempts judged. ``runs/release-1.3-first-handoff.sha256`` keeps
+the checksums of the hand-off above, which the new top replaces.
