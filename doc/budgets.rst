@@ -457,3 +457,46 @@ each corner and mode, and fail where one is over.
 The SRAM has only a typical view, so its cell delays are derated by 10% each way in
 the port's SDCs, on top of the 5% on every cell and net. Figures that rest on that
 model are estimates.
+
+Flat timing with the wires across the edges
+-------------------------------------------
+
+The figures of flat timing that the derivations above rest on, from release 1.0 to the
+release 1.3 layouts of commit 63f7858, came from an open timer that left every net
+across a partition's edge without its wires (7,806 nets on release 1.3's layouts, the
+partitions' clock pins among them). It took each partition's clock early and each
+output across an edge as fast as an unloaded buffer. Flat timing now runs in the layout
+tool's timer, which joins the partition's and the top's parasitics of such a net, and
+fails where it cannot (run record Release 1.3: partition budgets and hold cells). The
+budgets stand as derived above. On release 1.3's layouts with the top of commit
+90fb506, the least margins of the budgets' groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Least margin
+     - Where
+   * - Port link minimum (-20 ps)
+     - 7.1 ps
+     - port 0, FF (flits reach it 12.9 ps before its mean)
+   * - Port read data minimum (-55 ps)
+     - 30.5 ps
+     - port 1, SS
+   * - Port status minimum (-30 ps)
+     - 27.9 ps
+     - port 1, SS
+   * - Release ``sc_ready`` minimum (-30 ps)
+     - 10.6 ps
+     - SS
+   * - Release stage-core maximum (430 ps)
+     - 6.6 ps
+     - SS
+
+With the wires counted, the ports' registers sit between 2.0 ps before and 5.4 ps after
+the top's at FF (299.2 to 306.6 ps against 301.2 ps midway) and the release's 1.5 ps
+after the top's, where the open timer had the ports 12 to 18 ps before. The top's repair on extracted wires times each
+partition pin at its budget wherever that is stricter than the partition's real arc,
+and repairs hold where a budget falls short of its 5 ps margin
+(``flow/common/budgets.tcl``), so the top holds these budgets by its own timing and not
+only by flat timing after the fact.

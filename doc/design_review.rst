@@ -20,7 +20,9 @@ the ECO'd top's first layout, and run G is the figure scripts on its layout of c
 8a5ffab. W1 to W3 were found on release 1.2's RTL by tests against the Mrigal-AFF
 interface and the requirements, and W4 to W6 by flat timing and by sign-off's
 electrical and goals checks on release 1.3's first layouts; run H is the figure scripts on release 1.3's
-layouts (run record Release 1.3). The table keeps each
+layouts (run record Release 1.3). W7 to W9 were found when the misses of run H were
+traced (run record Release 1.3: partition budgets and hold cells); run I is the figure
+scripts of ``make signoff`` from a clean checkout of commit 3e5e366. The table keeps each
 failing case with its fix, as the Mrigal-AFF specification and the Mrigal-AFF
 interface now state it, and the runs that cover it with their result.
 
@@ -601,8 +603,8 @@ frozen RTL.
      - The notices' minimum is -30 ps, as for the status outputs that go to the same
        block.
      - Run H: the notices' budgets met in all port contexts, the least margin 25.2 ps
-       (port 1, FF). Passed; two status minimums of the same block are missed by
-       -0.6 ps and less (run record Release 1.3)
+       (port 1, FF). Passed; two status minimums of the same block read as missed by
+       -0.6 ps and less, which W7 explains
    * - W5
      - The port's extracted slews exceeded the 0.32 ns limit on 18 pins at SS (0.349 ns),
        on buffers that setup repair added after design repair.
@@ -617,3 +619,37 @@ frozen RTL.
      - The release keeps the 71.280 um height fixed at RTL freeze, and the floorplan
        stops if the cells would fill more than 52% of it.
      - Sign-off ``goals`` of the release: 15,212 um2. Passed
+   * - W7
+     - Flat timing, the clock figures, the interface timing and the hold groups ran in
+       an open timer that left every net across a partition's edge annotated in part
+       and timed it with no wire (7,806 nets on release 1.3's layouts, the partitions'
+       clock pins among them). It took each partition's clock early and each output
+       across an edge as fast as an unloaded buffer, and read two status budgets as
+       missed that the layouts met by 18.6 ps and more.
+     - Serious
+     - The figure scripts run in the layout tool's timer, which joins the two parts of
+       such a net, and each fails where a driver is annotated in part.
+     - Run I: 0 drivers annotated in part at every mode and corner, every partition
+       budget met. The flat timing test runs the open timer and sees the new verdict
+       fail (7,803 drivers in run I). Passed
+   * - W8
+     - The top's repair timed each partition from its timing views, whose arcs are the
+       partitions' real delays, so nothing in the flow held the top to the budgets that
+       the partitions were closed against.
+     - Major
+     - The top's repair on extracted wires times every partition output, then every
+       input, at its budget wherever that is stricter than the real arc, and repairs
+       hold where either falls short of its 5 ps margin (``flow/common/budgets.tcl``).
+     - Run I's top: the budgets read 8.0 ps or more (hold) and 5.4 ps (setup) in the
+       top's timing, within about 2 ps of flat timing's margins or under them but for
+       the die's own pins (run record Release 1.3: partition budgets and hold cells).
+       A scratch run with the margin at 9.5 ps repaired them to 10.9 ps or more.
+       Passed
+   * - W9
+     - The top's hold cells took 1.05% of its cell area on release 1.3's layouts, over
+       the 1.0% that release 1.2 held, since the top repaired hold to 10 ps after the
+       tree and on the global routes, which read hold within 0.1 ps of its extracted
+       wires.
+     - Minor
+     - The top repairs hold to the extracted-wire stage's 5 ps at every stage.
+     - Cell figures of run I: 0.95% of the top's cell area (322 cells). Passed

@@ -162,13 +162,14 @@ the clock edge at the ``clk`` or ``pclk`` pin the data must reach the pin, so a
 negative value lets it arrive after the edge. Hold is how long after the edge it must
 stay. Clock-to-output counts from the edge at the clock pin to the output pin. The
 views are read at the slews that flat timing gives (the SDC's ``BUFx4`` driver) and at
-the SDC's load of 4 fF. Flat timing reads both levels with their extracted parasitics
-and 5% OCV, as the project's flat timing does, and its figures leave the uncertainty
-out, as the views do. Most of the difference between the two is that derate, which the
+the SDC's load of 4 fF. Flat timing reads both levels with their extracted parasitics,
+the wires of the nets across the partitions' edges joined, and 5% OCV, as the project's
+flat timing does, and its figures leave the uncertainty out, as the views do. Tables
+before release 1.3's run I came from a timer that left those nets without wires. Most of the difference between the two is that derate, which the
 views leave to you. Each pin is chosen at the corner that binds its check, SS for setup
 and the latest output, FF for hold and the earliest output.
 
-.. list-table:: Worst pins, in ps (``make check-interface-timing`` of run H, release 1.3)
+.. list-table:: Worst pins, in ps (``make check-interface-timing`` of run I, release 1.3)
    :header-rows: 1
 
    * - Interface
@@ -181,86 +182,86 @@ and the latest output, FF for hold and the earliest output.
    * - Links (estimate)
      - setup
      - ``lnk3_data[505]``
-     - -186.7
-     - -136.7
-     - -172.9
-     - -137.4
+     - -188.4
+     - -155.4
+     - -174.4
+     - -154.1
    * - Links (estimate)
      - hold
      - ``lnk0_data[184]``
-     - 293.6
-     - 301.4
-     - 228.2
-     - 228.7
+     - 295.8
+     - 324.2
+     - 230.1
+     - 249.5
    * - Credits (estimate)
      - latest output
-     - ``lnk3_crd_valid``
-     - 648.9
-     - 684.2
-     - 407.2
-     - 427.6
+     - ``lnk3_crd_mb[0]``
+     - 631.3
+     - 673.4
+     - 397.1
+     - 422.2
    * - Credits (estimate)
      - earliest output
      - ``lnk1_crd_mb[1]``
-     - 524.8
-     - 497.8
-     - 339.0
-     - 320.7
+     - 525.5
+     - 500.4
+     - 339.5
+     - 323.4
    * - Stage-core port (estimate)
      - setup
      - ``sc_ready``
-     - -67.0
-     - -12.8
-     - -80.0
-     - -45.0
+     - -67.6
+     - -26.2
+     - -80.3
+     - -55.0
    * - Stage-core port (estimate)
      - hold
      - ``sc_ready``
-     - 301.0
-     - 311.4
-     - 214.6
-     - 220.1
+     - 301.6
+     - 332.7
+     - 215.0
+     - 234.6
    * - Stage-core port (estimate)
      - latest output
      - ``sc_data[452]``
-     - 782.2
-     - 803.4
-     - 466.5
-     - 476.3
+     - 782.8
+     - 823.1
+     - 466.9
+     - 490.6
    * - Stage-core port (estimate)
      - earliest output
-     - ``sc_data[526]``
-     - 606.8
-     - 558.6
-     - 374.5
-     - 343.0
+     - ``sc_data[827]``
+     - 603.3
+     - 573.4
+     - 375.0
+     - 356.4
    * - APB
      - setup
      - ``apb_paddr[8]``
-     - 811.6
-     - 859.5
-     - 417.3
-     - 447.2
+     - 782.7
+     - 835.2
+     - 408.4
+     - 438.2
    * - APB
      - hold
-     - ``apb_pwdata[10]``
-     - 40.6
-     - 42.3
-     - 45.9
-     - 47.5
+     - ``apb_pwdata[9]``
+     - 42.5
+     - 55.9
+     - 47.4
+     - 55.7
    * - APB
      - latest output
      - ``apb_prdata[30]``
-     - 509.5
-     - 537.9
-     - 293.4
-     - 309.4
+     - 537.7
+     - 567.0
+     - 306.5
+     - 323.3
    * - APB
      - earliest output
-     - ``apb_prdata[9]``
-     - 315.6
-     - 301.0
-     - 192.6
+     - ``apb_prdata[22]``
+     - 319.3
+     - 304.5
+     - 192.7
      - 183.7
 
 Rows marked estimate have an SRAM on their flat path, so they rest in part on the
@@ -269,8 +270,8 @@ where the clock reference of the budget ends, at a bank's clock pin.
 
 The top holds the root of its tree back so that its registers meet the ports' (Clock,
 below). Against the ``clk`` pin the top's registers therefore capture and launch late:
-the links' largest hold arc is 293.6 ps at SS and 228.2 ps at FF, and the stage-core
-outputs' earliest clock-to-output 606.8 ps at SS (run H). Balance the link blocks' and
+the links' largest hold arc is 295.8 ps at SS and 230.1 ps at FF, and the stage-core
+outputs' earliest clock-to-output 603.3 ps at SS (run I). Balance the link blocks' and
 the stage core's clocks against these arcs, which move with every layout of the top.
 
 ``make check-interface-timing`` reruns the table from the routed data and the views. It
@@ -356,12 +357,12 @@ balanced branches reach the top's registers and the release. Each port's clock p
 a branch of its own from the tap, and the root of the top's tree is held back at the
 tap until the top's registers meet the ports'. Balance your tap of the chip spine
 against the insertion delay from the ``clk`` pin to the sinks. The flat clock figures
-of run H (release 1.3) put every flop and SRAM clock pin 440.0 to 487.7 ps from the pin
-at SS with 5% late derate, and up to 324.9 ps at FF, against the specification's
-600 ps. The skew across all levels is 47.7 ps at SS and 27.5 ps at FF.
+of run I (release 1.3) put every flop and SRAM clock pin 461.0 to 503.2 ps from the pin
+at SS with 5% late derate, and up to 336.9 ps at FF, against the specification's
+600 ps. The skew across all levels is 42.2 ps at SS and 22.1 ps at FF.
 
 ``pclk`` enters on the west edge and is asynchronous to ``clk``. Its tree takes 136.0 to
-161.4 ps at SS on release 1.3's top. In scan shift mode both clocks run at 100 MHz.
+162.2 ps at SS on release 1.3's top. In scan shift mode both clocks run at 100 MHz.
 
 Partition clock reports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -388,8 +389,8 @@ derate:
 The script fails where one of these figures is missing, where the top's arrivals are
 missing or have a line it can't read, and where a limit is missed. The clock figure
 runs of run E on release 1.1's layouts gave the figures below, the same in both modes,
-in ps; release 1.3's are in the hand-off's clock reports (run H: the ports' clock pins
-at 224.0 to 233.1 ps and the release's at 307.9 ps at SS, every instance passing).
+in ps; release 1.3's are in the hand-off's clock reports (run I: the ports' clock pins
+at 238.8 to 251.7 ps and the release's at 318.0 ps at SS, every instance passing).
 
 .. list-table::
    :header-rows: 1
@@ -558,14 +559,15 @@ its cause.
 Status
 ------
 
-Every level of release 1.3 (the layouts of commit 63f7858) ended in SIGNOFF PASS with
-``--record``: the port at 23:58 on 2026-12-27, the release at 00:46 and the top at
-01:11 on 2026-12-28, and the project's figure scripts ran on the same layouts (run
-H in the run record Release 1.3). Every figure script passed there but flat timing, on two status budgets listed below. The top's GDS holds the
-partitions' GDS on which their own runs passed. The deck ran on a sample of each
-level's windows, as noted in Sign-off of the Mrigal-AFF specification. Release 1.3 has
-no release run from a clean clone yet; release 1.2 (commit 8970be3) and release 1.1
-stay signed off by their release runs.
+Every level of release 1.3 ended in SIGNOFF PASS with the release bars in run I,
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 3e5e366 (04:31
+to 06:50 on 2026-12-28), and every figure script of the project passed there. The
+partitions are the layouts of commit 63f7858 and the top that of commit 90fb506. The
+top's GDS holds the partitions' GDS on which their own runs passed. The deck ran on a
+sample of each level's windows, as noted in Sign-off of the Mrigal-AFF specification.
+Release 1.3 is not signed off, only because the port's hold cells miss the figure that
+release 1.2 stated (README, Open and unchecked); release 1.2 (commit 8970be3) and
+release 1.1 stay signed off by their release runs.
 
 .. list-table::
    :header-rows: 1
@@ -577,28 +579,27 @@ stay signed off by their release runs.
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 28 checks (sign-off of 23:58)
+     - SIGNOFF PASS, 28 checks (run I)
      - +34.2 ps
      - +9.4 ps
      - 49.6 mW
      - 0.55%
    * - ``aff_release``
-     - SIGNOFF PASS, 27 checks (sign-off of 00:46)
+     - SIGNOFF PASS, 27 checks (run I)
      - +31.5 ps
      - +9.9 ps
      - 34.2 mW
      - 0.40%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 29 checks (sign-off of 01:11)
-     - +112.9 ps
-     - +8.5 ps
-     - 242.4 mW, whole chip
+     - SIGNOFF PASS, 29 checks (run I)
+     - +112.8 ps
+     - +8.3 ps
+     - 242.3 mW, whole chip
      - 1.27%
 
-Flat timing across both levels with extracted parasitics meets setup (+40.1 ps at SS)
-and hold (+26.7 ps at SS, +1.9 ps at FF) in both modes. Every partition budget is met
-in all four port contexts but two status minimums, port 2's -30.0 ps against -30 ps at
-SS and the release's -0.6 ps against 0 at FF, which end in the control block's status
-snapshot registers with at least +13.8 ps of real hold slack (run H, run record Release
-1.3). The SRAM figures rest on a typical-only macro model and are estimates; the
+Flat timing across both levels with extracted parasitics, the wires of the nets across
+the partitions' edges joined, meets setup (+36.2 ps at SS) and hold (+31.0 ps at SS,
++8.4 ps at FF) in both modes, and every partition budget in all four port contexts, the
+least margin 6.6 ps (the release's stage-core maximum at SS) (run I, run record Release
+1.3: partition budgets and hold cells). The SRAM figures rest on a typical-only macro model and are estimates; the
 macro's own layout is not merged.

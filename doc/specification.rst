@@ -1450,12 +1450,17 @@ of commit 9c70756 (run record Release 1.0), whose ten DRC draws read 1,294 of th
 1,786 windows with no marker. Release 1.1's layouts (commit 2416281) were signed off by
 the sign-off command with ``--record`` at every level (run E) and by the release run in
 the run record Release 1.1, and release 1.2's ECO'd top by its own configuration and
-its release run (run record Release 1.2). Release 1.3's layouts (commit 63f7858) were
-signed off by the sign-off command with ``--record`` at every level, port 23:58 on
+its release run (run record Release 1.2). Release 1.3's first layouts (commit 63f7858)
+were signed off by the sign-off command with ``--record`` at every level, port 23:58 on
 2026-12-27, release 00:46 and top 01:11 on 2026-12-28, with their figures in
-``runs/signoff.csv``, and the figure scripts ran beside them (run H). The DRC deck
-reads a sample of 358 of the top's 1,786 windows in each run; on release 1.3's top
-only the sign-off run's default draw has read it, with no marker.
+``runs/signoff.csv`` and the figure scripts beside them (run H). Its release layouts,
+the same partitions and a top laid out again (commit 90fb506), went through ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 3e5e366 (run I,
+04:31 to 06:50 on 2026-12-28): SIGNOFF PASS at every level and every figure script
+passed. Release 1.3 is still not signed off, since the port's hold cells miss the
+figure that release 1.2 stated (README, Open and unchecked). The DRC deck reads a
+sample of 358 of the top's 1,786 windows in each run; on release 1.3's top only run I's
+default draw has read it, with no marker that a stock block does not make too.
 
 .. list-table::
    :header-rows: 1
@@ -1467,20 +1472,20 @@ only the sign-off run's default draw has read it, with no marker.
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 28 checks (sign-off of 23:58)
+     - SIGNOFF PASS, 28 checks (run I)
      - +34.2 ps
      - +9.4 ps
      - 49.6 mW
      - 0.55%
    * - ``aff_release``
-     - SIGNOFF PASS, 27 checks (sign-off of 00:46)
+     - SIGNOFF PASS, 27 checks (run I)
      - +31.5 ps
      - +9.9 ps
      - 34.2 mW
      - 0.40%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 29 checks (sign-off of 01:11)
-     - +112.9 ps
-     - +8.5 ps
-     - 242.4 mW, whole chip
+     - SIGNOFF PASS, 29 checks (run I)
+     - +112.8 ps
+     - +8.3 ps
+     - 242.3 mW, whole chip
      - 1.27%
