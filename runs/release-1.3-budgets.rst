@@ -245,7 +245,8 @@ final database's hold cells as the cell figures count them.
        the top rebuilt around that port padded the earlier read data itself: 1,421 hold
        cells on its global routes (86.8 um2) against 348 (20.5 um2), and its stage-core
        outputs took so much padding that the top's repair stopped on the release's
-       stage-core maximum (-29.0 ps)
+       stage-core maximum (-29.0 ps). With the top's 5 ps margins of commit 90fb506 it
+       still padded 1,108 cells (70.0 um2) on its global routes and stopped at -26.6 ps
 
 No attempt brings the port to 7.30% without moving its padding into the top, whose own
 figure is held at 1.0%. The link group alone takes 6.46% of the port's cell area: each
