@@ -321,10 +321,10 @@ commit 90fb506.
 Figures: port setup +34.2 ps, hold +9.4 ps, 49.6 mW, drop 0.55%, mutants 29 of 30 and
 14 of 20 in control logic; release +31.5 ps, +9.9 ps, 34.2 mW, 0.40%, 29 of 30 and 20 of
 20; top +112.8 ps, +8.3 ps, 242.3 mW for the chip, 1.27%, 30 of 30 and 19 of 20. The
-clone stood outside the folder that holds the locked files, so each level's ``lock``
-check read N/A ("there is no ../shared/lock"); ``signoff lock`` on the working
-checkout, whose locked files the clone holds unchanged, passed (0 of 14 locked files
-missing or changed). The deck read 358 of the top's 1,786 windows, its default draw.
+clone stood where no folder of locked files lies beside it, so each level's ``lock``
+check read N/A; ``signoff lock`` on the working checkout, whose locked files the clone
+holds unchanged, passed (0 of 14 locked files missing or changed). The deck read 358 of
+the top's 1,786 windows, its default draw.
 
 Every figure script of ``make signoff`` passed after the sign-off runs, each failing
 case of their tests failing as it must (the open timer's run among them, at 7,803
