@@ -469,7 +469,7 @@ output across an edge as fast as an unloaded buffer. Flat timing now runs in the
 tool's timer, which joins the partition's and the top's parasitics of such a net, and
 fails where it cannot (run record Release 1.3: partition budgets and hold cells). The
 budgets stand as derived above. On release 1.3's layouts with the top of commit
-90fb506, the least margins of the budgets' groups are:
+90fb506, the least margins of the budgets' groups in run I of that record are:
 
 .. list-table::
    :header-rows: 1
