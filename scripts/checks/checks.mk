@@ -205,6 +205,10 @@ test-check-clocks: $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/data/final/$(l
 	  $(call check_clock_session,aff_port,$(CHECK_TEST)/clocks/missing,CHECK_PLACED=$(CHECK_TEST)/clocks/none))
 	$(call check_expect_failure,clock figures with a garbled arrival of u_port0,$(CHECK_TEST)/clocks/garbled.log,^FAIL placed/aff_port,\
 	  $(call check_clock_session,aff_port,$(CHECK_TEST)/clocks/garbled,CHECK_PLACED=$(CHECK_TEST)/clocks/garbled))
+	@mkdir -p $(CHECK_TEST)/clocks/open_timer
+	$(call check_expect_failure,clock figures of the top in the open timer that leaves nets across partition edges without wires,$(CHECK_TEST)/clocks/open_timer.log,^FAIL parasitics/mrigal_aff/func/ss [1-9],\
+	  env FLOW_ROOT=$(CURDIR) CHECK_LEVEL=mrigal_aff CHECK_MODE=func CHECK_CORNER=SS CHECK_DATA=$(CHECK_BUILD)/data/final \
+	  CHECK_OUT=$(CHECK_TEST)/clocks/open_timer sta -no_init -exit $(CHECK_SCRIPTS)/clock_figures.tcl)
 
 # Port 0 moved west, which widens its channel to port 1
 test-check-cells:
@@ -264,6 +268,10 @@ test-check-interface-timing: $(CHECK_TOP_VIEWS)
 	$(call check_expect_failure,interface timing with a broken line in the SS view,$(CHECK_TEST)/interface/SS.log,^FAIL interface_timing/ss unparsed line,\
 	  $(call check_interface_env,$(CHECK_TEST)/interface/views,$(CHECK_TEST)/interface) CHECK_CORNER=SS \
 	  $(CHECK_TIMER) $(CHECK_SCRIPTS)/interface_timing.tcl)
+	@mkdir -p $(CHECK_TEST)/interface/open_timer
+	$(call check_expect_failure,interface timing in the open timer that leaves nets across partition edges without wires,$(CHECK_TEST)/interface/open_timer.log,^FAIL interface_timing/ss [1-9][0-9]* drivers with parasitics in part,\
+	  $(call check_interface_env,$(CHECK_TOP_FLOW),$(CHECK_TEST)/interface/open_timer) CHECK_CORNER=SS \
+	  sta -no_init -exit $(CHECK_SCRIPTS)/interface_timing.tcl)
 
 # Windows of the top that the DRC deck read over several draws of sign-off's drc
 # (DRC_DRAWS: the drc folders of the top's runs)
@@ -315,6 +323,11 @@ test-check-hold-groups: check-data
 	@mkdir -p $(CHECK_TEST)/hold_groups
 	$(call check_expect_failure,port hold groups in flat timing before the port alone,$(CHECK_TEST)/hold_groups/flat.log,^FAIL hold_groups/flat/func/ff .*groups_func.txt is missing,\
 	  $(call hold_groups_session,flat,func,$(CHECK_TEST)/hold_groups))
+	@$(call hold_groups_session,alone,func,$(CHECK_TEST)/hold_groups) > $(CHECK_TEST)/hold_groups/alone.log 2>&1 || \
+	  { tail -5 $(CHECK_TEST)/hold_groups/alone.log; exit 1; }
+	$(call check_expect_failure,port hold groups in the open timer that leaves nets across partition edges without wires,$(CHECK_TEST)/hold_groups/open_timer.log,^FAIL hold_groups/flat/func/ff the nets across the partitions,\
+	  env FLOW_ROOT=$(CURDIR) CHECK_CONTEXT=flat CHECK_MODE=func CHECK_CORNER=FF CHECK_DATA=$(CHECK_DATA) \
+	  CHECK_OUT=$(CHECK_TEST)/hold_groups sta -no_init -exit $(CHECK_SCRIPTS)/hold_groups.tcl)
 
 test-checks: test-check-hold-groups
 .PHONY: check-hold-groups test-check-hold-groups
