@@ -347,3 +347,8 @@ checksums in ``runs/release-1.3-handoff.sha256``). Against release 1.3's first h
 other 29 differ: every file of the top, its interface table, and the partitions' clock
 reports, which the clock figures now time with the wires across the partitions' edges
 and the top's new tree.
+
+After run I, commit 2682e73 gave the parasitic verdicts of the clock figures, the
+interface timing and the hold groups a failing case each, a run in the open timer. They
+ran in the working build on run I's layouts (07:33 to 07:37) and each failed as it
+must (7,803 drivers annotated in part); run I itself ran only flat timing's.
