@@ -65,3 +65,10 @@ set route_setup_limit 20
 # Hold on extracted wires: the global routes read hold up to 14 ps better, so
 # the ends under this margin are repaired once more after detailed routing
 set eco_hold_margin 5
+
+# Take back, on extracted wires, the hold padding that keeps more than this
+# margin (flow/common/hold_recovery.tcl). The repairs after the tree and on the
+# global routes pad against a clock and wires that the routed port no longer
+# has, and turn port buffers whole into delay cells: on release 1.3's first
+# port the read data's outputs kept 30 to 94 ps of hold at FF.
+set hold_recovery_margin 10

@@ -33,7 +33,12 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] 1
 }
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+# A level may pad only the ends under the margin and keep nothing more in hand
+if {[info exists hold_missed_only] && $hold_missed_only} {
+  repair_hold_missed $route_hold_margin $hold_buffer_percent
+} else {
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 set_dont_use [get_lib_cells $hold_delay_cells]
 lassign [new_cells $before] hold_cells hold_area
 

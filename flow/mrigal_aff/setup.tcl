@@ -69,9 +69,23 @@ set route_setup_margin 5
 set route_hold_margin 5
 set route_setup_limit 20
 
+# Hold repair after the tree and on the global routes pads only the ends under
+# the margin. Without that it also padded ends that met it: 315 hold cells on
+# release 1.3's first top, whose global routes met the margin at every end, and
+# 1,116 (68.8 um2) on the top laid out around the port with hold recovery, where
+# one scan link missed it by 7.1 ps.
+set hold_missed_only 1
+
 # Hold on extracted wires: the ends under this margin are repaired once more
 # after detailed routing, the partitions' budgets among them
 set eco_hold_margin 5
+
+# Setup at the partitions' budgets on extracted wires: where it falls under this
+# margin, setup is repaired with the budgets in place (flow/common/stage_eco.tcl).
+# On a top whose earlier repairs still padded ends that met the hold margin,
+# setup at the budgets read -26.6 ps on extracted wires; repaired to 5 ps it
+# lost 8 ps in routing and missed by 1.0 ps, repaired to 15 ps it kept 10.3 ps.
+set eco_budget_setup_margin 15
 
 # The ports' clock branches (clock.tcl): a chain of BUFx12f from the tap to
 # each port's pin, one buffer every 80 um at most, and BUFx6f beside the pins
