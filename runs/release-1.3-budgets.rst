@@ -256,6 +256,8 @@ time (run record Port hold cells at their cause), and the corrected flat timing 
 only 8.3 ps between that minimum and the earliest flit on the layouts of commit 63f7858
 (-11.7 ps at FF). The item stays
 in ``signoff/pending`` as ``port_hold_cells``; release 1.3's port is unchanged.
+A sixth change, which takes back the padding that the routed port does not need,
+follows in the run record Release 1.3: hold recovery.
 
 Top hold cells
 --------------

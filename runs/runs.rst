@@ -448,3 +448,75 @@ that decided something are beside this table.
      - 0
      - 2,048.6 / 7,972.8 / 2,018.2
      - Release 1.3
+   * - 15:06 (2026-12-28)
+     - ``aff_port`` (release 1.3, scratch)
+     - extracted-wire stage with hold recovery, from run I's routed port (dropped: the
+       stage's hold repair then added 568 cells for two or three ends)
+     - +14.9
+     - 0
+     - +3.2
+     - 
+     - 
+     - 
+     - Release 1.3: hold recovery
+   * - 15:13 (2026-12-28)
+     - ``mrigal_aff`` (release 1.3)
+     - extracted-wire stage, stopped: setup at the budgets -15.8 and -26.6 ps
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Release 1.3: hold recovery
+   * - 15:19 (2026-12-28)
+     - ``aff_port`` (release 1.3)
+     - final, hold recovery; hold cells 6.64%
+     - +14.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 2,025.2
+     - Release 1.3: hold recovery
+   * - 15:23 (2026-12-28)
+     - ``mrigal_aff`` (release 1.3)
+     - final, budget setup repaired to 5 ps (dropped: 5,641 hold cells added on extracted
+       wires)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 2,394.4
+     - Release 1.3: hold recovery
+   * - 15:26 (2026-12-28)
+     - ``mrigal_aff`` (release 1.3)
+     - extracted-wire stage, stopped: setup at the inputs' budgets -1.0 ps after routing
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - Release 1.3: hold recovery
+   * - 15:29 (2026-12-28)
+     - ``mrigal_aff`` (release 1.3)
+     - final, budget setup repaired to 15 ps (dropped: 1,187 hold cells, 3.60%)
+     - +98.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 2,054.0
+     - Release 1.3: hold recovery
+   * - 15:43 (2026-12-28)
+     - ``mrigal_aff`` (release 1.3)
+     - final, hold repair pads only missed ends; hold cells 0.02%
+     - +105.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 1,986.7
+     - Release 1.3: hold recovery
