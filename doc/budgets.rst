@@ -468,8 +468,8 @@ partitions' clock pins among them). It took each partition's clock early and eac
 output across an edge as fast as an unloaded buffer. Flat timing now runs in the layout
 tool's timer, which joins the partition's and the top's parasitics of such a net, and
 fails where it cannot (run record Release 1.3: partition budgets and hold cells). The
-budgets stand as derived above. On release 1.3's layouts with the top of commit
-90fb506, the least margins of the budgets' groups in run I of that record are:
+budgets stand as derived above. On release 1.3's layouts of commit ae3f43d, the least
+margins of the budgets' groups in run J (run record Release 1.3: hold recovery) are:
 
 .. list-table::
    :header-rows: 1
@@ -478,25 +478,26 @@ budgets stand as derived above. On release 1.3's layouts with the top of commit
      - Least margin
      - Where
    * - Port link minimum (-20 ps)
-     - 7.1 ps
-     - port 0, FF (flits reach it 12.9 ps before its mean)
+     - 5.6 ps
+     - port 0, FF (flits reach it 14.4 ps before its mean)
    * - Port read data minimum (-55 ps)
-     - 30.5 ps
-     - port 1, SS
+     - 29.1 ps
+     - port 3, SS
    * - Port status minimum (-30 ps)
-     - 27.9 ps
+     - 29.1 ps
      - port 1, SS
    * - Release ``sc_ready`` minimum (-30 ps)
-     - 10.6 ps
+     - 16.4 ps
      - SS
    * - Release stage-core maximum (430 ps)
-     - 6.6 ps
+     - 73.0 ps
      - SS
 
-With the wires counted, the ports' registers sit between 2.0 ps before and 5.4 ps after
-the top's at FF (299.2 to 306.6 ps against 301.2 ps midway) and the release's 1.5 ps
-after the top's, where the open timer had the ports 12 to 18 ps before. The top's repair on extracted wires times each
-partition pin at its budget wherever that is stricter than the partition's real arc,
-and repairs hold where a budget falls short of its 5 ps margin
-(``flow/common/budgets.tcl``), so the top holds these budgets by its own timing and not
-only by flat timing after the fact.
+With the wires counted, the ports' registers sit between 1.9 ps before and 4.2 ps after
+the top's at FF in run J (299.6 to 305.7 ps against 301.5 ps midway) and the release's
+5.4 ps before, where the open timer had the ports 12 to 18 ps before. The top's repair
+on extracted wires times each partition pin at its budget wherever that is stricter
+than the partition's real arc, repairs hold where a budget falls short of its 5 ps
+margin, and repairs setup where a budget's setup falls under 15 ps
+(``flow/common/budgets.tcl``, ``flow/common/stage_eco.tcl``), so the top holds these
+budgets by its own timing and not only by flat timing after the fact.

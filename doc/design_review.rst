@@ -22,7 +22,10 @@ interface and the requirements, and W4 to W6 by flat timing and by sign-off's
 electrical and goals checks on release 1.3's first layouts; run H is the figure scripts on release 1.3's
 layouts (run record Release 1.3). W7 to W9 were found when the misses of run H were
 traced (run record Release 1.3: partition budgets and hold cells); run I is the figure
-scripts of ``make signoff`` from a clean checkout of commit 3e5e366. The table keeps each
+scripts of ``make signoff`` from a clean checkout of commit 3e5e366. W10 to W12 were
+found by probing the end slacks of run I's port and laying out the top around the
+mended port (run record Release 1.3: hold recovery); run J is ``make signoff`` from a
+clean checkout of commit 8d88e32. The table keeps each
 failing case with its fix, as the Mrigal-AFF specification and the Mrigal-AFF
 interface now state it, and the runs that cover it with their result.
 
@@ -653,3 +656,41 @@ frozen RTL.
      - Minor
      - The top repairs hold to the extracted-wire stage's 5 ps at every stage.
      - Cell figures of run I: 0.95% of the top's cell area (322 cells). Passed
+   * - W10
+     - The port's repairs after the tree and on the global routes padded hold against a
+       clock and wires that the routed port no longer had, and turned 630 port buffers
+       whole into delay cells; no later stage took padding back. On release 1.3's
+       routed port the read data kept 30 to 94 ps of hold at FF against a 10 ps
+       margin, and the port's hold cells took 9.15% of its cell area against the 7.30%
+       stated before.
+     - Moderate
+     - The port's extracted-wire stage takes out or shrinks each hold cell, and makes
+       each port buffer that repair turned into a delay cell plain again, wherever hold
+       stays at 10 ps or more at SS and FF and setup does not fall under its margin,
+       then routes the changed nets and repairs the ends then under 5 ps
+       (``flow/common/hold_recovery.tcl``).
+     - Cell figures of run J: 6.64% of the port's cell area (1,655 cells); sign-off of
+       the port in run J: hold +6.0 ps, setup +41.9 ps. Passed; release 1.1's own 5.0%
+       stays open
+   * - W11
+     - The top's hold repair after the tree and on the global routes also padded ends
+       that met its margin: 315 hold cells on release 1.3's top, where every end met
+       it, and 1,116 on a top laid out around the port of W10, where one scan link
+       missed it by 7.1 ps (3.60% of the top's cell area).
+     - Moderate
+     - The top's repair at those stages pads only the ends under the margin
+       (``hold_missed_only``), and the extracted-wire stage's repair does so at every
+       level.
+     - Cell figures of run J: 0.02% of the top's cell area (5 cells); flat hold at FF
+       +7.7 ps; sign-off of the top in run J: hold +5.0 ps. Passed
+   * - W12
+     - The top's extracted-wire stage stopped where setup missed a partition budget
+       (-15.8 and -26.6 ps on a top laid out around the port of W10, both on port 3's
+       scan links across the die), since the top's earlier repairs time the ports'
+       real arcs, which such paths met with room.
+     - Moderate
+     - The stage repairs setup with the budgets in place where it falls under 15 ps,
+       and stops only where a miss remains, before or after routing.
+     - Scratch runs of the working build (run record Release 1.3: hold recovery): the
+       two budgets repaired to +20.5 and +10.3 ps after routing. Run J's top: the
+       budgets' setup read +22.4 ps or more and the repair did not run. Passed

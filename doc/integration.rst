@@ -169,7 +169,7 @@ before release 1.3's run I came from a timer that left those nets without wires.
 views leave to you. Each pin is chosen at the corner that binds its check, SS for setup
 and the latest output, FF for hold and the earliest output.
 
-.. list-table:: Worst pins, in ps (``make check-interface-timing`` of run I, release 1.3)
+.. list-table:: Worst pins, in ps (``make check-interface-timing`` of run J, release 1.3)
    :header-rows: 1
 
    * - Interface
@@ -181,88 +181,88 @@ and the latest output, FF for hold and the earliest output.
      - Flat, FF
    * - Links (estimate)
      - setup
-     - ``lnk3_data[505]``
-     - -188.4
-     - -155.4
-     - -174.4
-     - -154.1
+     - ``lnk3_data[508]``
+     - -210.5
+     - -178.5
+     - -185.2
+     - -165.4
    * - Links (estimate)
      - hold
-     - ``lnk0_data[184]``
-     - 295.8
-     - 324.2
-     - 230.1
-     - 249.5
+     - ``lnk0_data[291]``
+     - 295.3
+     - 323.9
+     - 231.9
+     - 251.4
    * - Credits (estimate)
      - latest output
-     - ``lnk3_crd_mb[0]``
-     - 631.3
-     - 673.4
-     - 397.1
-     - 422.2
+     - ``lnk3_crd_mb[2]``
+     - 595.9
+     - 635.8
+     - 380.7
+     - 404.9
    * - Credits (estimate)
      - earliest output
-     - ``lnk1_crd_mb[1]``
-     - 525.5
-     - 500.4
-     - 339.5
-     - 323.4
+     - ``lnk1_crd_mb[0]``
+     - 515.6
+     - 490.8
+     - 337.0
+     - 320.9
    * - Stage-core port (estimate)
      - setup
      - ``sc_ready``
-     - -67.6
-     - -26.2
-     - -80.3
-     - -55.0
+     - -57.3
+     - -16.5
+     - -73.8
+     - -48.9
    * - Stage-core port (estimate)
      - hold
      - ``sc_ready``
-     - 301.6
-     - 332.7
-     - 215.0
-     - 234.6
+     - 291.2
+     - 321.8
+     - 208.4
+     - 227.7
    * - Stage-core port (estimate)
      - latest output
      - ``sc_data[452]``
-     - 782.8
-     - 823.1
-     - 466.9
-     - 490.6
+     - 772.2
+     - 811.5
+     - 460.2
+     - 483.3
    * - Stage-core port (estimate)
      - earliest output
-     - ``sc_data[827]``
-     - 603.3
-     - 573.4
-     - 375.0
-     - 356.4
+     - ``sc_data[768]``
+     - 564.4
+     - 536.7
+     - 353.4
+     - 336.1
    * - APB
      - setup
-     - ``apb_paddr[8]``
-     - 782.7
-     - 835.2
-     - 408.4
-     - 438.2
+     - ``apb_paddr[7]``
+     - 746.6
+     - 797.4
+     - 387.2
+     - 415.8
    * - APB
      - hold
-     - ``apb_pwdata[9]``
-     - 42.5
-     - 55.9
-     - 47.4
-     - 55.7
+     - ``apb_pwdata[0]``
+     - 33.1
+     - 47.0
+     - 39.4
+     - 48.2
    * - APB
      - latest output
      - ``apb_prdata[30]``
-     - 537.7
-     - 567.0
-     - 306.5
-     - 323.3
+     - 544.0
+     - 573.6
+     - 313.3
+     - 330.2
    * - APB
      - earliest output
-     - ``apb_prdata[22]``
-     - 319.3
-     - 304.5
-     - 192.7
-     - 183.7
+     - ``apb_prdata[12]``
+     - 325.1
+     - 309.8
+     - 194.5
+     - 185.4
 
 Rows marked estimate have an SRAM on their flat path, so they rest in part on the
 SRAM's typical-only view. In the links' setup path, the one read here, the SRAM is
@@ -270,8 +270,8 @@ where the clock reference of the budget ends, at a bank's clock pin.
 
 The top holds the root of its tree back so that its registers meet the ports' (Clock,
 below). Against the ``clk`` pin the top's registers therefore capture and launch late:
-the links' largest hold arc is 295.8 ps at SS and 230.1 ps at FF, and the stage-core
-outputs' earliest clock-to-output 603.3 ps at SS (run I). Balance the link blocks' and
+the links' largest hold arc is 295.3 ps at SS and 231.9 ps at FF, and the stage-core
+outputs' earliest clock-to-output 564.4 ps at SS (run J). Balance the link blocks' and
 the stage core's clocks against these arcs, which move with every layout of the top.
 
 ``make check-interface-timing`` reruns the table from the routed data and the views. It
@@ -357,12 +357,12 @@ balanced branches reach the top's registers and the release. Each port's clock p
 a branch of its own from the tap, and the root of the top's tree is held back at the
 tap until the top's registers meet the ports'. Balance your tap of the chip spine
 against the insertion delay from the ``clk`` pin to the sinks. The flat clock figures
-of run I (release 1.3) put every flop and SRAM clock pin 461.0 to 503.2 ps from the pin
-at SS with 5% late derate, and up to 336.9 ps at FF, against the specification's
-600 ps. The skew across all levels is 42.2 ps at SS and 22.1 ps at FF.
+of run J (release 1.3) put every flop and SRAM clock pin 461.7 to 494.4 ps from the pin
+at SS with 5% late derate, and up to 335.9 ps at FF, against the specification's
+600 ps. The skew across all levels is 32.7 ps at SS and 26.4 ps at FF.
 
-``pclk`` enters on the west edge and is asynchronous to ``clk``. Its tree takes 136.0 to
-162.2 ps at SS on release 1.3's top. In scan shift mode both clocks run at 100 MHz.
+``pclk`` enters on the west edge and is asynchronous to ``clk``. Its tree takes 137.1 to
+162.7 ps at SS on release 1.3's top (flow figures of commit ae3f43d). In scan shift mode both clocks run at 100 MHz.
 
 Partition clock reports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,8 +389,8 @@ derate:
 The script fails where one of these figures is missing, where the top's arrivals are
 missing or have a line it can't read, and where a limit is missed. The clock figure
 runs of run E on release 1.1's layouts gave the figures below, the same in both modes,
-in ps; release 1.3's are in the hand-off's clock reports (run I: the ports' clock pins
-at 238.8 to 251.7 ps and the release's at 318.0 ps at SS, every instance passing).
+in ps; release 1.3's are in the hand-off's clock reports (run J: the ports' clock pins
+at 239.4 to 252.2 ps and the release's at 306.5 ps at SS, every instance passing).
 
 .. list-table::
    :header-rows: 1
@@ -559,15 +559,17 @@ its cause.
 Status
 ------
 
-Every level of release 1.3 ended in SIGNOFF PASS with the release bars in run I,
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 3e5e366 (04:31
-to 06:50 on 2026-12-28), and every figure script of the project passed there. The
-partitions are the layouts of commit 63f7858 and the top that of commit 90fb506. The
-top's GDS holds the partitions' GDS on which their own runs passed. The deck ran on a
-sample of each level's windows, as noted in Sign-off of the Mrigal-AFF specification.
-Release 1.3 is not signed off, only because the port's hold cells miss the figure that
-release 1.2 stated (README, Open and unchecked); release 1.2 (commit 8970be3) and
-release 1.1 stay signed off by their release runs.
+Release 1.3's layouts are those of commit ae3f43d. In run J, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 8d88e32 (15:58 to 18:08 on
+2026-12-28), the port and the release ended in SIGNOFF PASS with the release bars and
+every figure script of the project passed; the top's run failed its ``record`` check
+alone, since its cell area fell more than 2% under the figure recorded for release
+1.3's first top, and passed its 28 other checks. The top's GDS holds the partitions'
+GDS on which their own runs passed. The deck ran on a sample of each level's windows,
+as noted in Sign-off of the Mrigal-AFF specification. Release 1.3 is not signed off
+until a clean-checkout run with the top's new recorded figures passes (README,
+Status); release 1.2 (commit 8970be3) and release 1.1 stay signed off by their release
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -579,27 +581,27 @@ release 1.1 stay signed off by their release runs.
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 28 checks (run I)
-     - +34.2 ps
-     - +9.4 ps
+     - SIGNOFF PASS, 28 checks (run J)
+     - +41.9 ps
+     - +6.0 ps
      - 49.6 mW
      - 0.55%
    * - ``aff_release``
-     - SIGNOFF PASS, 27 checks (run I)
+     - SIGNOFF PASS, 27 checks (run J)
      - +31.5 ps
      - +9.9 ps
      - 34.2 mW
      - 0.40%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 29 checks (run I)
-     - +112.8 ps
-     - +8.3 ps
-     - 242.3 mW, whole chip
+     - SIGNOFF FAIL on ``record`` alone, 28 checks passed (run J)
+     - +105.3 ps
+     - +5.0 ps
+     - 242.2 mW, whole chip
      - 1.27%
 
 Flat timing across both levels with extracted parasitics, the wires of the nets across
-the partitions' edges joined, meets setup (+36.2 ps at SS) and hold (+31.0 ps at SS,
-+8.4 ps at FF) in both modes, and every partition budget in all four port contexts, the
-least margin 6.6 ps (the release's stage-core maximum at SS) (run I, run record Release
-1.3: partition budgets and hold cells). The SRAM figures rest on a typical-only macro model and are estimates; the
+the partitions' edges joined, meets setup (+36.2 ps at SS) and hold (+27.6 ps at SS,
++7.7 ps at FF) in both modes, and every partition budget in all four port contexts, the
+least margin 5.6 ps (port 0's link minimum at FF) (run J, run record Release 1.3: hold
+recovery). The SRAM figures rest on a typical-only macro model and are estimates; the
 macro's own layout is not merged.

@@ -1457,10 +1457,15 @@ were signed off by the sign-off command with ``--record`` at every level, port 2
 the same partitions and a top laid out again (commit 90fb506), went through ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 3e5e366 (run I,
 04:31 to 06:50 on 2026-12-28): SIGNOFF PASS at every level and every figure script
-passed. Release 1.3 is still not signed off, since the port's hold cells miss the
-figure that release 1.2 stated (README, Open and unchecked). The DRC deck reads a
-sample of 358 of the top's 1,786 windows in each run; on release 1.3's top only run I's
-default draw has read it, with no marker that a stock block does not make too.
+passed, with the port's hold cells at 9.15% of its cell area. Its layouts of commit
+ae3f43d, with hold recovery in the port and the top's hold repair padding only missed
+ends, went through the same command from a clean checkout of commit 8d88e32 (run J,
+15:58 to 18:08 on 2026-12-28): SIGNOFF PASS for the port and the release and every
+figure script passed, but the top's run failed its ``record`` check alone, since its
+cell area fell more than 2% under the figure recorded for the first top. Release 1.3
+is not signed off until a clean-checkout run with the top's new recorded figures passes
+(README, Status). The DRC deck reads a sample of 358 of the top's 1,786 windows in each
+run, with no marker in run J that a stock block does not make too.
 
 .. list-table::
    :header-rows: 1
@@ -1472,20 +1477,20 @@ default draw has read it, with no marker that a stock block does not make too.
      - Power at TT
      - Static drop
    * - ``aff_port``
-     - SIGNOFF PASS, 28 checks (run I)
-     - +34.2 ps
-     - +9.4 ps
+     - SIGNOFF PASS, 28 checks (run J)
+     - +41.9 ps
+     - +6.0 ps
      - 49.6 mW
      - 0.55%
    * - ``aff_release``
-     - SIGNOFF PASS, 27 checks (run I)
+     - SIGNOFF PASS, 27 checks (run J)
      - +31.5 ps
      - +9.9 ps
      - 34.2 mW
      - 0.40%
    * - ``mrigal_aff``
-     - SIGNOFF PASS, 29 checks (run I)
-     - +112.8 ps
-     - +8.3 ps
-     - 242.3 mW, whole chip
+     - SIGNOFF FAIL on ``record`` alone, 28 checks passed (run J)
+     - +105.3 ps
+     - +5.0 ps
+     - 242.2 mW, whole chip
      - 1.27%

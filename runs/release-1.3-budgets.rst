@@ -344,7 +344,7 @@ drivers annotated in part on this top):
    signoff rc=0
 
 ``make handoff`` in run I's build then wrote the hand-off (07:03 to 07:11, 62 files,
-checksums in ``runs/release-1.3-handoff.sha256``). Against release 1.3's first hand-off,
+checksums in ``runs/release-1.3-run-i-handoff.sha256``). Against release 1.3's first hand-off,
 33 files are equal: every file of the partitions' layouts, views and plain SDC. The
 other 29 differ: every file of the top, its interface table, and the partitions' clock
 reports, which the clock figures now time with the wires across the partitions' edges

@@ -182,3 +182,63 @@ Every partition budget held, in all four port contexts and both modes; the least
 margins were port 0's link minimum at FF (5.6 ps, lnk_data[113]) and port 1's at FF
 (6.6 ps). Sign-off's slack check on the 15:56 top read setup +105.3 ps and hold
 +5.0 ps.
+
+Release run (run J)
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 8d88e32 with an
+empty build folder and an empty ``HOME``, 15:58 to 18:08 on 2026-12-28. The three
+layouts came out bit for bit as in the working build: DEF checksums ``cd38a5b8...``
+(port), ``b998de42...`` (top) and ``3996842f...`` (release, as in run I).
+
+::
+
+   SIGNOFF PASS aff_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aff_release: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   PASS  slack        39 of 39 items passed, 69 s
+   PASS  mutants      2 of 2 items passed, 959 s
+   PASS  drc          3 of 3 items passed, 1740 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   FAIL  record       60 of 61 items passed, 0 s
+   SIGNOFF FAIL mrigal_aff (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The failed item: ``cell_area_um2 1986.7, recorded as 2028 (within 40.6)``. The figure
+recorded in ``runs/signoff.csv`` is release 1.3's first top's, from its sign-off with
+``--record``; the top is now 41.3 um2 smaller, most of it the hold cells that its repair
+no longer adds at ends that meet the margin. Figures: port setup +41.9 ps, hold
++6.0 ps, 49.6 mW, drop 0.55%, mutants 29 of 30 and 14 of 20 in control logic; release
++31.5 ps, +9.9 ps, 34.2 mW, 0.40%, 29 of 30 and 20 of 20; top +105.3 ps, +5.0 ps,
+242.2 mW for the chip, 1.27%, 30 of 30 and 19 of 20. The deck read 358 of the top's
+1,786 windows; 212,748 markers lie in the 17 rules that stock blocks break too. The
+clone stood where no folder of locked files lies beside it, so each level's ``lock``
+check read N/A.
+
+Every figure script passed, each failing case of their tests failing as it must:
+
+::
+
+   PASS flat_setup/func/ss/clk worst 36.2 ps
+   PASS flat_hold/func/ff/clk worst 7.7 ps
+   PASS budget/func/ss/u_port2/output_min/st_* 13.1 ps at st_last_tag[14], budget -30
+   PASS budget/func/ff/u_release/output_min/st_* 11.6 ps at st_err_duplicate[3], budget 0
+   PASS clock_insertion/mrigal_aff/func/ss 494.4 ps, limit 600
+   PASS clock_skew/mrigal_aff/func/ss 32.7 ps, limit 100
+   PASS hold_buffers/aff_port 6.64% of 2025.2 um2 (1655 cells), limit 10%
+   PASS hold_buffers/mrigal_aff 0.02% of 1986.7 um2 (5 cells), limit 10%
+   PASS slvt 8.28% of 119633 cells, limit 35%
+
+The two budgets that run H read as missed: port 2's status minimum at SS, -30.0 ps in
+run H's open timer against -30, is 13.1 ps (a margin of 43.1 ps); the release's status
+minimum at FF, -0.6 ps there against 0, is 11.6 ps.
+
+A sign-off of the top alone with ``--record`` then ran in the working build, whose
+layouts are run J's bit for bit (17:34 to 18:27). It failed its ``levels`` check, since
+no run of the port's own in that build had judged the new port's GDS, and so counted
+the ports' power from their views alone (43.8 mW for the chip against 242.2 mW): its
+figures were not kept, and ``runs/signoff.csv`` still holds those of release 1.3's
+first layouts. ``make
+handoff`` in the working build wrote 62 files, checksums in
+``runs/release-1.3-handoff.sha256``; 17 equal those of run I's hand-off
+(``runs/release-1.3-run-i-handoff.sha256``): every file of the release, and the port's
+scan chain order.
