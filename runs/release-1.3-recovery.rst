@@ -236,8 +236,13 @@ A sign-off of the top alone with ``--record`` then ran in the working build, who
 layouts are run J's bit for bit (17:34 to 18:27). It failed its ``levels`` check, since
 no run of the port's own in that build had judged the new port's GDS, and so counted
 the ports' power from their views alone (43.8 mW for the chip against 242.2 mW): its
-figures were not kept, and ``runs/signoff.csv`` still holds those of release 1.3's
-first layouts. ``make
+figures were not kept. Sign-off with ``--record`` of each level then ran in the same
+build, the port (18:30 to 18:42), the release (18:42 to 19:12) and the top (19:12 to 19:52), the lock check passing
+at each: SIGNOFF PASS for the port and the release; the top passed 29 checks and ended
+SIGNOFF FAIL only on ``pending/*``, since ``signoff/pending`` still listed its record
+check, under which nothing failed any more (the row is removed). ``runs/signoff.csv``
+holds their figures (the release's unchanged). No ``make signoff`` from a clean checkout has run with them.
+``make
 handoff`` in the working build wrote 62 files, checksums in
 ``runs/release-1.3-handoff.sha256``; 17 equal those of run I's hand-off
 (``runs/release-1.3-run-i-handoff.sha256``): every file of the release, and the port's

@@ -45,18 +45,18 @@ aff_port,bench_streams_w24_striped_flits_per_cycle,2
 aff_port,bench_streams_w32_interleaved_flits_per_cycle,2
 aff_port,bench_streams_w32_sequential_flits_per_cycle,2
 aff_port,bench_streams_w32_striped_flits_per_cycle,2
-aff_port,cell_area_um2,2048.64
+aff_port,cell_area_um2,2025.19
 aff_port,core_area_um2,27231.5
 aff_port,die_area_um2,27231.5
 aff_port,excepted_endpoints,0
 aff_port,exceptions,2
-aff_port,hold_slack_ns,0.009417
+aff_port,hold_slack_ns,0.006041
 aff_port,period_ns,0.8888
-aff_port,power_mw,49.6096
-aff_port,setup_slack_ns,0.034207
+aff_port,power_mw,49.5927
+aff_port,setup_slack_ns,0.041925
 aff_port,synth_cells,8516
 aff_port,timed_endpoints,18934
-aff_port,wire_length_um,441531
+aff_port,wire_length_um,441423
 aff_release,bench_cycles,4336
 aff_release,bench_release_flits_per_cycle,2
 aff_release,bench_review_striped_w16_flits_per_cycle,2
@@ -161,19 +161,19 @@ mrigal_aff,bench_streams_w24_striped_flits_per_cycle,2
 mrigal_aff,bench_streams_w32_interleaved_flits_per_cycle,2
 mrigal_aff,bench_streams_w32_sequential_flits_per_cycle,2
 mrigal_aff,bench_streams_w32_striped_flits_per_cycle,2
-mrigal_aff,cell_area_um2,2028.02
+mrigal_aff,cell_area_um2,1986.66
 mrigal_aff,core_area_um2,174919
 mrigal_aff,die_area_um2,174919
 mrigal_aff,excepted_endpoints,1556
 mrigal_aff,exceptions,13
-mrigal_aff,hold_slack_ns,0.008511
+mrigal_aff,hold_slack_ns,0.005037
 mrigal_aff,max_delays_ns,10.8888
 mrigal_aff,period_ns,0.8888
-mrigal_aff,power_mw,242.356
-mrigal_aff,setup_slack_ns,0.112934
+mrigal_aff,power_mw,242.154
+mrigal_aff,setup_slack_ns,0.105295
 mrigal_aff,synth_cells,7759
 mrigal_aff,timed_endpoints,23262
-mrigal_aff,wire_length_um,253398
+mrigal_aff,wire_length_um,250797
 mrigal_aff_eco,bench_cycles,4337
 mrigal_aff_eco,bench_release_flits_per_cycle,2
 mrigal_aff_eco,bench_review_striped_w16_flits_per_cycle,2
