@@ -679,7 +679,7 @@ frozen RTL.
        missed it by 7.1 ps (3.60% of the top's cell area).
      - Moderate
      - The top's repair at those stages pads only the ends under the margin
-       (``hold_missed_only``), and the extracted-wire stage's repair does so at every
+       (``hold_repair_misses_only``), and the extracted-wire stage's repair does so at every
        level.
      - Cell figures of run J: 0.02% of the top's cell area (5 cells); flat hold at FF
        +7.7 ps; sign-off of the top in run J: hold +5.0 ps. Passed

@@ -155,7 +155,7 @@ bit for bit as in run I.
        5 ps margin by 7.1 ps
    * - 15:43, 15:56
      - Repair after the tree and on the global routes pads only ends under the margin
-       (``hold_missed_only`` in ``flow/mrigal_aff/setup.tcl``)
+       (``hold_repair_misses_only`` in ``flow/mrigal_aff/setup.tcl``)
      - 1 hold cell after the tree, 1 on the global routes, 1 on extracted wires;
        setup at the budgets +22.4 and +36.3 ps, so the budget setup repair did not run
 

@@ -34,7 +34,7 @@ foreach inst [[block] getInsts] {
 }
 unset_dont_use [get_lib_cells $hold_delay_cells]
 # A level may pad only the ends under the margin and keep nothing more in hand
-if {[info exists hold_missed_only] && $hold_missed_only} {
+if {[info exists hold_repair_misses_only] && $hold_repair_misses_only} {
   repair_hold_missed $route_hold_margin $hold_buffer_percent
 } else {
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -74,7 +74,7 @@ set route_setup_limit 20
 # release 1.3's first top, whose global routes met the margin at every end, and
 # 1,116 (68.8 um2) on the top laid out around the port with hold recovery, where
 # one scan link missed it by 7.1 ps.
-set hold_missed_only 1
+set hold_repair_misses_only 1
 
 # Hold on extracted wires: the ends under this margin are repaired once more
 # after detailed routing, the partitions' budgets among them
